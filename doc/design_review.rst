@@ -1,0 +1,109 @@
+=========================
+Dawson-ACQ design review
+=========================
+
+.. sectnum::
+
+Findings
+========
+
+The architecture plan was reviewed against the requirements before design
+work began, by working concrete cases through it and recomputing its
+budgets. Findings DR-1 to DR-7 came from that review. Findings DR-8 to DR-13
+came from a second reading of the plan after it had been changed. The fixes
+are part of the specification, and "Dawson-ACQ review findings" tracks the
+runs that show them. The findings are listed in the following table. No test
+has run yet, so each entry is marked pending run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 26 14 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+   * - DR-1
+     - Lane sums are never cleared, keep adding in the stall and miss reset.
+     - High. Every segment's correlations are wrong.
+     - Gate enable includes the lane's clear and reset, which load zero.
+       Lanes are cleared at the dump and at each dwell start.
+     - ``test=reset`` and the stall assertion (pending run).
+   * - DR-2
+     - Noncoherent cells start from an earlier dwell's or power-up values.
+     - High. Stale cells become false peaks.
+     - The first block of each pass writes the cell without the add.
+     - ``test=dwell2`` (pending run).
+   * - DR-3
+     - The sizing rule picks 17 lanes, which the structure cannot take.
+     - Medium. Caught before RTL, but it breaks the dump and the cell
+       words.
+     - ``LANES`` is 12, 16 or 20, checked at elaboration.
+     - ``tests/lanes.sh`` (pending run).
+   * - DR-4
+     - 32 chains of 400 flops are too few at 20 lanes.
+     - High. The chain length limit fails.
+     - ``SCAN_CHAINS`` follows the flop count per domain, plus one chain.
+     - Scan stitching report and shift simulation (pending run).
+   * - DR-5
+     - The next dwell overwrites results held back by ``res_ready``.
+     - High. Wrong records leave under a valid header.
+     - No start while results are pending.
+     - ``test=backpressure`` (pending run).
+   * - DR-6
+     - The lane column starts at 70 to 73% against a 56% average.
+     - High. The densest region carries the dump bus.
+     - Lanes and spine run the full height, and no region starts above 65%.
+     - Region density report (pending run).
+   * - DR-7
+     - A central dump multiplexer puts 768 wires through each spine cut.
+     - Medium. The spine's lower metal is nearly full.
+     - Two group register chains of 384 bits each.
+     - Congestion map and the lane 0 latency assertion (pending run).
+   * - DR-8
+     - The kit update's ECO may need to replace more than 8% of the cells,
+       because the lane read multiplexers and the dump group registers map
+       to many small four-input AOI cells.
+     - High. The limit is fixed and the design is frozen by then.
+     - The instances that the update will ban are counted before RTL freeze
+       and held to about 5% of cells through the multiplexer structure in
+       RTL and synthesis.
+     - A count script on the synthesized netlist (pending run, after the
+       first synthesis).
+   * - DR-9
+     - A dwell start written while results are pending could run later with
+       the next dwell's code and settings.
+     - High. Results would be computed with the wrong settings.
+     - The start is refused with SLVERR while busy or pending. An accepted
+       start has copied the settings before its write response, and it names
+       its replica bank and snapshot.
+     - ``test=axi`` and ``test=backpressure`` (pending run).
+   * - DR-10
+     - No rule says which snapshot a dwell uses or when its memory is free,
+       so a capture can overwrite the snapshot being replayed.
+     - High. The dwell's samples change without notice.
+     - The start names its snapshot. A capture names its target and is
+       refused while that memory is the running dwell's snapshot.
+     - ``test=axi`` (pending run).
+   * - DR-11
+     - A short reset can miss ``clk_fe`` and leave the FIFO pointers
+       inconsistent.
+     - Medium. Only after a reset with ``clk_fe`` stopped or slow.
+     - ``rst_n`` must stay low for three ``clk_cfg`` periods, which resets
+       ``clk_core`` and ``clk_cfg``. The ``clk_fe`` side holds no state that
+       outlives a stopped capture, and the core drains the FIFO before every
+       capture (FLUSH), so any write pointer value is consistent.
+     - ``test=reset`` with ``clk_fe`` stopped (pending run).
+   * - DR-12
+     - A quick stop and restart of a capture is invisible to ``clk_fe``.
+     - Medium. The new snapshot can start with stale samples.
+     - The synchronized run level returns as an acknowledge, the sample
+       counter is in ``clk_core``, and a capture starts only after the
+       acknowledge is low and the FIFO empty.
+     - ``test=fe_real`` (pending run).
+   * - DR-13
+     - Pulses from ``clk_cfg`` in consecutive cycles merge into one.
+     - High. A command is lost although its write returns OKAY.
+     - Every event from ``clk_cfg`` to ``clk_core`` is a toggle.
+     - ``test=axi`` with back-to-back writes (pending run).

@@ -1,0 +1,797 @@
+=================================
+Dawson-ACQ design specification
+=================================
+
+.. sectnum::
+   :depth: 2
+
+Design
+======
+
+Dawson-ACQ (block and top module ``dawson_acq``) is the acquisition
+correlator bank of a satellite navigation receiver. It captures a snapshot of
+16,384 two-bit complex samples from the RF front end and replays it at the
+core clock against a window of code phases and Doppler bins, for four PRNs at
+once. Each replayed sample is wiped off by a carrier NCO and added by each
+lane into one of 16 complex partial sums, chosen by the four PRNs' chips at
+that lane's code phase. One combiner turns each lane's partial sums into
+four correlations, which are accumulated coherently and then noncoherently
+into at most 1,024 phase-Doppler cells per PRN. The four largest cells and
+the sum of all cells of each PRN leave on a 64-bit result stream. Control,
+replica loading and test access use a 32-bit AXI4-Lite slave. Ports,
+registers and result records are specified in the interface document,
+"Dawson-ACQ interface".
+
+The block runs ``clk_core`` at 1.0 GHz on ASAP7 and is implemented flat, as
+one level. Its two parameters are given in the following table.
+
+===============  =======  ====================================================
+Parameter        Default  Rule
+===============  =======  ====================================================
+``LANES``        16       Number of lanes. Legal values are 12, 16 and 20, and
+                          any other value stops elaboration. The value is
+                          chosen after trial synthesis (section 12) and fixed
+                          at RTL freeze.
+``SCAN_CHAINS``  32       Number of scan chains, set by the rule of section 10
+                          and fixed at RTL freeze.
+===============  =======  ====================================================
+
+A pass over the snapshot takes 64 x (256 + ``LANES``) ``clk_core`` cycles,
+which is 16,384 x (256 + ``LANES``) / 256, or 17,408 cycles at 16 lanes.
+
+Units and data flow
+===================
+
+All datapath units run on ``clk_core``. The units are listed in the
+following table, one module per unit.
+
+==========================  ===================================================
+Module                      Function
+==========================  ===================================================
+``acq_capture``             ``clk_fe`` sample register and an asynchronous FIFO
+                            of eight 4-bit entries. On the core side, the
+                            capture state machine, the sample counter and the
+                            packer, which forms words of eight samples, adds
+                            the SECDED code and writes the named snapshot
+                            memory.
+``acq_replay``              Owns SNAP0 and SNAP1. Reads the dwell's snapshot
+                            one word per eight sample slots, corrects single
+                            errors, counts single and double errors and unpacks
+                            the samples. Serves snapshot test access.
+``acq_sequencer``           Holds the configuration shadows. Generates the slot
+                            stream (sample and dump slots), the per-pass code
+                            start and NCO frequencies, and ``DWELL_BUSY``.
+``acq_nco`` (x2)            Carrier NCO with a 32-bit phase accumulator and the
+                            wipe-off table.
+``acq_code``                Owns REP0 and REP1. Tracks each lane's code phase
+                            and delivers each lane's 4-bit group index with
+                            each sample.
+``acq_lane`` (x ``LANES``)  16 complex 12-bit partial sums with a one-cycle add
+                            loop.
+``acq_dump``                Group registers of 384 bits in two chains, north
+                            and south of the combiner.
+``acq_combiner``            Forms four complex correlations from one lane's 16
+                            partial sums in two pipeline stages.
+``acq_coherent``            Owns COH0 to COH3. Coherent accumulation per lane
+                            and PRN.
+``acq_noncoherent``         Owns NC0 and NC1. Magnitude, shift and saturating
+                            accumulation into the cells. Serves noncoherent
+                            test reads.
+``acq_peaks``               Peak list and sum per PRN, result records and the
+                            result stream.
+``acq_regs``                AXI4-Lite slave, registers and interrupt on
+                            ``clk_cfg``. Its ``clk_core`` side accepts or
+                            refuses each request against the core's state.
+Wrappers                    ``acq_sync``, ``acq_reset_sync``,
+                            ``acq_clock_gate`` and one wrapper per memory type.
+                            No kit cell or macro is instantiated outside a
+                            wrapper.
+==========================  ===================================================
+
+Samples enter on the west, are packed into a snapshot memory, and are
+replayed eastwards through the NCOs into the lanes, with the code unit's
+group indices alongside. At each segment end the lanes are emptied one per
+cycle into the dump chains, which carry them to the combiner in the middle of
+the block. The coherent sums stay beside the combiner, and the noncoherent
+cells, the peak list and the result stream sit on the east edge.
+
+Dwell processing
+================
+
+A dwell is the processing of one snapshot over ``PASSES`` passes. It starts
+with an accepted write to ``DWELL_START``, which names the snapshot memory
+and the replica bank. The accepted start copies the configuration registers
+into ``clk_core`` shadow registers, so configuration written later takes
+effect at the next accepted start. In single mode (``DUAL`` = 0) each pass
+searches one Doppler bin. In dual mode (``DUAL`` = 1) each pass searches two
+bins, with lanes 2i and 2i + 1 at the same code phase.
+
+Dwell timing
+------------
+
+The sequencer issues one slot per ``clk_core`` cycle. A dwell begins with a
+clearing stall of ``LANES`` cycles, in which every lane is cleared and
+nothing goes on to the combiner. ``PASSES`` passes follow without gaps. A
+pass is 64 segments, and a segment is 256 sample cycles followed by a stall
+of ``LANES`` cycles. In stall cycle k (k = 0 to ``LANES`` - 1) lane k is
+dumped and cleared. Each pass replays snapshot samples 0 to 16,383 in order,
+so segment s holds samples 256s to 256s + 255. Pass p (counted from 0) uses
+code step c = p mod ``CODE_STEPS`` and Doppler step d = p div ``CODE_STEPS``.
+
+Code phase
+----------
+
+Code phases are unsigned 12.20 fixed-point values in chips, taken modulo
+``CODE_LENGTH`` x 2^20, so that the integer part runs modulo
+``CODE_LENGTH``. Let G = ``LANES`` in single mode and ``LANES``/2 in dual
+mode, and let m = L for lane L in single mode and m = L div 2 in dual mode.
+The code phases of pass p are as follows.
+
+* The pass code start is ``CODE_START`` - c x G x ``LANE_SPACING``.
+* Lane L starts the pass at the pass code start - m x ``LANE_SPACING``.
+* After each sample, the phase of each lane increases by ``CODE_RATE``.
+  Sample n uses the phase before the n-th increment.
+* The lane's chip index is the integer part of its phase, and its group
+  index for the sample has bit p equal to the chip bit of PRN p at that
+  index.
+
+``acq_code`` keeps a separate 12.20 phase for each lane and a small cache of
+replica words, refilled from the dwell's replica memory ahead of use. The
+refills fit in the existing slots, so the pass timing holds for all legal
+configurations.
+
+Carrier wipe-off
+----------------
+
+In single mode all lanes use NCO0 with frequency ``DOPPLER_START`` + d x
+``DOPPLER_STEP``. In dual mode NCO0 runs at ``DOPPLER_START`` + 2d x
+``DOPPLER_STEP`` and NCO1 at ``DOPPLER_START`` + (2d + 1) x
+``DOPPLER_STEP``, and lane L uses NCO (L mod 2). Frequency arithmetic wraps
+at 2^32, which is one carrier cycle per sample. Each NCO phase is 0 at sample
+0 of every pass, so sample n uses phase n x F modulo 2^32.
+
+The wipe-off takes k = phase[31:29] and the pair (c, s) given in the
+following table. For a sample (I, Q), out_I = I x c + Q x s and out_Q =
+Q x c - I x s. Both lie in -6 to 6 and travel as 4-bit two's complement
+values.
+
+======  ======  ======  ======  =======  =======  ========  =======  =======
+k       0       1       2       3        4        5         6        7
+======  ======  ======  ======  =======  =======  ========  =======  =======
+(c, s)  (2, 0)  (1, 1)  (0, 2)  (-1, 1)  (-2, 0)  (-1, -1)  (0, -2)  (1, -1)
+======  ======  ======  ======  =======  =======  ========  =======  =======
+
+Lanes and combiner
+------------------
+
+A lane holds 16 complex partial sums S[g] with 12-bit two's complement I and
+Q. In each sample cycle the lane adds its NCO's (out_I, out_Q) into S[g],
+where g is the lane's group index for that sample. A clear loads zero. A
+segment adds at most 256 x 6 = 1,536 to any component, so the sums cannot
+overflow.
+
+At the dump, the combiner forms lane L's segment correlation for PRN p as
+C_p = sum over g of (g[p] = 1 ? -1 : +1) x S[g]. This is the sum over the
+segment of chip sign times wiped sample, where chip bit 0 means +1. The
+grouping follows "Fast Time-Recursive Block Correlators for Pseudorandom
+Sequences", Section II-A.
+
+Coherent accumulation
+---------------------
+
+The coherent length is K = 2^COH_LOG2 segments (1 to 64). Segment s of a
+pass is the first of its coherent block when s mod K = 0 and the last when s
+mod K = K - 1. For each lane and PRN, the first segment of a block writes
+C_p into the coherent entry and the other segments add C_p to it. Entries
+hold 23-bit two's complement I and Q. A block of 64 segments reaches at most
+98,304, so the entries cannot overflow.
+
+Noncoherent accumulation
+------------------------
+
+Combining short coherent blocks noncoherently limits the loss under residual
+Doppler, as in the partial correlation of "NB-PSS receiver processing and
+complexity", Section 2.1. After the last segment of each coherent block, for
+each lane L and PRN p, the unit reads the coherent sum (I, Q) and forms m as
+follows:
+
+* a = abs(I) and b = abs(Q),
+* m = max(a, b) + (min(a, b) >> 1),
+* m = min(m >> ``NC_SHIFT``, 65535).
+
+The cell index is (pass number) x ``LANES`` + L. In the first coherent block
+of a pass (segments 0 to K - 1) the cell becomes m, and in each later block
+it becomes min(cell + m, 65535). Each cell belongs to one pass, so no cell
+carries a value from an earlier dwell or from power-up. These reads use the
+coherent memories' read port in the sample cycles of the following segment,
+outside the dump cycles.
+
+Peaks and sums
+--------------
+
+The peak lists and sums are cleared when a dwell starts. A cell is final
+after the last coherent block of its pass. Each final cell is offered to its
+PRN's list of four (value, cell) entries, which is sorted by value in
+descending order. A cell enters only if its value is strictly greater than an
+entry's value or the list has an empty entry. Cells are offered in increasing
+cell order, so of equal values the lower cell index ranks first. The 26-bit
+sum of each PRN adds all final cell values, and 1,024 x 65,535 fits in 26
+bits.
+
+Completion and results
+----------------------
+
+``DWELL_BUSY`` is set by the accepted start and falls when the last cell of
+the dwell is final. ``RESULTS_PENDING`` rises and ``DWELL_DONE`` is raised no
+later than ``DWELL_BUSY`` falls, so no start can find both status bits clear
+before the results are sent. The 21 result records then leave on the result
+stream. When the last record is accepted, ``RESULTS_PENDING`` falls and
+``RESULTS_SENT`` is raised.
+
+The dwell's ECC counts are the numbers of snapshot words read by its replay
+with a single or a double error, one count per word read, so a faulty word
+counts once per pass.
+
+Pipeline and fixed latencies
+============================
+
+The sequencer's slots travel down the pipeline one per ``clk_core`` cycle.
+Samples, group indices and dump controls pass through the same number of
+register stages, so the lanes see a segment's 256 samples followed by its
+``LANES`` dump slots. A dump slot carries the stall cycle k and flags for the
+clearing stall, the first and last segment of a coherent block, the last
+segment of the pass and the last segment of the dwell, with the pass number.
+
+Lane k is dumped and cleared in the same cycle, when ``dmp_valid`` is high
+and ``dmp_lane`` equals k. Group register g holds lanes 4g to 4g + 3. Even
+groups form the north chain and odd groups the south chain, with groups 0
+and 1 nearest the combiner. Each group register either loads its own lane in
+that lane's stall cycle or takes the word from the next group outwards. A
+2:1 multiplexer between the two chain heads feeds the combiner input
+register.
+
+Edge 0 is the ``clk_core`` edge that adds a segment's last sample into its
+partial sum. The following table gives the later edges for lane 0, which the
+RTL checks with assertions.
+
+====  ========================================================================
+Edge  Action for lane 0
+====  ========================================================================
+0     Last sample added. The loop holds group decode, a 16:1 read multiplexer,
+      a 12-bit add and the write select.
+1     Group register holds lane 0's 384 bits, and lane 0 is cleared.
+2     Combiner input register.
+3     First combiner stage. Coherent read of entry 0 issued.
+4     Second combiner stage. Coherent read data of entry 0 valid.
+5     Coherent add register.
+6     Coherent write of entry 0. The limit is edge 7.
+====  ========================================================================
+
+Lane k moves one group per cycle towards the combiner. It reaches the
+combiner input register at edge 2 + k + (k div 8) and is written into its
+coherent entry at edge 6 + k + (k div 8), which is edge 27 for the last lane
+of 20. The first sample of the next segment is added at edge ``LANES`` + 1. A
+coherent read and a coherent write do not address the same entry in one cycle.
+
+Memories
+========
+
+The block holds ten macros on ``clk_core``, each behind its wrapper inside
+the unit that owns it. Read data is registered in the macro and is valid
+after the edge that samples the enable and address. The memories are listed
+in the following table.
+
+============  =====================  ====================  ====================
+Instances     Kit macro              Wrapper               Contents
+============  =====================  ====================  ====================
+SNAP0, SNAP1  ``fakeram7_2048x39``   ``acq_sram_2048x39``  Snapshot, eight
+                                                           samples and SECDED
+                                                           bits per word.
+REP0, REP1    ``fakeram_256x64``     ``acq_sram_256x64``   Replica code, 4,096
+                                                           chips of four PRNs.
+COH0 to COH3  ``fakeregfile_32x46``  ``acq_rf_32x46``      Coherent sums of one
+                                                           PRN, entry L for
+                                                           lane L.
+NC0, NC1      ``fakeram_256x128``    ``acq_sram_256x128``  Noncoherent cells.
+============  =====================  ====================  ====================
+
+The word layouts are as follows.
+
+* Snapshot word a (0 to 2,047) holds samples 8a to 8a + 7. Sample 8a + k is
+  nibble k at bits [4k+3:4k], and a sample nibble holds ``fe_i`` in bits
+  [3:2] and ``fe_q`` in bits [1:0]. Bits [37:32] hold check bits c0 to c5,
+  and bit 38 holds c6.
+* Replica word w (0 to 255): bit 4j + p is chip 16w + j of PRN p, for j = 0
+  to 15 and p = 0 to 3. Chip bit 0 means +1 and chip bit 1 means -1.
+* Coherent entry: bits [22:0] hold I and bits [45:23] hold Q.
+* Noncoherent word a (address = cell >> 2): NC0 holds PRNs 0 and 1, NC1
+  PRNs 2 and 3. Cell 4a + j of PRN 2n + q sits in NCn at bits
+  [32j+16q+15:32j+16q]. ``LANES`` is a multiple of four, so each word belongs
+  to one pass and is updated by a whole-word read-modify-write.
+
+The SECDED code is a (39,32) Hamming code with overall parity. Codeword
+positions run from 1 to 38. Check bits sit at positions 1, 2, 4, 8, 16 and
+32, and data bits d0 to d31 fill the other positions in ascending order (d0
+at 3, d1 at 5, d2 at 6, d3 at 7, d4 at 9, up to d31 at 38). Check bit c_k (k
+= 0 to 5) is the XOR of the data bits whose position has bit k set, and c6 is
+the XOR of d0 to d31 and c0 to c5. On a read, s is the read c0 to c5 XOR the
+recomputed c0 to c5, and p is the XOR of all 39 read bits. The outcomes are
+given in the following table.
+
+===================================  =========================================
+Syndrome                             Outcome
+===================================  =========================================
+s = 0, p = 0                         No error.
+p = 1, s = 0                         Single error in c6. Counted as corrected.
+p = 1, s a power of two              Single error in a check bit. Counted as
+                                     corrected.
+p = 1, s a data position (up to 38)  The data bit at position s is flipped.
+                                     Counted as corrected.
+p = 1, s greater than 38             Double error. Data used as read.
+p = 0, s not 0                       Double error. Data used as read.
+===================================  =========================================
+
+Only replay reads are decoded and counted. Test reads are not decoded.
+
+Capture
+=======
+
+On the ``clk_fe`` side a sample register takes ``fe_valid``, ``fe_i`` and
+``fe_q`` on each rising ``clk_fe`` edge. The capture run level from the core
+is synchronized (run_fe), and an acknowledge register follows run_fe and is
+reported back to the core. A sample is written into the FIFO when run_fe and
+the registered ``fe_valid`` are both high. The FIFO has eight entries of
+4 bits in ``clk_fe`` flip-flops, with a 4-bit binary and Gray write pointer.
+When the FIFO is full the sample is dropped and a sticky overrun flag is set.
+The flag clears when run_fe rises, that is while run_fe is high and the
+acknowledge still low.
+
+On the ``clk_core`` side the capture state machine has three states, given in
+the following table. The sample counter is on this side.
+
+=====  ========================================================================
+State  Behaviour
+=====  ========================================================================
+IDLE   Run level low. FIFO entries are left in place.
+FLUSH  Entered by an accepted capture start to snapshot t, which clears
+       SNAPt_VALID. Run level low. FIFO entries are read and discarded while
+       the FIFO is not empty. The state moves to RUN after four consecutive
+       cycles in which the synchronized acknowledge is low and the FIFO is
+       empty.
+RUN    Run level high. Each FIFO entry read is the next sample. The packer
+       writes snapshot t at address count >> 3 once eight samples are
+       collected. After 16,384 samples the run level falls, SNAPt_VALID is set,
+       ``CAPTURE_DONE`` is raised and the state returns to IDLE.
+=====  ========================================================================
+
+A capture stop moves FLUSH or RUN to IDLE with the run level low and
+SNAPt_VALID clear. Entries written after a capture ends are discarded by the
+next FLUSH. Because FLUSH waits for the acknowledge to fall, the ``clk_fe``
+side sees the run level low before a new capture raises it, and each sample
+of the new capture was written after that rise. A capture started while
+``clk_fe`` is stopped stays in FLUSH until ``clk_fe`` runs.
+
+Each snapshot word written, by capture or by test access, passes through
+error injection after the SECDED encode. Bit A of the 39-bit word is flipped
+when enable A is set and bit B when enable B is set, as held in
+``ERR_INJECT`` when the word is written. A position above 38 flips no bit.
+
+Clocks and resets
+=================
+
+The block has three clocks, given in the following table. In the shift mode
+all three run at 10.0 ns.
+
+============  =========  ====================================================
+Clock         Period     Source
+============  =========  ====================================================
+``clk_core``  1.000 ns   Core clock for the datapath and the memories.
+``clk_cfg``   2.000 ns   Divided from ``clk_core`` by the chip's clock unit.
+                         Its rising edges coincide with every other
+                         ``clk_core`` rising edge.
+``clk_fe``    61.095 ns  16.368 MHz from the front end, asynchronous to both.
+============  =========  ====================================================
+
+Reset synchronization
+---------------------
+
+``rst_n`` is active low and asynchronous at the port. It reaches one
+``acq_reset_sync`` per clock domain, two flip-flops without reset in which
+stage0 takes ``rst_n`` and stage1 takes stage0. The domain's reset is the
+inverse of stage1. All other registers use their domain's reset
+synchronously, and no register has an asynchronous reset pin. The path from
+``rst_n`` to each first stage is bounded to 1.0 ns.
+
+``rst_n`` must stay low for at least 6 ns (three ``clk_cfg`` periods) with
+``clk_core`` and ``clk_cfg`` running. ``clk_core`` and ``clk_cfg`` therefore
+always reset together. A shorter pulse is outside this specification.
+
+Release order
+-------------
+
+After ``rst_n`` rises, ``clk_core`` logic runs its first normal cycle on the
+third or fourth ``clk_core`` edge, and ``clk_cfg`` logic on the third or
+fourth ``clk_cfg`` edge, which is no earlier than the fifth ``clk_core``
+edge. The core thus leaves reset first. ``acq_regs`` keeps both of its sides
+in reset until both domains have left reset and raises no AXI4-Lite READY
+before then, so no request depends on this order. ``clk_fe`` logic leaves
+reset on its third or fourth edge, or not at all when it missed the pulse,
+and nothing waits for it.
+
+State after reset
+-----------------
+
+A reset of ``clk_core`` and ``clk_cfg`` stops any dwell, capture or result
+transfer. Registers take the reset values of the interface document, the
+capture state machine is in IDLE with the run level low, and both
+SNAPn_VALID bits are clear. The lane sums load zero, since the lane clock
+gates are enabled in reset. Memory contents are kept. A snapshot written
+before the reset can still be replayed, and old coherent and noncoherent
+contents do not reach a result because the first write of each block and
+cell overwrites them. A record on the result stream at the time of the reset
+is dropped without its handshake.
+
+Reset of one domain alone
+-------------------------
+
+Only the ``clk_fe`` domain can miss a reset. A pulse of the minimum width
+resets ``clk_core`` and ``clk_cfg`` but reaches the ``clk_fe`` side only when
+it spans a ``clk_fe`` edge with ``clk_fe`` running. A pulse shorter than one
+``clk_fe`` period (61.095 ns) may miss that side, and a stopped ``clk_fe``
+always does.
+
+This is harmless by design. The ``clk_fe`` side holds only the sample
+register, the run synchronizer and acknowledge, the overrun flag, the FIFO
+entries, the write pointer and the read pointer's synchronizers. The core
+drains the FIFO in FLUSH before every capture, so any write pointer value
+left by the missed reset is consistent.
+Until the ``clk_fe`` side sees the run level low, ``STATUS.FE_RUNNING`` and
+``STATUS.OVERRUN`` show the state it kept.
+
+Ports during reset
+------------------
+
+No port accepts a transfer while the logic behind it is in reset, as follows.
+
+* AXI4-Lite: no READY is raised, and ``s_axi_bvalid`` and ``s_axi_rvalid``
+  stay low, while ``clk_cfg`` or ``clk_core`` logic is in reset. A request
+  presented in the first ``clk_cfg`` cycle after both have left reset is
+  handled normally.
+* Result stream: ``res_valid`` stays low while ``clk_core`` logic is in
+  reset.
+* Front end: no sample is written into the FIFO while ``clk_fe`` logic is in
+  reset.
+* ``irq`` is low in reset.
+
+Clock-domain crossings
+======================
+
+Paths between ``clk_cfg`` and ``clk_core`` are synchronous single-cycle
+(1.0 ns) paths. They are timed, not cut. Events in both directions are
+toggles, that is levels that change once per event. The receiving side keeps
+a registered copy and acts in the cycle in which the two differ. Data that
+goes with an event is held from its toggle until the next event. The events
+are listed in the following table.
+
+================  ===========  ==============================================
+Event             Direction    Data held with it
+================  ===========  ==============================================
+Request           cfg to core  Kind, address and write data of an access that
+                               needs the core.
+Answer            core to cfg  Error flag and read data.
+Interrupt events  core to cfg  None. One toggle per interrupt source.
+================  ===========  ==============================================
+
+``acq_regs`` holds one request at a time. Its ``clk_core`` side accepts or
+refuses the request against the core's state in the same cycle that it
+issues the action, and then answers. Status levels and configuration
+registers cross as levels on the same timed paths. Since events are toggles,
+two events in consecutive ``clk_cfg`` cycles are not merged.
+
+The ``clk_fe`` crossings are listed in the following table. Each path to or
+from ``clk_fe`` is bounded by a maximum delay of one ``clk_core`` period
+(1.0 ns) with clock latency ignored, and none is a false path.
+
+=================================  ===================  ======================
+Signal                             Direction            Synchronizer
+=================================  ===================  ======================
+FIFO write pointer (Gray, 4 bits)  fe to core           ``acq_sync`` per bit.
+FIFO read pointer (Gray, 4 bits)   core to fe           ``acq_sync`` per bit,
+                                                        for the full test.
+Capture run level                  core to fe           ``acq_sync``.
+Run acknowledge                    fe to core           ``acq_sync``.
+Overrun flag                       fe to core           ``acq_sync``.
+FIFO entries (8 x 4 bits)          fe to core           None. An entry is read
+                                                        only after the
+                                                        synchronized write
+                                                        pointer shows it
+                                                        written.
+``rst_n``                          port to each domain  ``acq_reset_sync``.
+=================================  ===================  ======================
+
+Clock gating
+============
+
+Clock gates are instances of ``acq_clock_gate``, which wraps the kit's
+``ICGx1_ASAP7_75t_R``, and take ``scan_en`` on their test-enable pin. Each
+lane has one gate per partial sum, enabled by (group decode AND sample
+valid) OR (this lane's clear) OR reset, and a clear or reset loads zero. The
+coherent, noncoherent and peak-list datapath registers are gated while idle.
+The enable of each gate includes the domain's reset, unless its registers
+need no reset. Valid bits and state registers stay on ungated clocks.
+
+Scan
+====
+
+The design is full scan with chains of at most 400 flops. No chain mixes
+clock domains, and no chain ends on the first stage of a synchronizer.
+``SCAN_CHAINS`` is the sum over the three domains of ceil(flops / 400), plus
+one chain of room in ``clk_core``. It is set after the first synthesis at the
+chosen ``LANES`` and fixed at RTL freeze.
+
+The scan ports stand in the RTL, with ``scan_out`` tied low. Flops are
+replaced by scan flops after the floorplan and stitched by location after a
+first global placement, by a project script, which reports each
+chain's length and clock domain. The measured counts are entered in the
+following table.
+
+============  ===================  ===================  ===================
+Domain        Flops                Chains               Longest chain
+============  ===================  ===================  ===================
+``clk_core``  pending measurement  pending measurement  pending measurement
+``clk_cfg``   pending measurement  pending measurement  pending measurement
+``clk_fe``    pending measurement  pending measurement  pending measurement
+Total         pending measurement  pending measurement  pending measurement
+============  ===================  ===================  ===================
+
+Floorplan
+=========
+
+Outline
+-------
+
+Utilization is the synthesized standard-cell area, with flops counted at
+their scan size, over the core area less the macros' area. It is 56% at the
+start of placement. The core is a rectangle twice as high as it is wide,
+since the 166.6 um snapshot memories run north to south. With macro area A_m
+and cell area A_c, the core area is A_m + A_c / 0.56 and the width is the
+square root of half of it. The sides are rounded up to whole sites
+(0.054 um) and rows (0.270 um).
+
+The macro area is 11,396 um2, from two 20.33 x 166.6 um snapshot memories,
+two 16.72 x 42.0 um replica memories, two 16.72 x 84.0 um noncoherent
+memories and four 6.08 x 16.8 um coherent memories. An estimated 7,600 um2
+of cells gives a core of about 112 x 224 um. The floorplan script computes
+the outline from the synthesis at the chosen ``LANES``, and the outline is
+fixed at RTL freeze. The result is entered in the following table.
+
+===============================  ===================
+Quantity                         Value
+===============================  ===================
+Chosen ``LANES``                 pending measurement
+Cell area with scan flops (um2)  pending measurement
+Core, width x height (um)        pending measurement
+Die, width x height (um)         pending measurement
+Run                              pending measurement
+===============================  ===================
+
+Regions
+-------
+
+Data flows from west to east through the regions given in the following
+table.
+
+==========  ===================================================================
+Region      Contents
+==========  ===================================================================
+West        SNAP0 flush on the west edge with its pins facing east, and SNAP1
+            facing it across a 10 to 12 um channel that holds the capture
+            writer and the replay reader.
+North-west  Above the snapshot memories. The ``clk_fe`` logic and FIFO in the
+            corner beside the front-end pins, REP0, REP1 and the code unit.
+Middle      Lanes and spine over the full core height. Two columns of
+            ``LANES``/2 lanes, one on each side of the spine. The spine holds
+            the dump chains and, at mid-height, the combiner, with COH0 to COH3
+            beside the combiner output and off the chains' path. Each group of
+            four lanes (two rows of both columns) has its group register in the
+            spine beside it. NCO0 and NCO1 sit at the north end of the spine.
+East        NC0 and NC1 flush on the east edge with their pins facing west, and
+            beside them the noncoherent unit, the peaks and the result stream.
+            The AXI4-Lite registers are in the north-east corner above NC0 and
+            NC1.
+==========  ===================================================================
+
+The sample and group-index buses reach all lanes through the same number of
+register stages. Macros keep the kit's orientation families (R0, MX, MY,
+R180). Their obstructions cover M1 to M4, so M5 to M7 may cross them. The
+floorplan script reports the starting density of each region, and no region
+starts above 65%.
+
+The front-end pins are on the west edge near the north-west corner. The
+AXI4-Lite pins and ``irq`` are on the north edge towards the east, with
+``clk_core``, ``clk_cfg`` and ``rst_n`` at the middle of that edge. The
+result stream is on the east edge and the scan ports are on the south edge.
+
+Power and clock distribution
+----------------------------
+
+M1 and M2 carry the rails, light M5 and M6 straps connect them and the
+macros' M4 pins, and the main mesh is on M8 and M9. Signals use M1 to M7
+only. Static IR drop is judged with the chip's flip-chip bumps as the only
+sources, one VDD and one VSS bump on a 50 um pitch each, each a 16 um pad on
+the M9 straps. The block is one level, so the whole limit of 3% per rail
+applies to it. The memory loads are 4 mW per 2048x39, 2.5 mW per 256x64,
+4 mW per 256x128 and 1 mW per 32x46.
+
+``clk_core`` and ``clk_cfg`` enter at the middle of the north edge.
+``clk_core`` runs as a trunk on M6 and M7 with a non-default rule down the
+spine, and its insertion delay matches that of ``clk_cfg`` within 20 ps.
+Memory clock pins hang on the register tree. ``clk_fe`` is a small tree in
+the north-west corner.
+
+Size
+====
+
+The size is the count of standard-cell instances in the synthesized netlist,
+and the requirement is about 50,000. ``LANES`` is set to 12, 16 or 20,
+whichever comes nearest 50,000 after trial synthesis, and the estimate is
+then corrected, not the design. A step of four lanes moves about 7,500
+cells. The estimate is given in the following table.
+
+=================================================  ========  ========  ========
+Part (estimated cells)                             12 lanes  16 lanes  20 lanes
+=================================================  ========  ========  ========
+Lanes (sum flops, read multiplexer, adder, gates)  16,500    22,000    27,500
+Dump chains and combiner                           8,000     9,000     10,000
+Code unit (lane phases, replica word cache)        3,000     4,000     5,000
+Capture, replay, SECDED, sequencer                 3,500     3,500     3,500
+NCOs                                               1,000     1,000     1,000
+Coherent, noncoherent, peaks, result stream        5,000     5,000     5,000
+AXI4-Lite, registers, test access                  3,500     3,500     3,500
+Total                                              40,500    48,000    55,500
+Flops                                              9,100     11,000    12,900
+=================================================  ========  ========  ========
+
+The measured counts at each ``LANES`` tried are entered in the following
+table.
+
+==========  ===================  ===================  ===================
+Quantity    12 lanes             16 lanes             20 lanes
+==========  ===================  ===================  ===================
+Cells       pending measurement  pending measurement  pending measurement
+Flops       pending measurement  pending measurement  pending measurement
+Area (um2)  pending measurement  pending measurement  pending measurement
+Run         pending measurement  pending measurement  pending measurement
+==========  ===================  ===================  ===================
+
+Timing budgets
+==============
+
+The functional mode ``func`` has the three clocks above, and the shift mode
+``shift`` runs all three at 10.0 ns. Setup is closed at the SS corner
+(0.63 V, 100 C) with maximum RC, and hold at the FF corner with minimum RC and
+at SS. Setup uncertainty is 30 ps and hold uncertainty 10 ps. Cells and nets
+are derated by 5% early and late, and the memories by 10% because the kit's
+memory Liberty is a typical view. The derated memory clock-to-output is
+0.24 ns and the derated setup time of memory inputs 0.055 ns.
+
+The port budgets are given in the following table as the external delay
+against the clock named. The AXI4-Lite ports and ``irq`` are timed against
+the divided clock ``clk_cfg`` at the boundary. Output ports are driven from
+registers, through at most a gate with the domain's reset.
+
+====================  =====  =====================  ========  =======
+Ports                 Mode   Clock                  External  Inside
+====================  =====  =====================  ========  =======
+``fe_*``              func   ``clk_fe`` at the pin  24 ns     37.1 ns
+``s_axi_*``, ``irq``  func   ``clk_cfg``            0.9 ns    1.1 ns
+``res_*``             func   ``clk_core``           0.45 ns   0.55 ns
+``scan_*``            func   ``clk_core``           0.45 ns   0.55 ns
+All ports             shift  each clock             4.0 ns    6.0 ns
+====================  =====  =====================  ========  =======
+
+The internal budgets are given in the following table, as the period less
+the 30 ps setup uncertainty and before derates.
+
+============================  =========  =====================================
+Path                          Available  Content
+============================  =========  =====================================
+Lane loop                     0.97 ns    Group decode, 16:1 read multiplexer,
+                                         12-bit add and write select, from sum
+                                         register to sum register.
+Memory output                 0.73 ns    Logic behind a memory read, after the
+                                         derated 0.24 ns clock-to-output.
+Dump chain hop                0.97 ns    One 384-bit bus across one group of
+                                         lanes.
+``clk_cfg`` and ``clk_core``  0.97 ns    One ``clk_core`` period in the worst
+                                         phase, in both directions.
+``clk_fe`` and ``rst_n``      1.0 ns     Maximum delay with clock latency
+                                         ignored.
+============================  =========  =====================================
+
+Placed timing at SS, with scan flops, clock gates, derates and uncertainty,
+is brought within 5% of the period by RTL changes before the flow is tuned.
+The measured slack of each path is pending measurement. RVT and LVT cells are
+used without limit, and SLVT cells make up at most 25% of cells, as counted
+by a project script. The dont-use list gives a reason for each entry
+and names none of the cells that the kit update bans.
+
+Kit update
+==========
+
+A late kit release is taken by ECO after the frozen database signs off. A
+build-time script makes a modified copy of the kit under ``build/`` and
+leaves the installed kit unchanged. The release makes two changes:
+
+* It bans the xp33 strength of the four-input AOI and OAI cells AOI22,
+  AOI31, OAI22, OAI31, A2O1A1I and O2A1O1I in the R, L and SL flavours.
+* It raises wire capacitance by 10% on M1 to M3 and by 6% on M4 to M7, in
+  placement RC and extraction alike.
+
+The frozen design is closed on the stock kit with no ban. The ECO starts from
+the frozen routed database, replaces each banned instance, repairs timing
+under the new RC and reroutes incrementally. It must leave no banned
+instance, meet all targets under the new RC, be equivalent to the frozen
+netlist and change at most 8% of the instances.
+
+The lane read multiplexers and the dump group registers map readily to small
+four-input AOI cells. The banned count is therefore measured on the
+synthesized netlist before RTL freeze and held to about 5% of cells through
+the multiplexer structure in RTL and synthesis, which leaves room within the
+8% for timing repair. The frozen design also keeps placement room and setup
+margin on the lane loops and the dump bus, where the capacitance rise lands
+hardest. The banned count is pending measurement.
+
+Changes from the architecture plan
+==================================
+
+The reviewed architecture plan is refined by the changes in the following
+table, each with its reason.
+
+================  =============================================================
+Topic             Change and reason
+================  =============================================================
+Sample counter    Moved from ``clk_fe`` to ``clk_core``, so that a capture stop
+                  and restart cannot leave the two sides counting different
+                  samples.
+Capture start     The run level is acknowledged back to the core, and RUN
+                  begins only after FLUSH has seen the acknowledge low and the
+                  FIFO empty. Without this a quick stop and restart is
+                  invisible to ``clk_fe``, and stale entries can enter the new
+                  snapshot.
+Memory selection  ``DWELL_START`` names the snapshot and the replica bank, and
+                  a capture names its target. The plan had no rule for which
+                  memory a dwell uses or when it is free, and the access rules
+                  now refuse only the memory in use.
+Events            Events between ``clk_cfg`` and ``clk_core`` are toggles
+                  instead of two-cycle pulses, because pulses from consecutive
+                  ``clk_cfg`` cycles merge into one level on which the core
+                  acts once.
+Dwell start       A start is refused with SLVERR while a dwell is busy or its
+                  results are pending, instead of being held. A held start
+                  could run later with the next dwell's code and settings.
+Code phase        Each lane tracks a separate code phase, with a replica word
+                  cache in the code unit. One replica read gives one word of 16
+                  chips per cycle, while the lanes can sit in several words and
+                  on both sides of the code's wrap point.
+NCO phase         Each NCO phase restarts at 0 at the first sample of every
+                  pass, so that a pass gives the same result whatever passes
+                  came before it.
+Wipe-off          The fixed table of section 3.3 gives outputs in -6 to 6. It
+                  makes the result exact to the bit and keeps the components in
+                  4 bits.
+Combiner          The sign rule is fixed, with chip bit 0 meaning +1 and group
+                  bit p set meaning subtract for PRN p, because the reference
+                  grouping leaves the bit convention open.
+Peak ties         Equal values rank by the lower cell index, so that the
+                  records are reproducible.
+Overrun           The overrun count became a sticky flag, cleared when a
+                  capture starts. The core drains the FIFO far faster than
+                  ``clk_fe`` fills it, so any overrun marks a faulty capture.
+Error injection   ``ERR_INJECT`` flips chosen bits of each snapshot word
+                  written, because the SECDED correction and its counts cannot
+                  be tested otherwise.
+Test access       Access to a memory is refused only while that memory is in
+                  use, so software can load the other snapshot or replica bank
+                  during a dwell.
+================  =============================================================

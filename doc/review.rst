@@ -1,0 +1,84 @@
+=============================
+Dawson-ACQ review findings
+=============================
+
+.. sectnum::
+
+Status of the findings
+======================
+
+Each finding of the design review of the architecture plan is tracked in the
+following table until the test or run that shows its fix has passed. A row
+stays open until then, and a closed row names the run that closed it. The
+fixes are specified in "Dawson-ACQ design specification" and "Dawson-ACQ
+interface".
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 22 32 30 10
+
+   * - ID
+     - Failing case
+     - Fix as built
+     - Test or run
+     - Status
+   * - DR-1
+     - Lane sums, clocked only through the group decode gate, were never
+       cleared, kept adding in the stall and missed reset.
+     - Each sum's gate is enabled by (group decode AND sample valid) OR
+       (lane clear) OR reset, and a clear or reset loads zero. A lane is
+       cleared at its dump and in the clearing stall that starts every
+       dwell.
+     - ``test=reset``, from random and all-ones start states and with a
+       reset in mid-dwell, on RTL and netlist. The RTL assertion that no sum
+       changes in a stall cycle except by its lane's clear, in every bench
+       run.
+     - open
+   * - DR-2
+     - A dwell's first read-modify-write added to a cell's old or power-up
+       value.
+     - The first coherent block of each pass writes the cell without the
+       add. The peak lists and sums are cleared at the start.
+     - ``test=dwell2``, two dwells on different satellites checked cell by
+       cell, also from an all-ones start state.
+     - open
+   * - DR-3
+     - The sizing rule picked 17 lanes, which the groups of four, the dual
+       pairs and the four-cell words cannot take.
+     - ``LANES`` is limited to 12, 16 and 20 by an elaboration check.
+     - ``tests/lanes.sh``. Elaboration at 17 must fail, and 12 and 20 must
+       elaborate and pass a short bench run.
+     - open
+   * - DR-4
+     - 32 chains of 400 flops cannot hold about 12,900 flops at 20 lanes.
+     - ``SCAN_CHAINS`` is the sum over the domains of ceil(flops / 400)
+       plus one, fixed at RTL freeze.
+     - The scan stitching report (no chain above 400 flops or across
+       domains) and the scan shift simulation through every chain.
+     - open
+   * - DR-5
+     - The next dwell rebuilt the peak list while ``res_ready`` held the
+       previous dwell's records.
+     - A start is refused with SLVERR while a dwell is busy or its results
+       are pending.
+     - ``test=backpressure``, with ``res_ready`` low for longer than a pass
+       while the next start is written, and every record of both dwells
+       checked.
+     - open
+   * - DR-6
+     - The lane column under a full-width north strip started at 70 to 73%
+       in a block whose average is 56%.
+     - Lanes and spine run the full core height, the replica memories and
+       code unit sit above the snapshot memories, and the AXI4-Lite
+       registers in the north-east corner. No region starts above 65%.
+     - The floorplan's region density report at the first placement.
+     - open
+   * - DR-7
+     - A central dump multiplexer put 768 wires through each cut of the
+       spine.
+     - Two chains of group registers carry one 384-bit bus each per cut,
+       and the coherent memories sit beside the combiner, off the chains.
+     - The global-route congestion map of the spine at the first
+       placement, and the lane 0 latency assertion (coherent write by edge
+       7) in every bench run.
+     - open
