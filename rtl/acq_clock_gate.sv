@@ -1,0 +1,19 @@
+// =============================================================================
+// acq_clock_gate.sv - Clock gate wrapper around the library cell
+// =============================================================================
+
+module acq_clock_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic test_enable,
+  output logic gclk
+);
+
+  ICGx1_ASAP7_75t_R u_cell (
+    .CLK  (clk),
+    .ENA  (enable),
+    .SE   (test_enable),
+    .GCLK (gclk)
+  );
+
+endmodule
