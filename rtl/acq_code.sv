@@ -485,8 +485,19 @@ module acq_code
         end
       end
 
+      // lead_fraction < fraction is the carry out of fraction + ~lead_fraction.
+      // The path has time to spare, so the carry ripples through kept majority
+      // gates, which keeps the compare out of the cells that the kit update bans.
+      (* keep *) logic [20:1] carry;
+
+      assign carry[1] = fraction[0] && !lead_fraction[0];
+
+      for (genvar b = 1; b < 20; b++) begin : g_carry
+        assign carry[b+1] = (fraction[b] && !lead_fraction[b]) || (fraction[b] && carry[b]) || (!lead_fraction[b] && carry[b]);
+      end
+
       always_ff @(posedge clk) begin
-        below <= lead_fraction < fraction;
+        below <= carry[20];
       end
 
       // Entries beyond the lane's reach repeat its last one
@@ -496,8 +507,37 @@ module acq_code
 
       assign distance = chips + REACH_BITS'(below);
 
+      // Read in kept parts of three entries, one six-input cell per bit
+      localparam int ENTRIES = 2 ** REACH_BITS;
+      localparam int PARTS   = (ENTRIES + 2) / 3;
+
+      logic [ENTRIES-1:0] hit;
+      logic [3:0]         merged;
+
+      (* keep *) logic [3:0] part [PARTS];
+
+      for (genvar index = 0; index < ENTRIES; index++) begin : g_hit
+        assign hit[index] = distance == REACH_BITS'(index);
+      end
+
+      for (genvar p = 0; p < PARTS; p++) begin : g_part
+        always_comb begin
+          part[p] = '0;
+          for (int index = 3 * p; index < 3 * p + 3 && index < ENTRIES; index++) begin
+            part[p] = part[p] | (reach[index] & {4{hit[index]}});
+          end
+        end
+      end
+
+      always_comb begin
+        merged = '0;
+        for (int p = 0; p < PARTS; p++) begin
+          merged = merged | part[p];
+        end
+      end
+
       always_ff @(posedge clk) begin
-        group <= reach[distance];
+        group <= merged;
       end
     end
 

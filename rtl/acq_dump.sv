@@ -65,6 +65,7 @@ module acq_dump #(
     logic [TAG-1:0]  beyond_tag;
     logic [WORD-1:0] beyond_sums;
     logic [WORD-1:0] lane_word;
+    logic [3:0]      lane_hit;
     logic            enable;
     logic            group_clock;
     logic            valid;
@@ -83,7 +84,23 @@ module acq_dump #(
       assign beyond_sums  = '0;
     end
 
-    assign lane_word = lane_sums[WORD*(4*g + 32'(dmp_lane[1:0])) +: WORD];
+    // The first three lanes form one kept part, held inverted, so that a bit
+    // of the word is one six-input and one five-input cell and never one of
+    // the four-input AOI and OAI cells that the kit update bans.
+    (* keep *) logic [WORD-1:0] lower_inverted;
+
+    for (genvar k = 0; k < 4; k++) begin : g_lane_hit
+      assign lane_hit[k] = own_load && (dmp_lane[1:0] == 2'(k));
+    end
+
+    always_comb begin
+      lower_inverted = '1;
+      for (int k = 0; k < 3; k++) begin
+        lower_inverted = lower_inverted & ~(lane_sums[WORD*(4*g + k) +: WORD] & {WORD{lane_hit[k]}});
+      end
+    end
+
+    assign lane_word = ~lower_inverted | (lane_sums[WORD*(4*g + 3) +: WORD] & {WORD{lane_hit[3]}});
     assign enable    = own_load || beyond_valid;
 
     acq_clock_gate u_gate (
@@ -103,12 +120,14 @@ module acq_dump #(
 
     always_ff @(posedge group_clock) begin
       if (own_load) begin
-        tag  <= dump_tag;
-        word <= lane_word;
+        tag <= dump_tag;
       end else begin
-        tag  <= beyond_tag;
-        word <= beyond_sums;
+        tag <= beyond_tag;
       end
+    end
+
+    always_ff @(posedge group_clock) begin
+      word <= lane_word | (beyond_sums & {WORD{!own_load}});
     end
 
     assign group_valid[g] = valid;
@@ -126,6 +145,12 @@ module acq_dump #(
   logic            head_valid;
   logic            comb_clock;
   logic [TAG-1:0]  comb_tag;
+
+  // The south head is kept as an inverted term, so that a bit takes two small
+  // cells in place of one four-input OAI cell that the kit update bans
+  (* keep *) logic [WORD-1:0] south_inverted;
+
+  assign south_inverted = ~(group_sums[1] & {WORD{!group_valid[0]}});
 
   assign head_valid = group_valid[0] || group_valid[1];
 
@@ -146,12 +171,14 @@ module acq_dump #(
 
   always_ff @(posedge comb_clock) begin
     if (group_valid[0]) begin
-      comb_tag  <= group_tag[0];
-      comb_sums <= group_sums[0];
+      comb_tag <= group_tag[0];
     end else begin
-      comb_tag  <= group_tag[1];
-      comb_sums <= group_sums[1];
+      comb_tag <= group_tag[1];
     end
+  end
+
+  always_ff @(posedge comb_clock) begin
+    comb_sums <= (group_sums[0] & {WORD{group_valid[0]}}) | ~south_inverted;
   end
 
   assign comb_lane  = comb_tag[TAG_LANE +: 5];

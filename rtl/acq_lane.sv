@@ -29,6 +29,7 @@ module acq_lane #(
 
   localparam int GROUPS = 16;
   localparam int WIDTH  = 12;
+  localparam int PARTS  = (GROUPS + 2) / 3;
 
   // ---------------------------------------------------------------------------
   // Sample select
@@ -59,12 +60,39 @@ module acq_lane #(
   logic signed [WIDTH-1:0] selected_q;
   logic signed [WIDTH-1:0] next_i;
   logic signed [WIDTH-1:0] next_q;
+  logic [GROUPS-1:0]       hit;
+  logic [2*WIDTH-1:0]      merged;
+
+  // Each part of three sums is kept as a net, so that synthesis builds a bit
+  // of it as one six-input AND-OR cell. Merged freely, the read falls into the
+  // four-input AOI and OAI cells that the kit update bans.
+  (* keep *) logic [2*WIDTH-1:0] part [PARTS];
 
   assign clear     = dmp_valid && (dmp_lane == 5'(LANE));
   assign load_zero = clear || rst;
 
-  assign selected_i = stored_i[group];
-  assign selected_q = stored_q[group];
+  for (genvar g = 0; g < GROUPS; g++) begin : g_hit
+    assign hit[g] = group == 4'(g);
+  end
+
+  for (genvar p = 0; p < PARTS; p++) begin : g_part
+    always_comb begin
+      part[p] = '0;
+      for (int g = 3 * p; g < 3 * p + 3 && g < GROUPS; g++) begin
+        part[p] = part[p] | ({stored_q[g], stored_i[g]} & {(2*WIDTH){hit[g]}});
+      end
+    end
+  end
+
+  always_comb begin
+    merged = '0;
+    for (int p = 0; p < PARTS; p++) begin
+      merged = merged | part[p];
+    end
+  end
+
+  assign selected_i = merged[WIDTH-1:0];
+  assign selected_q = merged[2*WIDTH-1:WIDTH];
 
   assign next_i = load_zero ? '0 : selected_i + {{(WIDTH-4){sample_i[3]}}, sample_i};
   assign next_q = load_zero ? '0 : selected_q + {{(WIDTH-4){sample_q[3]}}, sample_q};

@@ -41,6 +41,7 @@ module acq_peaks #(
   localparam int         CELL        = 16;
   localparam int         SUM         = 26;
   localparam int         RECORDS     = 21;
+  localparam int         ENTRY       = 10 + CELL;
   localparam logic [3:0] KIND_HEADER = 4'h1;
   localparam logic [3:0] KIND_PEAK   = 4'h2;
   localparam logic [3:0] KIND_SUM    = 4'h3;
@@ -153,12 +154,39 @@ module acq_peaks #(
   logic [3:0]  peak_number;
   logic [1:0]  sum_prn;
 
+  logic [15:0]      entry_hit;
+  logic [ENTRY-1:0] entry_read;
+
+  // The sixteen list entries are read in kept parts of three, one six-input
+  // cell per bit, and not in the four-input cells that the kit update bans
+  (* keep *) logic [ENTRY-1:0] entry_part [6];
+
   assign single_saturated = (ecc_single_count[15:8] != '0) ? 8'hFF : ecc_single_count[7:0];
   assign double_saturated = (ecc_double_count[15:8] != '0) ? 8'hFF : ecc_double_count[7:0];
 
   assign next_index  = dwell_complete ? 5'd0 : record_index + 5'd1;
   assign peak_number = 4'(next_index - 5'd1);
   assign sum_prn     = 2'(next_index - 5'd17);
+
+  for (genvar entry = 0; entry < 16; entry++) begin : g_entry_hit
+    assign entry_hit[entry] = peak_number == 4'(entry);
+  end
+
+  for (genvar p = 0; p < 6; p++) begin : g_entry_part
+    always_comb begin
+      entry_part[p] = '0;
+      for (int entry = 3 * p; entry < 3 * p + 3 && entry < 16; entry++) begin
+        entry_part[p] = entry_part[p] | ({entry_cell[entry / 4][entry % 4], entry_value[entry / 4][entry % 4]} & {ENTRY{entry_hit[entry]}});
+      end
+    end
+  end
+
+  always_comb begin
+    entry_read = '0;
+    for (int p = 0; p < 6; p++) begin
+      entry_read = entry_read | entry_part[p];
+    end
+  end
 
   always_comb begin
     next_record = '0;
@@ -177,8 +205,8 @@ module acq_peaks #(
       next_record[63:60] = KIND_PEAK;
       next_record[57:56] = peak_number[3:2];
       next_record[53:52] = peak_number[1:0];
-      next_record[41:32] = entry_cell[peak_number[3:2]][peak_number[1:0]];
-      next_record[15:0]  = entry_value[peak_number[3:2]][peak_number[1:0]];
+      next_record[41:32] = entry_read[ENTRY-1:CELL];
+      next_record[15:0]  = entry_read[CELL-1:0];
     end else begin
       next_record[63:60] = KIND_SUM;
       next_record[57:56] = sum_prn;
