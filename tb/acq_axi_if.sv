@@ -1,0 +1,121 @@
+// ============================================================================
+// acq_axi_if.sv: AXI4-Lite signals, interrupt and their checks
+// ============================================================================
+`timescale 1ns/1ps
+
+interface acq_axi_if (
+  input logic clk,
+  input logic rst_n
+);
+
+  // --------------------------------------------------------------------------
+  // Channels
+  // --------------------------------------------------------------------------
+  logic [15:0] awaddr;
+  logic        awvalid;
+  logic        awready;
+  logic [31:0] wdata;
+  logic [3:0]  wstrb;
+  logic        wvalid;
+  logic        wready;
+  logic [1:0]  bresp;
+  logic        bvalid;
+  logic        bready;
+  logic [15:0] araddr;
+  logic        arvalid;
+  logic        arready;
+  logic [31:0] rdata;
+  logic [1:0]  rresp;
+  logic        rvalid;
+  logic        rready;
+  logic        irq;
+
+  // --------------------------------------------------------------------------
+  // Master state shared with the checks
+  // --------------------------------------------------------------------------
+  bit      abort              = 1'b0;
+  int      writes_outstanding = 0;
+  int      reads_outstanding  = 0;
+  int      errors             = 0;
+  realtime irq_rise_time      = 0;
+
+  initial begin
+    awaddr  = '0;
+    awvalid = 1'b0;
+    wdata   = '0;
+    wstrb   = 4'h0;
+    wvalid  = 1'b0;
+    bready  = 1'b0;
+    araddr  = '0;
+    arvalid = 1'b0;
+    rready  = 1'b0;
+  end
+
+  function automatic void report_error(string message);
+    errors++;
+    $display("BENCH FAIL: [%0t] axi: %s", $realtime, message);
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Response channel rules
+  // --------------------------------------------------------------------------
+  logic        bvalid_waiting = 1'b0;
+  logic [1:0]  bresp_held;
+  logic        rvalid_waiting = 1'b0;
+  logic [1:0]  rresp_held;
+  logic [31:0] rdata_held;
+
+  // rst_n sampled low three edges ago has reached the synchronized reset by
+  // the previous edge, so no READY, response VALID or irq may be high now
+  logic [3:0] reset_history = 4'b0000;
+
+  always @(posedge clk) begin
+    if (reset_history[2]) begin
+      if (awready || wready || arready)
+        report_error("READY high while clk_cfg logic is in reset");
+      if (bvalid || rvalid)
+        report_error("response VALID high while clk_cfg logic is in reset");
+      if (irq)
+        report_error("irq high while clk_cfg logic is in reset");
+    end
+    reset_history <= {reset_history[2:0], !rst_n};
+  end
+
+  // Rising edge of irq, kept while the bench is busy elsewhere
+  logic irq_previous = 1'b0;
+
+  always @(posedge clk) begin
+    if (irq && !irq_previous)
+      irq_rise_time = $realtime;
+    irq_previous <= irq;
+  end
+
+  always @(posedge clk) begin
+    if (rst_n && !abort) begin
+      if (bvalid_waiting && !bvalid)
+        report_error("BVALID dropped before BREADY");
+      if (bvalid_waiting && bvalid && bresp !== bresp_held)
+        report_error("BRESP changed while waiting for BREADY");
+      if (rvalid_waiting && !rvalid)
+        report_error("RVALID dropped before RREADY");
+      if (rvalid_waiting && rvalid && (rresp !== rresp_held || rdata !== rdata_held))
+        report_error("RRESP or RDATA changed while waiting for RREADY");
+      if (bvalid && writes_outstanding == 0)
+        report_error("BVALID without an outstanding write");
+      if (rvalid && reads_outstanding == 0)
+        report_error("RVALID without an outstanding read");
+      if (rvalid && rready && rresp != 2'b00 && rdata != 32'h0)
+        report_error($sformatf("read data 0x%08h with error response %b", rdata, rresp));
+      if (bvalid && bready && writes_outstanding > 0)
+        writes_outstanding--;
+      if (rvalid && rready && reads_outstanding > 0)
+        reads_outstanding--;
+    end
+    bvalid_waiting <= rst_n && bvalid && !bready;
+    bresp_held     <= bresp;
+    rvalid_waiting <= rst_n && rvalid && !rready;
+    rresp_held     <= rresp;
+    rdata_held     <= rdata;
+  end
+
+endinterface

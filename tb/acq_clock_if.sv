@@ -1,0 +1,30 @@
+// ============================================================================
+// acq_clock_if.sv: core and configuration clocks, reset
+// ============================================================================
+`timescale 1ns/1ps
+
+interface acq_clock_if;
+
+  real  core_period_ns = 1.0;
+  logic clk_core;
+  logic clk_cfg;
+  logic rst_n;
+
+  // clk_cfg toggles on every rising edge of clk_core in the same process, so
+  // both clocks rise in the same time step with no delta order between them
+  initial begin
+    if (!$value$plusargs("period_ns=%f", core_period_ns))
+      core_period_ns = 1.0;
+    rst_n    = 1'b0;
+    clk_core = 1'b0;
+    clk_cfg  = 1'b0;
+    forever begin
+      #(core_period_ns / 2.0);
+      clk_core = 1'b1;
+      clk_cfg  = ~clk_cfg;
+      #(core_period_ns / 2.0);
+      clk_core = 1'b0;
+    end
+  end
+
+endinterface
