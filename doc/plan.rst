@@ -135,10 +135,23 @@ The code phases of pass p are as follows.
   index for the sample has bit p equal to the chip bit of PRN p at that
   index.
 
-``acq_code`` keeps a separate 12.20 phase for each lane and a small cache of
-replica words, refilled from the dwell's replica memory ahead of use. The
-refills fit in the existing slots, so the pass timing holds for all legal
-configurations.
+``acq_code`` tracks the full 12.20 phase of lane 0 only. Lane L trails lane
+0 by m x ``LANE_SPACING``, which is at most ``LANES`` - 1 chips. With lane 0
+at chip c and phase fraction f, lane L sits at chip c - d modulo
+``CODE_LENGTH``, where d = floor(m x S) + 1 if f is below the fraction of
+m x S, and d = floor(m x S) otherwise (S is ``LANE_SPACING``). Each lane
+therefore needs only a constant offset and a window that holds the groups of
+the last ``LANES`` chips in the order lane 0 entered them. The window covers
+the code's wrap point and a partial last word without a special case.
+
+A walker feeds the window one chip at a time from two replica words, the
+current one and the next in code order. Lane 0 enters at most one chip per
+four samples, because ``CODE_RATE`` is at most a quarter chip, and a walker
+reads its following word within three cycles of a word change. The next word
+is therefore in place even where the last word of the code holds one chip.
+Two walkers alternate: one serves lane 0 during a pass while the other fills
+the window of the next pass, and both fill the first pass's window inside the
+clearing stall. A pass therefore needs no pre-roll.
 
 Carrier wipe-off
 ----------------
@@ -643,7 +656,7 @@ Part (estimated cells)                             12 lanes  16 lanes  20 lanes
 =================================================  ========  ========  ========
 Lanes (sum flops, read multiplexer, adder, gates)  16,500    22,000    27,500
 Dump chains and combiner                           8,000     9,000     10,000
-Code unit (lane phases, replica word cache)        3,000     4,000     5,000
+Code unit (lane offsets, chip window)              3,000     4,000     5,000
 Capture, replay, SECDED, sequencer                 3,500     3,500     3,500
 NCOs                                               1,000     1,000     1,000
 Coherent, noncoherent, peaks, result stream        5,000     5,000     5,000
@@ -770,10 +783,11 @@ Events            Events between ``clk_cfg`` and ``clk_core`` are toggles
 Dwell start       A start is refused with SLVERR while a dwell is busy or its
                   results are pending, instead of being held. A held start
                   could run later with the next dwell's code and settings.
-Code phase        Each lane tracks a separate code phase, with a replica word
-                  cache in the code unit. One replica read gives one word of 16
-                  chips per cycle, while the lanes can sit in several words and
-                  on both sides of the code's wrap point.
+Code phase        Lane 0's phase is tracked in full and every other lane
+                  takes its chip from a window of the chips lane 0 has
+                  entered, at a constant offset. One replica read gives one
+                  word of 16 chips, while the lanes can sit in several words
+                  and on both sides of the code's wrap point.
 NCO phase         Each NCO phase restarts at 0 at the first sample of every
                   pass, so that a pass gives the same result whatever passes
                   came before it.
