@@ -135,11 +135,14 @@ def coherent64(lanes):
                   1.6, 0.6, "clear and strong, lane 4 of both passes; magnitude saturates in both"),
         Satellite(1, lane_phase(config, lanes, 0, 9, QUARTER_CHIP), lane_frequency(config, lanes, 0, 9),
                   0.35, 2.1, "weak, between lanes 9 and 10"),
-        Satellite(0, chip_phase(config, 100.0), 0x0001_8000, 0.40, 3.0, "code phase outside the window"),
+        Satellite(0, lane_phase(config, lanes, 0, 7), lane_frequency(config, lanes, 0, 7), 0.8, 1.96,
+                  "lane 7 of both passes; coherent |I| and |Q| between 16,384 and 32,767, "
+                  "cell below saturation"),
         Satellite(2, chip_phase(config, 1000.0), 0xFFF0_0000, 0.40, 0.5, "code phase outside the window"),
     ]
     return Case("coherent64", config, 4004, satellites, 3, 1,
-                "K = 64, one coherent block per pass; the strongest cells saturate and tie.")
+                "K = 64, one coherent block per pass; the strongest cells saturate and tie, and PRN 0 "
+                "has coherent sums above 16,384 in cells below saturation.")
 
 
 def wrap(lanes):
@@ -163,21 +166,23 @@ def wrap(lanes):
 def second(lanes):
     step = 0x0008_0000
     config = model.DwellConfig(
-        coh_log2=3, dual=1, nc_shift=0, passes=2, code_steps=1, code_length=2047,
-        code_start=1500 * CHIP + QUARTER_CHIP, code_rate=0x0001_0400, lane_spacing=0x0006_0000,
+        coh_log2=3, dual=1, nc_shift=0, passes=3, code_steps=2, code_length=2047,
+        code_start=1500 * CHIP + QUARTER_CHIP, code_rate=0x0001_0400, lane_spacing=0x000F_C000,
         doppler_start=(-3 * step) & model.NCO_MASK, doppler_step=step,
         snapshot=1, replica_bank=1,
     )
     satellites = [
-        Satellite(2, lane_phase(config, lanes, 1, 6), lane_frequency(config, lanes, 1, 6, 0x0400),
-                  0.55, 2.9, "clear, pass 1 lane 6 (NCO0, Doppler step 2)"),
-        Satellite(1, lane_phase(config, lanes, 0, 3), lane_frequency(config, lanes, 0, 3), 0.40, 0.4,
-                  "pass 0 lane 3 (NCO1)"),
+        Satellite(2, lane_phase(config, lanes, 2, 6), lane_frequency(config, lanes, 2, 6, 0x0400),
+                  0.55, 2.9, "clear, pass 2 lane 6 (NCO0, Doppler step 1, code step 0)"),
+        Satellite(1, lane_phase(config, lanes, 1, 3), lane_frequency(config, lanes, 1, 3), 0.40, 0.4,
+                  "pass 1 lane 3 (NCO1, code step 1)"),
         Satellite(0, chip_phase(config, 10.0), 0x0000_0000, 0.40, 1.9, "code phase outside the window"),
         Satellite(3, chip_phase(config, 1200.0), 0x0010_0000, 0.40, 3.6, "code phase outside the window"),
     ]
     return Case("second", config, 6006, satellites, 2, 2,
-                "Second dwell after workload: other codes, dual mode, Doppler stepping.")
+                "Second dwell after workload: other codes, dual mode, three passes of two code steps "
+                "each and a Doppler step; a code step, LANES / 2 lane spacings, is not a whole number of "
+                "chips.")
 
 
 def short(lanes, passes=1, name="short"):
