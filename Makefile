@@ -1,0 +1,178 @@
+# ------------------------------------------------------------------------------
+# Makefile - synthesis and layout stages of dawson_acq
+# ------------------------------------------------------------------------------
+
+SHELL          := bash
+.SHELLFLAGS    := -o pipefail -ec
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+# --- Design -------------------------------------------------------------------
+
+DESIGN         ?= dawson_acq
+LANES          ?= 20
+SCAN_CHAINS    ?= 39
+THREADS        ?= 8
+RTL_FILES      ?= $(sort $(wildcard rtl/*.sv))
+SDC_FILE       ?= constraints/func.sdc
+SHIFT_SDC_FILE ?= constraints/shift.sdc
+BUILD_DIR      ?= build/$(DESIGN)
+FLOW_DIR       := flow/$(DESIGN)
+
+include tools/tools.mk
+
+export DESIGN LANES SCAN_CHAINS THREADS RTL_FILES SDC_FILE SHIFT_SDC_FILE SDC_INCLUDE_DIR BUILD_DIR
+
+# --- Stage inputs -------------------------------------------------------------
+
+LIB_TCL          := $(sort $(wildcard flow/lib/*.tcl))
+SETUP_TCL        := $(FLOW_DIR)/setup.tcl $(LIB_TCL)
+
+SYNTH_INPUTS     := $(RTL_FILES) $(SDC_FILE) $(SYNTH_SCRIPT) $(SETUP_TCL) \
+                    flow/scripts/cell_count.tcl
+FLOORPLAN_INPUTS := $(BUILD_DIR)/synth/synth.v $(SDC_FILE) $(SETUP_TCL) \
+                    $(FLOW_DIR)/floorplan.tcl $(FLOW_DIR)/scan_swap.tcl \
+                    $(FLOW_DIR)/pdn.tcl $(FLOW_DIR)/report_density.tcl
+PLACE_INPUTS     := $(BUILD_DIR)/floorplan/floorplan.odb $(SDC_FILE) $(SETUP_TCL) \
+                    $(FLOW_DIR)/place.tcl $(FLOW_DIR)/report_density.tcl \
+                    flow/scripts/utilization.tcl
+MODE_INPUTS      := $(SDC_FILE) $(SHIFT_SDC_FILE) $(FLOW_DIR)/timing.tcl $(SETUP_TCL)
+SCAN_INPUTS      := $(BUILD_DIR)/place/place.odb $(MODE_INPUTS) \
+                    $(FLOW_DIR)/scan.tcl $(FLOW_DIR)/scan_stitch.tcl flow/scripts/utilization.tcl
+CTS_INPUTS       := $(BUILD_DIR)/scan/scan.odb $(MODE_INPUTS) \
+                    $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/scan_reorder.tcl flow/scripts/utilization.tcl
+ROUTE_INPUTS     := $(BUILD_DIR)/cts/cts.odb $(MODE_INPUTS) $(FLOW_DIR)/route.tcl
+FINISH_INPUTS    := $(BUILD_DIR)/route/route.odb $(SETUP_TCL) $(FLOW_DIR)/finish.tcl \
+                    flow/scripts/utilization.tcl
+
+# --- Stage rules --------------------------------------------------------------
+
+# A stage reruns only when the hash of its inputs and settings changes: the
+# stamp file is rewritten, and its date moves, only when its content differs.
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); printf '%s\n' $(2); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+TIMED           = /usr/bin/time -f '%e s elapsed, %M KB peak' -o $(@D)/$(1).time
+
+# A layout stage: $(1) names the stage, its script and its database.
+define layout_stage
+$(BUILD_DIR)/$(1)/inputs.sha256: $$($(2)_INPUTS) FORCE
+	$$(call stamp,$$($(2)_INPUTS),THREADS=$$(THREADS) "$$(LAYOUT_VERSION)")
+
+$(BUILD_DIR)/$(1)/$(1).odb: $(BUILD_DIR)/$(1)/inputs.sha256
+	$$(call TIMED,$(1)) $$(LAYOUT_RUN) $$(FLOW_DIR)/$(1).tcl 2>&1 | tee $$(@D)/$(1).log
+endef
+
+# Settings of the design read by make, and the measurements of a stage.
+setting          = $(shell tclsh flow/scripts/setting.tcl $(1))
+measures         = $(addprefix $(BUILD_DIR)/$(1)/$(1).,utilization.rpt threshold.rpt)
+
+# --- Stages -------------------------------------------------------------------
+
+.PHONY: all synth floorplan place scan cts route finish pictures check clean FORCE
+
+all: finish
+
+synth:     $(BUILD_DIR)/synth/synth.v $(BUILD_DIR)/synth/scan_plan.rpt
+floorplan: synth $(BUILD_DIR)/floorplan/floorplan.odb $(BUILD_DIR)/floorplan/floorplan.utilization.rpt
+place:     floorplan $(BUILD_DIR)/place/place.odb $(call measures,place)
+scan:      place $(BUILD_DIR)/scan/scan.odb $(call measures,scan) $(BUILD_DIR)/scan/scan.chains.rpt
+cts:       scan $(BUILD_DIR)/cts/cts.odb $(call measures,cts) $(BUILD_DIR)/cts/cts.chains.rpt \
+           $(BUILD_DIR)/cts/cts.clocks.rpt
+route:     cts $(BUILD_DIR)/route/route.odb $(call measures,route) $(BUILD_DIR)/route/route.chains.rpt \
+           $(BUILD_DIR)/route/route.clocks.rpt
+finish:    route $(BUILD_DIR)/finish/finish.odb $(BUILD_DIR)/finish/finish.gds $(call measures,finish) \
+           $(BUILD_DIR)/finish/finish.chains.rpt $(BUILD_DIR)/finish/finish.clocks.rpt
+
+$(BUILD_DIR)/synth/inputs.sha256: $(SYNTH_INPUTS) FORCE
+	$(call stamp,$(SYNTH_INPUTS),LANES=$(LANES) SCAN_CHAINS=$(SCAN_CHAINS) "$(SYNTH_VERSION)" "$(LAYOUT_VERSION)")
+
+$(BUILD_DIR)/synth/synth.v: $(BUILD_DIR)/synth/inputs.sha256
+	$(call TIMED,synth) $(SYNTH_RUN) 2>&1 | tee $(@D)/synth.log
+	$(call TIMED,cell_count) $(LAYOUT_RUN) flow/scripts/cell_count.tcl 2>&1 | tee $(@D)/cell_count.log
+
+$(eval $(call layout_stage,floorplan,FLOORPLAN))
+$(eval $(call layout_stage,place,PLACE))
+$(eval $(call layout_stage,scan,SCAN))
+$(eval $(call layout_stage,cts,CTS))
+$(eval $(call layout_stage,route,ROUTE))
+$(eval $(call layout_stage,finish,FINISH))
+
+# Memories without a layout stay empty cells, by the allowed name pattern.
+$(BUILD_DIR)/finish/finish.gds: $(BUILD_DIR)/finish/finish.odb flow/scripts/gds_merge.py
+	$(call TIMED,gds) $(STREAM_RUN) -rd def=$(BUILD_DIR)/finish/finish.def -rd out=$@ \
+	  -rd tech=$(call setting,klayout_tech) -rd top=$(DESIGN) \
+	  -rd lefs="$(call setting,lef_files)" -rd gds="$(call setting,gds_files)" \
+	  -rd allow_empty='$(call setting,gds_allow_empty)' -r flow/scripts/gds_merge.py 2>&1 | tee $(@D)/gds.log
+
+# --- Measurements -------------------------------------------------------------
+
+# Limits come from the design's settings, so make and the stages agree.
+LEF_OPTIONS      = $(addprefix --lef ,$(call setting,lef_files))
+MEASURE_INPUTS  := flow/scripts/design_files.py $(FLOW_DIR)/setup.tcl
+
+# A measurement that fails leaves its output in a .log beside the report.
+define measure
+	@rm -f $@
+	$(PYTHON) flow/scripts/$(1) > $@.log 2>&1 || { cat $@.log; exit 1; }
+	@mv $@.log $@
+	@cat $@
+endef
+
+# The scan chain count follows the flops of each clock domain in the netlist.
+$(BUILD_DIR)/synth/scan_plan.rpt: $(BUILD_DIR)/synth/synth.v flow/scripts/scan_plan.py $(MEASURE_INPUTS)
+	$(call measure,scan_plan.py $< --top $(DESIGN) $(LEF_OPTIONS) --expect $(SCAN_CHAINS) \
+	  $(addprefix --clock ,$(call setting,scan_clocks)) --room $(call setting,spare_chain_clock) \
+	  --max-length $(call setting,chain_length))
+
+$(BUILD_DIR)/floorplan/floorplan.utilization.rpt: UTILIZATION_LIMIT = --target $(call setting,utilization)
+
+$(BUILD_DIR)/%.utilization.rpt: $(BUILD_DIR)/%.odb flow/scripts/utilization.py $(MEASURE_INPUTS)
+	$(call measure,utilization.py $(BUILD_DIR)/$*.def $(LEF_OPTIONS) $(UTILIZATION_LIMIT))
+
+$(BUILD_DIR)/%.threshold.rpt: $(BUILD_DIR)/%.odb flow/scripts/threshold_share.py $(MEASURE_INPUTS)
+	$(call measure,threshold_share.py $(BUILD_DIR)/$*.def $(LEF_OPTIONS) \
+	  --flavour SLVT --max $(call setting,slvt_share_limit))
+
+# Chains are ordered anew behind the clock tree; later stages keep that order.
+CHAIN_ORDERS     = $(BUILD_DIR)/cts/chains
+$(BUILD_DIR)/scan/scan.chains.rpt: CHAIN_ORDERS = $(BUILD_DIR)/scan/chains
+
+$(BUILD_DIR)/%.chains.rpt: $(BUILD_DIR)/%.odb flow/scripts/scan_check.py $(MEASURE_INPUTS)
+	$(call measure,scan_check.py $(BUILD_DIR)/$*.def $(LEF_OPTIONS) --chains $(SCAN_CHAINS) \
+	  $(addprefix --clock ,$(call setting,scan_clocks)) \
+	  $(addprefix --keep-off-ends ,$(call setting,chain_end_exclusions)) \
+	  --max-length $(call setting,chain_length) --orders $(CHAIN_ORDERS))
+
+$(BUILD_DIR)/%.clocks.rpt: $(BUILD_DIR)/%.odb flow/scripts/clock_report.tcl flow/lib/clocks.tcl $(MODE_INPUTS)
+	@rm -f $@
+	STAGE=$(notdir $*) $(LAYOUT_RUN) flow/scripts/clock_report.tcl > $@.log 2>&1 || { tail -30 $@.log; exit 1; }
+	@sed -n '/^clock /,$$p' $@.log > $@
+	@cat $@
+
+# --- Pictures -----------------------------------------------------------------
+
+pictures: $(BUILD_DIR)/floorplan/floorplan.png $(BUILD_DIR)/place/place.png \
+          $(BUILD_DIR)/finish/finish_routing.png $(BUILD_DIR)/route/route_congestion.png
+
+$(BUILD_DIR)/%.png: $(BUILD_DIR)/%.odb flow/scripts/picture.tcl
+	STAGE=$(notdir $*) VIEW=cells $(VIEWER_RUN) flow/scripts/picture.tcl > $(BUILD_DIR)/$*.picture.log 2>&1
+
+$(BUILD_DIR)/%_routing.png: $(BUILD_DIR)/%.odb flow/scripts/picture.tcl
+	STAGE=$(notdir $*) VIEW=routing $(VIEWER_RUN) flow/scripts/picture.tcl > $(BUILD_DIR)/$*.routing.log 2>&1
+
+$(BUILD_DIR)/%_congestion.png: $(BUILD_DIR)/%.odb flow/scripts/picture.tcl
+	STAGE=$(notdir $*) VIEW=congestion $(VIEWER_RUN) flow/scripts/picture.tcl > $(BUILD_DIR)/$*.congestion.log 2>&1
+
+# --- Checks -------------------------------------------------------------------
+
+check: $(BUILD_DIR)/place/place.odb
+	$(LAYOUT_RUN) flow/scripts/check_placed.tcl 2>&1 | tee $(BUILD_DIR)/place/check.log
+
+clean:
+	rm -rf $(BUILD_DIR)
+
+FORCE:
