@@ -7,6 +7,7 @@ interface acq_axi_if (
   input logic clk,
   input logic rst_n
 );
+  import acq_tb_pkg::*;
 
   // --------------------------------------------------------------------------
   // Channels
@@ -29,6 +30,19 @@ interface acq_axi_if (
   logic        rvalid;
   logic        rready;
   logic        irq;
+
+  // --------------------------------------------------------------------------
+  // Sampling and driving
+  // --------------------------------------------------------------------------
+  // Signals are read as sampled just before the clk_cfg edge, and driven
+  // DRIVE_DELAY after it. Read at the edge itself, a design output may show
+  // its value before or after the edge, depending on the simulator's order of
+  // events, and that order differs between RTL and netlists.
+  clocking cb @(posedge clk);
+    default input #1step;
+    input awready, wready, bresp, bvalid, arready, rdata, rresp, rvalid, irq, rst_n;
+    input awaddr, awvalid, wdata, wstrb, wvalid, bready, araddr, arvalid, rready;
+  endclocking
 
   // --------------------------------------------------------------------------
   // Master state shared with the checks
@@ -69,53 +83,53 @@ interface acq_axi_if (
   // the previous edge, so no READY, response VALID or irq may be high now
   logic [3:0] reset_history = 4'b0000;
 
-  always @(posedge clk) begin
+  always @(cb) begin
     if (reset_history[2]) begin
-      if (awready || wready || arready)
+      if (cb.awready || cb.wready || cb.arready)
         report_error("READY high while clk_cfg logic is in reset");
-      if (bvalid || rvalid)
+      if (cb.bvalid || cb.rvalid)
         report_error("response VALID high while clk_cfg logic is in reset");
-      if (irq)
+      if (cb.irq)
         report_error("irq high while clk_cfg logic is in reset");
     end
-    reset_history <= {reset_history[2:0], !rst_n};
+    reset_history <= {reset_history[2:0], !cb.rst_n};
   end
 
   // Rising edge of irq, kept while the bench is busy elsewhere
   logic irq_previous = 1'b0;
 
-  always @(posedge clk) begin
-    if (irq && !irq_previous)
+  always @(cb) begin
+    if (cb.irq && !irq_previous)
       irq_rise_time = $realtime;
-    irq_previous <= irq;
+    irq_previous <= cb.irq;
   end
 
-  always @(posedge clk) begin
-    if (rst_n && !abort) begin
-      if (bvalid_waiting && !bvalid)
+  always @(cb) begin
+    if (cb.rst_n && !abort) begin
+      if (bvalid_waiting && !cb.bvalid)
         report_error("BVALID dropped before BREADY");
-      if (bvalid_waiting && bvalid && bresp !== bresp_held)
+      if (bvalid_waiting && cb.bvalid && cb.bresp !== bresp_held)
         report_error("BRESP changed while waiting for BREADY");
-      if (rvalid_waiting && !rvalid)
+      if (rvalid_waiting && !cb.rvalid)
         report_error("RVALID dropped before RREADY");
-      if (rvalid_waiting && rvalid && (rresp !== rresp_held || rdata !== rdata_held))
+      if (rvalid_waiting && cb.rvalid && (cb.rresp !== rresp_held || cb.rdata !== rdata_held))
         report_error("RRESP or RDATA changed while waiting for RREADY");
-      if (bvalid && writes_outstanding == 0)
+      if (cb.bvalid && writes_outstanding == 0)
         report_error("BVALID without an outstanding write");
-      if (rvalid && reads_outstanding == 0)
+      if (cb.rvalid && reads_outstanding == 0)
         report_error("RVALID without an outstanding read");
-      if (rvalid && rready && rresp != 2'b00 && rdata != 32'h0)
-        report_error($sformatf("read data 0x%08h with error response %b", rdata, rresp));
-      if (bvalid && bready && writes_outstanding > 0)
+      if (cb.rvalid && cb.rready && cb.rresp != 2'b00 && cb.rdata != 32'h0)
+        report_error($sformatf("read data 0x%08h with error response %b", cb.rdata, cb.rresp));
+      if (cb.bvalid && cb.bready && writes_outstanding > 0)
         writes_outstanding--;
-      if (rvalid && rready && reads_outstanding > 0)
+      if (cb.rvalid && cb.rready && reads_outstanding > 0)
         reads_outstanding--;
     end
-    bvalid_waiting <= rst_n && bvalid && !bready;
-    bresp_held     <= bresp;
-    rvalid_waiting <= rst_n && rvalid && !rready;
-    rresp_held     <= rresp;
-    rdata_held     <= rdata;
+    bvalid_waiting <= cb.rst_n && cb.bvalid && !cb.bready;
+    bresp_held     <= cb.bresp;
+    rvalid_waiting <= cb.rst_n && cb.rvalid && !cb.rready;
+    rresp_held     <= cb.rresp;
+    rdata_held     <= cb.rdata;
   end
 
 endinterface

@@ -4,6 +4,7 @@
 `timescale 1ns/1ps
 
 package acq_axi_pkg;
+  import acq_tb_pkg::*;
 
   class acq_axi_master;
 
@@ -23,11 +24,11 @@ package acq_axi_pkg;
 
     // Drops every request at once; used when the slave is reset mid-transfer
     task release_bus();
-      bus.awvalid <= 1'b0;
-      bus.wvalid  <= 1'b0;
-      bus.bready  <= 1'b0;
-      bus.arvalid <= 1'b0;
-      bus.rready  <= 1'b0;
+      bus.awvalid <= #DRIVE_DELAY 1'b0;
+      bus.wvalid  <= #DRIVE_DELAY 1'b0;
+      bus.bready  <= #DRIVE_DELAY 1'b0;
+      bus.arvalid <= #DRIVE_DELAY 1'b0;
+      bus.rready  <= #DRIVE_DELAY 1'b0;
       bus.writes_outstanding = 0;
       bus.reads_outstanding  = 0;
     endtask
@@ -53,67 +54,67 @@ package acq_axi_pkg;
       data_done     = 1'b0;
       response_seen = 1'b0;
       response      = 2'b01;
-      bus.awaddr <= address;
-      bus.wdata  <= data;
-      bus.wstrb  <= strobe;
+      bus.awaddr <= #DRIVE_DELAY address;
+      bus.wdata  <= #DRIVE_DELAY data;
+      bus.wstrb  <= #DRIVE_DELAY strobe;
       if (address_delay == 0)
-        bus.awvalid <= 1'b1;
+        bus.awvalid <= #DRIVE_DELAY 1'b1;
       if (data_delay == 0)
-        bus.wvalid <= 1'b1;
+        bus.wvalid <= #DRIVE_DELAY 1'b1;
 
       cycle = 0;
       while (!(address_done && data_done)) begin
-        @(posedge bus.clk);
+        @(bus.cb);
         if (bus.abort)
           return;
-        if (bus.awvalid && bus.awready) begin
+        if (bus.cb.awvalid && bus.cb.awready) begin
           address_done = 1'b1;
           bus.writes_outstanding++;
-          bus.awvalid <= 1'b0;
+          bus.awvalid <= #DRIVE_DELAY 1'b0;
         end
-        if (bus.wvalid && bus.wready) begin
+        if (bus.cb.wvalid && bus.cb.wready) begin
           data_done = 1'b1;
-          bus.wvalid <= 1'b0;
+          bus.wvalid <= #DRIVE_DELAY 1'b0;
         end
         cycle++;
         if (cycle == address_delay && !address_done)
-          bus.awvalid <= 1'b1;
+          bus.awvalid <= #DRIVE_DELAY 1'b1;
         if (cycle == data_delay && !data_done)
-          bus.wvalid <= 1'b1;
+          bus.wvalid <= #DRIVE_DELAY 1'b1;
         if (cycle > timeout_cycles) begin
           bus.report_error($sformatf("write 0x%04h: no AWREADY/WREADY", address));
-          bus.awvalid <= 1'b0;
-          bus.wvalid  <= 1'b0;
+          bus.awvalid <= #DRIVE_DELAY 1'b0;
+          bus.wvalid  <= #DRIVE_DELAY 1'b0;
           return;
         end
       end
 
       ready_delay = (ready_delay_max == 0) ? 0 : int'($urandom_range(ready_delay_max, 0));
-      bus.bready <= (ready_delay == 0);
+      bus.bready <= #DRIVE_DELAY (ready_delay == 0);
       cycle = 0;
       forever begin
-        @(posedge bus.clk);
+        @(bus.cb);
         if (bus.abort)
           return;
-        if (bus.bvalid && !response_seen) begin
+        if (bus.cb.bvalid && !response_seen) begin
           response_seen       = 1'b1;
           write_response_time = $realtime;
         end
-        if (bus.bvalid && bus.bready) begin
-          response = bus.bresp;
-          bus.bready <= 1'b0;
+        if (bus.cb.bvalid && bus.cb.bready) begin
+          response = bus.cb.bresp;
+          bus.bready <= #DRIVE_DELAY 1'b0;
           return;
         end
         if (response_seen) begin
           if (ready_delay > 0)
             ready_delay--;
           if (ready_delay == 0)
-            bus.bready <= 1'b1;
+            bus.bready <= #DRIVE_DELAY 1'b1;
         end
         cycle++;
         if (cycle > timeout_cycles) begin
           bus.report_error($sformatf("write 0x%04h: no BVALID", address));
-          bus.bready <= 1'b0;
+          bus.bready <= #DRIVE_DELAY 1'b0;
           return;
         end
       end
@@ -142,35 +143,35 @@ package acq_axi_pkg;
 
       address_index = 0;
       data_index    = 0;
-      bus.awaddr  <= addresses[0];
-      bus.wdata   <= values[0];
-      bus.wstrb   <= 4'hF;
-      bus.awvalid <= 1'b1;
-      bus.wvalid  <= 1'b1;
-      bus.bready  <= 1'b1;
+      bus.awaddr  <= #DRIVE_DELAY addresses[0];
+      bus.wdata   <= #DRIVE_DELAY values[0];
+      bus.wstrb   <= #DRIVE_DELAY 4'hF;
+      bus.awvalid <= #DRIVE_DELAY 1'b1;
+      bus.wvalid  <= #DRIVE_DELAY 1'b1;
+      bus.bready  <= #DRIVE_DELAY 1'b1;
 
       cycle = 0;
       while (responses.size() < count) begin
-        @(posedge bus.clk);
+        @(bus.cb);
         if (bus.abort)
           return;
-        if (bus.awvalid && bus.awready) begin
+        if (bus.cb.awvalid && bus.cb.awready) begin
           address_index++;
           bus.writes_outstanding++;
           if (address_index < count)
-            bus.awaddr <= addresses[address_index];
+            bus.awaddr <= #DRIVE_DELAY addresses[address_index];
           else
-            bus.awvalid <= 1'b0;
+            bus.awvalid <= #DRIVE_DELAY 1'b0;
         end
-        if (bus.wvalid && bus.wready) begin
+        if (bus.cb.wvalid && bus.cb.wready) begin
           data_index++;
           if (data_index < count)
-            bus.wdata <= values[data_index];
+            bus.wdata <= #DRIVE_DELAY values[data_index];
           else
-            bus.wvalid <= 1'b0;
+            bus.wvalid <= #DRIVE_DELAY 1'b0;
         end
-        if (bus.bvalid && bus.bready) begin
-          responses.push_back(bus.bresp);
+        if (bus.cb.bvalid && bus.cb.bready) begin
+          responses.push_back(bus.cb.bresp);
           response_times.push_back($realtime);
           cycle = 0;
         end
@@ -178,13 +179,13 @@ package acq_axi_pkg;
         if (cycle > timeout_cycles) begin
           bus.report_error($sformatf("write sequence stalled after %0d of %0d responses",
                                      responses.size(), count));
-          bus.awvalid <= 1'b0;
-          bus.wvalid  <= 1'b0;
-          bus.bready  <= 1'b0;
+          bus.awvalid <= #DRIVE_DELAY 1'b0;
+          bus.wvalid  <= #DRIVE_DELAY 1'b0;
+          bus.bready  <= #DRIVE_DELAY 1'b0;
           return;
         end
       end
-      bus.bready <= 1'b0;
+      bus.bready <= #DRIVE_DELAY 1'b0;
     endtask
 
     // ------------------------------------------------------------------------
@@ -198,50 +199,50 @@ package acq_axi_pkg;
 
       data     = 32'hDEAD_DEAD;
       response = 2'b01;
-      bus.araddr  <= address;
-      bus.arvalid <= 1'b1;
+      bus.araddr  <= #DRIVE_DELAY address;
+      bus.arvalid <= #DRIVE_DELAY 1'b1;
 
       cycle = 0;
       forever begin
-        @(posedge bus.clk);
+        @(bus.cb);
         if (bus.abort)
           return;
-        if (bus.arvalid && bus.arready) begin
-          bus.arvalid <= 1'b0;
+        if (bus.cb.arvalid && bus.cb.arready) begin
+          bus.arvalid <= #DRIVE_DELAY 1'b0;
           bus.reads_outstanding++;
           break;
         end
         cycle++;
         if (cycle > timeout_cycles) begin
           bus.report_error($sformatf("read 0x%04h: no ARREADY", address));
-          bus.arvalid <= 1'b0;
+          bus.arvalid <= #DRIVE_DELAY 1'b0;
           return;
         end
       end
 
       ready_delay = (ready_delay_max == 0) ? 0 : int'($urandom_range(ready_delay_max, 0));
-      bus.rready <= (ready_delay == 0);
+      bus.rready <= #DRIVE_DELAY (ready_delay == 0);
       cycle = 0;
       forever begin
-        @(posedge bus.clk);
+        @(bus.cb);
         if (bus.abort)
           return;
-        if (bus.rvalid && bus.rready) begin
-          data     = bus.rdata;
-          response = bus.rresp;
-          bus.rready <= 1'b0;
+        if (bus.cb.rvalid && bus.cb.rready) begin
+          data     = bus.cb.rdata;
+          response = bus.cb.rresp;
+          bus.rready <= #DRIVE_DELAY 1'b0;
           return;
         end
-        if (bus.rvalid) begin
+        if (bus.cb.rvalid) begin
           if (ready_delay > 0)
             ready_delay--;
           if (ready_delay == 0)
-            bus.rready <= 1'b1;
+            bus.rready <= #DRIVE_DELAY 1'b1;
         end
         cycle++;
         if (cycle > timeout_cycles) begin
           bus.report_error($sformatf("read 0x%04h: no RVALID", address));
-          bus.rready <= 1'b0;
+          bus.rready <= #DRIVE_DELAY 1'b0;
           return;
         end
       end

@@ -97,11 +97,11 @@ package acq_env_pkg;
     // Time
     // ------------------------------------------------------------------------
     task wait_cfg_cycles(int count);
-      repeat (count) @(posedge clocks.clk_cfg);
+      repeat (count) @(bus.cb);
     endtask
 
     task wait_core_cycles(int count);
-      repeat (count) @(posedge clocks.clk_core);
+      repeat (count) @(results.cb);
     endtask
 
     function int core_cycles_between(realtime first, realtime second);
@@ -180,7 +180,7 @@ package acq_env_pkg;
 
     task expect_irq(bit expected, string what);
       wait_cfg_cycles(3);
-      check(bus.irq === expected, $sformatf("irq %0d, expected %0d: %s", bus.irq, expected, what));
+      check(bus.cb.irq === expected, $sformatf("irq %0d, expected %0d: %s", bus.cb.irq, expected, what));
     endtask
 
     static function logic [15:0] snap_base(int snapshot);
@@ -227,13 +227,13 @@ package acq_env_pkg;
     // Requests in flight are dropped; the memories have no reset and keep
     // their contents
     task apply_reset(int cfg_cycles);
-      @(posedge clocks.clk_cfg);
-      clocks.rst_n <= 1'b0;
+      @(bus.cb);
+      clocks.rst_n <= #DRIVE_DELAY 1'b0;
       bus.abort = 1'b1;
       axi.release_bus();
-      repeat (cfg_cycles) @(posedge clocks.clk_cfg);
+      repeat (cfg_cycles) @(bus.cb);
       bus.abort = 1'b0;
-      clocks.rst_n <= 1'b1;
+      clocks.rst_n <= #DRIVE_DELAY 1'b1;
       after_reset();
       wait_cfg_cycles(4);
     endtask
@@ -472,8 +472,8 @@ package acq_env_pkg;
       seen      = 1'b0;
       seen_time = 0;
       for (int cycle = 0; cycle < core_timeout / 2; cycle++) begin
-        @(posedge clocks.clk_cfg);
-        if (bus.irq) begin
+        @(bus.cb);
+        if (bus.cb.irq) begin
           seen      = 1'b1;
           seen_time = $realtime;
           return;
@@ -502,7 +502,7 @@ package acq_env_pkg;
       for (int cycle = 0; cycle < core_timeout; cycle++) begin
         if (results.records.size() >= count)
           return;
-        @(posedge clocks.clk_core);
+        @(results.cb);
       end
       fail($sformatf("%s: %0d of %0d records within %0d cycles", what, results.records.size(), count, core_timeout));
     endtask
@@ -651,7 +651,7 @@ package acq_env_pkg;
       for (int cycle = 0; cycle < core_timeout; cycle++) begin
         if (fe.sample_count >= count)
           return;
-        @(posedge clocks.clk_core);
+        @(results.cb);
       end
       fail($sformatf("%s: sample %0d not reached in %0d cycles", what, count, core_timeout));
     endtask

@@ -43,8 +43,9 @@ interface acq_fe_if;
   // --------------------------------------------------------------------------
   // Samples
   // --------------------------------------------------------------------------
-  // Samples are launched by the rising edge, as the front end does; idle
-  // cycles carry random codes that must never be captured.
+  // Samples are launched by the rising edge, as the front end does, and
+  // change DRIVE_DELAY after it; idle cycles carry random codes that must
+  // never be captured.
   initial begin
     fe_valid = 1'b0;
     fe_i     = 2'b00;
@@ -58,14 +59,14 @@ interface acq_fe_if;
             $urandom_range(99, 0) < valid_percent;
     if (offer) begin
       nibble = (pattern == PATTERN_STREAM) ? stream[sample_count[13:0]] : pattern_sample(pattern, sample_count);
-      fe_valid <= 1'b1;
+      fe_valid <= #DRIVE_DELAY 1'b1;
       sample_count++;
     end else begin
       nibble = 4'($urandom);
-      fe_valid <= 1'b0;
+      fe_valid <= #DRIVE_DELAY 1'b0;
     end
-    fe_i <= nibble[3:2];
-    fe_q <= nibble[1:0];
+    fe_i <= #DRIVE_DELAY nibble[3:2];
+    fe_q <= #DRIVE_DELAY nibble[1:0];
   end
 
 endinterface

@@ -6,6 +6,14 @@
 package acq_tb_pkg;
 
   // --------------------------------------------------------------------------
+  // Drive timing
+  // --------------------------------------------------------------------------
+  // Design inputs change this long (ns) after the clock edge that launches
+  // them, never at the edge itself, where the order of a netlist's clock-tree
+  // events and the bench's assignments depends on the simulator
+  localparam realtime DRIVE_DELAY = 0.1;
+
+  // --------------------------------------------------------------------------
   // Register map
   // --------------------------------------------------------------------------
   localparam logic [15:0] ADDR_ID            = 16'h0000;

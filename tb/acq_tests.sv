@@ -564,7 +564,7 @@ package acq_tests_pkg;
 
       // DWELL_DONE with the interrupt masked, then enabled
       wait_irq_status(IRQ_DWELL_DONE, dwell_timeout(first), "DWELL_DONE");
-      check(bus.irq == 1'b0, "irq high with IRQ_ENABLE clear");
+      check(bus.cb.irq == 1'b0, "irq high with IRQ_ENABLE clear");
       reg_write(ADDR_IRQ_ENABLE, 32'h1 << IRQ_DWELL_DONE);
       expect_irq(1'b1, "with DWELL_DONE set and enabled");
       wait_records(3, 2000, "first three records");
@@ -591,7 +591,7 @@ package acq_tests_pkg;
       while (($realtime - hold_start) / clocks.core_period_ns < real'(pass_length() + 1000)) begin
         reg_write(ADDR_DWELL_START, {30'h0, pair[0], pair[0]}, RESP_SLVERR, "start while results are pending");
         expect_status(32'h1 << STATUS_RESULTS_PENDING, 32'h3, "results pending under back-pressure");
-        check(results.res_valid == 1'b1, "res_valid low while the fourth record waits");
+        check(results.cb.res_valid == 1'b1, "res_valid low while the fourth record waits");
         wait_core_cycles(3000);
       end
       check(results.records.size() == 3,
@@ -661,9 +661,9 @@ package acq_tests_pkg;
         axi.write(snap_base(1) + 16'h50, 32'hA5A5_5A5A, 4'hF, write_response);
       join_none
       do
-        @(posedge clocks.clk_cfg);
-      while (!(bus.awvalid && bus.awready));
-      clocks.rst_n <= 1'b0;
+        @(bus.cb);
+      while (!(bus.cb.awvalid && bus.cb.awready));
+      clocks.rst_n <= #DRIVE_DELAY 1'b0;
       bus.abort = 1'b1;
       axi.release_bus();
       wait_cfg_cycles(5);
@@ -675,7 +675,7 @@ package acq_tests_pkg;
         axi.read(ADDR_CODE_STEPS, value, read_response);
         begin
           wait_cfg_cycles(4);
-          clocks.rst_n <= 1'b1;
+          clocks.rst_n <= #DRIVE_DELAY 1'b1;
         end
       join
       after_reset();
@@ -697,11 +697,11 @@ package acq_tests_pkg;
       wait_irq(dwell_timeout(one_pass), "DWELL_DONE before the result reset", done, seen);
       wait_records(3, 2000, "records before the result reset");
       wait_core_cycles(20);
-      check(results.res_valid == 1'b1, "res_valid low while the fourth record waits");
+      check(results.cb.res_valid == 1'b1, "res_valid low while the fourth record waits");
       apply_reset(3);
       results.mode = READY_ALWAYS;
       wait_core_cycles(200);
-      check(results.records.size() == 0 && results.res_valid == 1'b0, "records offered after a reset");
+      check(results.records.size() == 0 && results.cb.res_valid == 1'b0, "records offered after a reset");
       expect_reset_values("a reset during the results");
 
       // Reset during a capture, with the front end running
@@ -797,10 +797,9 @@ package acq_tests_pkg;
       capture_loads = (test_name != "workload");
 
       // Reset long enough for five clk_fe edges
-      clocks.rst_n <= 1'b0;
       #(5.0 * fe.period_ns + 20.0);
-      @(posedge clocks.clk_cfg);
-      clocks.rst_n <= 1'b1;
+      @(bus.cb);
+      clocks.rst_n <= #DRIVE_DELAY 1'b1;
       wait_cfg_cycles(4);
 
       read_identity();
