@@ -45,6 +45,36 @@ interface acq_axi_if (
   endclocking
 
   // --------------------------------------------------------------------------
+  // Pins toward the design
+  // --------------------------------------------------------------------------
+  // The master is class code and writes the channel variables through a
+  // virtual interface. Verilator does not always re-evaluate netlist gates
+  // that read such a variable, so a process of this interface copies them to
+  // the pins at the falling edge, half a clk_cfg period before the design
+  // samples them.
+  logic [15:0] awaddr_pin  = '0;
+  logic        awvalid_pin = 1'b0;
+  logic [31:0] wdata_pin   = '0;
+  logic [3:0]  wstrb_pin   = 4'h0;
+  logic        wvalid_pin  = 1'b0;
+  logic        bready_pin  = 1'b0;
+  logic [15:0] araddr_pin  = '0;
+  logic        arvalid_pin = 1'b0;
+  logic        rready_pin  = 1'b0;
+
+  always @(negedge clk) begin
+    awaddr_pin  <= awaddr;
+    awvalid_pin <= awvalid;
+    wdata_pin   <= wdata;
+    wstrb_pin   <= wstrb;
+    wvalid_pin  <= wvalid;
+    bready_pin  <= bready;
+    araddr_pin  <= araddr;
+    arvalid_pin <= arvalid;
+    rready_pin  <= rready;
+  end
+
+  // --------------------------------------------------------------------------
   // Master state shared with the checks
   // --------------------------------------------------------------------------
   bit      abort              = 1'b0;

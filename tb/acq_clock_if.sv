@@ -27,4 +27,13 @@ interface acq_clock_if;
     end
   end
 
+  // Reset pin toward the design
+  // Class code writes rst_n through a virtual interface, so this process
+  // copies it to the pin at the falling edge of clk_core, for the same
+  // reason as the AXI4-Lite pins.
+  logic rst_n_pin = 1'b0;
+
+  always @(negedge clk_core)
+    rst_n_pin <= rst_n;
+
 endinterface
