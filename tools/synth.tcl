@@ -30,6 +30,12 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
+# Pin load is left out of the cell choice, so that two-term AND-OR logic
+# takes the xp5 strength as often as the xp33 one. The late kit update bans
+# the xp33 four-input AOI and OAI cells, and the fewer of them the frozen
+# netlist holds, the fewer cells its ECO has to change.
+set_layout_estimate -figures {pin_price 0}
+
 # --- Design -------------------------------------------------------------------
 
 read_rtl -top $design -parameter LANES=$::env(LANES) -parameter SCAN_CHAINS=$::env(SCAN_CHAINS) \
@@ -37,7 +43,7 @@ read_rtl -top $design -parameter LANES=$::env(LANES) -parameter SCAN_CHAINS=$::e
 read_sdc -read_dir $::env(SDC_INCLUDE_DIR) $::env(SDC_FILE)
 
 # The inner stages guide the equivalence checker; the netlist stays the same.
-synthesize -stages $out_dir/stages
+synthesize -effort high -stages $out_dir/stages
 
 # --- Results ------------------------------------------------------------------
 
