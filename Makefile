@@ -72,7 +72,7 @@ measures         = $(addprefix $(BUILD_DIR)/$(1)/$(1).,utilization.rpt threshold
 
 # --- Stages -------------------------------------------------------------------
 
-.PHONY: all synth floorplan place scan cts route finish pictures check clean FORCE
+.PHONY: all synth floorplan place scan cts route finish pictures check check-placed clean FORCE
 
 all: finish
 
@@ -169,8 +169,12 @@ $(BUILD_DIR)/%_congestion.png: $(BUILD_DIR)/%.odb flow/scripts/picture.tcl
 
 # --- Checks -------------------------------------------------------------------
 
-check: $(BUILD_DIR)/place/place.odb
+check-placed: $(BUILD_DIR)/place/place.odb
 	$(LAYOUT_RUN) flow/scripts/check_placed.tcl 2>&1 | tee $(BUILD_DIR)/place/check.log
+
+# Every check that continuous integration runs, with a closing count
+check:
+	tests/ci.sh
 
 clean:
 	rm -rf $(BUILD_DIR)
