@@ -156,13 +156,17 @@ $(BUILD_DIR)/%.clocks.rpt: $(BUILD_DIR)/%.odb flow/scripts/clock_report.tcl flow
 # --- Pictures -----------------------------------------------------------------
 
 pictures: $(BUILD_DIR)/floorplan/floorplan.png $(BUILD_DIR)/place/place.png \
-          $(BUILD_DIR)/finish/finish_routing.png $(BUILD_DIR)/route/route_congestion.png
+          $(BUILD_DIR)/finish/finish_routing.png $(BUILD_DIR)/finish/finish_small.png \
+          $(BUILD_DIR)/route/route_congestion.png
 
 $(BUILD_DIR)/%.png: $(BUILD_DIR)/%.odb flow/scripts/picture.tcl
 	STAGE=$(notdir $*) VIEW=cells $(VIEWER_RUN) flow/scripts/picture.tcl > $(BUILD_DIR)/$*.picture.log 2>&1
 
 $(BUILD_DIR)/%_routing.png: $(BUILD_DIR)/%.odb flow/scripts/picture.tcl
 	STAGE=$(notdir $*) VIEW=routing $(VIEWER_RUN) flow/scripts/picture.tcl > $(BUILD_DIR)/$*.routing.log 2>&1
+
+$(BUILD_DIR)/%_small.png: $(BUILD_DIR)/%.odb flow/scripts/picture.tcl
+	STAGE=$(notdir $*) VIEW=small $(VIEWER_RUN) flow/scripts/picture.tcl > $(BUILD_DIR)/$*.small.log 2>&1
 
 $(BUILD_DIR)/%_congestion.png: $(BUILD_DIR)/%.odb flow/scripts/picture.tcl
 	STAGE=$(notdir $*) VIEW=congestion $(VIEWER_RUN) flow/scripts/picture.tcl > $(BUILD_DIR)/$*.congestion.log 2>&1

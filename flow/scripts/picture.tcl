@@ -24,14 +24,15 @@ switch $view {
     gui::set_display_controls "Layers/*" visible false
     set image $base.png
   }
-  routing {
+  routing -
+  small {
     # Signal wires on M1 to M7; the supply nets would cover them.
     gui::set_display_controls "Nets/Power" visible false
     gui::set_display_controls "Nets/Ground" visible false
     foreach layer {V7 M8 V8 M9} {
       gui::set_display_controls "Layers/$layer" visible false
     }
-    set image ${base}_routing.png
+    set image ${base}_$view.png
   }
   congestion {
     # The viewer routes the nets globally to fill its heat map, which reads
@@ -52,8 +53,10 @@ switch $view {
 }
 
 # Without an area the view has no size yet, and nothing is written.
+# The small picture, for the front page, has four times the pixel size.
 set die [query::box [[ord::get_db_block] getDieArea]]
-save_image -area $die -resolution 0.1 $image
+set resolution [expr {$view eq "small" ? 0.4 : 0.1}]
+save_image -area $die -resolution $resolution $image
 if {![file exists $image]} {
   error "no picture written for $stage"
 }
