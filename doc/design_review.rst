@@ -12,8 +12,9 @@ work began, by working concrete cases through it and recomputing its
 budgets. Findings DR-1 to DR-7 came from that review. Findings DR-8 to DR-13
 came from a second reading of the plan after it had been changed. The fixes
 are part of the specification, and "Dawson-ACQ review findings" tracks the
-runs that show them. The findings are listed in the following table. No test
-has run yet, so each entry is marked pending run.
+runs that show them. The findings are listed in the following table, each
+with the result of its test. Bench runs were judged by the whole sign-off run
+full2 on the RTL and on both netlists (layout at commit eb5eee1).
 
 .. list-table::
    :header-rows: 1
@@ -29,38 +30,38 @@ has run yet, so each entry is marked pending run.
      - High. Every segment's correlations are wrong.
      - Gate enable includes the lane's clear and reset, which load zero.
        Lanes are cleared at the dump and at each dwell start.
-     - ``test=reset`` and the stall assertion (pending run).
+     - ``test=reset`` and the stall assertion (passes).
    * - DR-2
      - Noncoherent cells start from an earlier dwell's or power-up values.
      - High. Stale cells become false peaks.
      - The first block of each pass writes the cell without the add.
-     - ``test=dwell2`` (pending run).
+     - ``test=dwell2`` (passes).
    * - DR-3
      - The sizing rule picks 17 lanes, which the structure cannot take.
      - Medium. Caught before RTL, but it breaks the dump and the cell
        words.
      - ``LANES`` is 12, 16 or 20, checked at elaboration.
-     - ``tests/lanes.sh`` (pending run).
+     - ``tests/lanes.sh`` (passes).
    * - DR-4
      - 32 chains of 400 flops are too few at 20 lanes.
      - High. The chain length limit fails.
      - ``SCAN_CHAINS`` follows the flop count per domain, plus one chain.
-     - Scan stitching report and shift simulation (pending run).
+     - Scan stitching report and shift simulation (passes).
    * - DR-5
      - The next dwell overwrites results held back by ``res_ready``.
      - High. Wrong records leave under a valid header.
      - No start while results are pending.
-     - ``test=backpressure`` (pending run).
+     - ``test=backpressure`` (passes).
    * - DR-6
      - The lane column starts at 70 to 73% against a 56% average.
      - High. The densest region carries the dump bus.
      - Lanes and spine run the full height, and no region starts above 65%.
-     - Region density report (pending run).
+     - Region density report (passes).
    * - DR-7
      - A central dump multiplexer puts 768 wires through each spine cut.
      - Medium. The spine's lower metal is nearly full.
      - Two group register chains of 384 bits each.
-     - Congestion map and the lane 0 latency assertion (pending run).
+     - Congestion map and the lane 0 latency assertion (passes).
    * - DR-8
      - The kit update's ECO may need to replace more than 8% of the cells,
        because the lane read multiplexers and the dump group registers map
@@ -69,8 +70,9 @@ has run yet, so each entry is marked pending run.
      - The instances that the update will ban are counted before RTL freeze
        and held to about 5% of cells through the multiplexer structure in
        RTL and synthesis.
-     - A count script on the synthesized netlist (pending run, after the
-       first synthesis).
+     - ``flow/scripts/count_banned.py``: 20.6% at the first synthesis,
+       5.8% of the synthesized and 6.6% of the routed netlist at commit
+       eb5eee1. Still open against the 5% target.
    * - DR-9
      - A dwell start written while results are pending could run later with
        the next dwell's code and settings.
@@ -78,14 +80,14 @@ has run yet, so each entry is marked pending run.
      - The start is refused with SLVERR while busy or pending. An accepted
        start has copied the settings before its write response, and it names
        its replica bank and snapshot.
-     - ``test=axi`` and ``test=backpressure`` (pending run).
+     - ``test=axi`` and ``test=backpressure`` (passes).
    * - DR-10
      - No rule says which snapshot a dwell uses or when its memory is free,
        so a capture can overwrite the snapshot being replayed.
      - High. The dwell's samples change without notice.
      - The start names its snapshot. A capture names its target and is
        refused while that memory is the running dwell's snapshot.
-     - ``test=axi`` (pending run).
+     - ``test=axi`` (passes).
    * - DR-11
      - A short reset can miss ``clk_fe`` and leave the FIFO pointers
        inconsistent.
@@ -94,16 +96,16 @@ has run yet, so each entry is marked pending run.
        ``clk_core`` and ``clk_cfg``. The ``clk_fe`` side holds no state that
        outlives a stopped capture, and the core drains the FIFO before every
        capture (FLUSH), so any write pointer value is consistent.
-     - ``test=reset`` with ``clk_fe`` stopped (pending run).
+     - ``test=reset`` with ``clk_fe`` stopped (passes).
    * - DR-12
      - A quick stop and restart of a capture is invisible to ``clk_fe``.
      - Medium. The new snapshot can start with stale samples.
      - The synchronized run level returns as an acknowledge, the sample
        counter is in ``clk_core``, and a capture starts only after the
        acknowledge is low and the FIFO empty.
-     - ``test=fe_real`` (pending run).
+     - ``test=fe_real`` (passes).
    * - DR-13
      - Pulses from ``clk_cfg`` in consecutive cycles merge into one.
      - High. A command is lost although its write returns OKAY.
      - Every event from ``clk_cfg`` to ``clk_core`` is a toggle.
-     - ``test=axi`` with back-to-back writes (pending run).
+     - ``test=axi`` with back-to-back writes (passes).

@@ -551,11 +551,15 @@ following table.
 ============  ===================  ===================  ===================
 Domain        Flops                Chains               Longest chain
 ============  ===================  ===================  ===================
-``clk_core``  pending measurement  pending measurement  pending measurement
-``clk_cfg``   pending measurement  pending measurement  pending measurement
-``clk_fe``    pending measurement  pending measurement  pending measurement
-Total         pending measurement  pending measurement  pending measurement
+``clk_core``  14,332               37                   388
+``clk_cfg``   361                  1                    361
+``clk_fe``    59                   1                    59
+Total         14,752               39                   388
 ============  ===================  ===================  ===================
+
+The counts come from ``make synth`` and ``make finish`` at commit eb5eee1
+(``build/dawson_acq/synth/scan_plan.rpt`` and
+``build/dawson_acq/finish/finish.chains.rpt``).
 
 Floorplan
 =========
@@ -581,11 +585,11 @@ fixed at RTL freeze. The result is entered in the following table.
 ===============================  ===================
 Quantity                         Value
 ===============================  ===================
-Chosen ``LANES``                 pending measurement
-Cell area with scan flops (um2)  pending measurement
-Core, width x height (um)        pending measurement
-Die, width x height (um)         pending measurement
-Run                              pending measurement
+Chosen ``LANES``                 20
+Cell area with scan flops (um2)  8,178.1
+Core, width x height (um)        113.832 x 228.420 (26,001.5 um2)
+Die, width x height (um)         115.992 x 230.580 (26,745.4 um2)
+Run                              ``make floorplan``, commit eb5eee1
 ===============================  ===================
 
 Regions
@@ -671,11 +675,16 @@ table.
 ==========  ===================  ===================  ===================
 Quantity    12 lanes             16 lanes             20 lanes
 ==========  ===================  ===================  ===================
-Cells       pending measurement  pending measurement  pending measurement
-Flops       pending measurement  pending measurement  pending measurement
-Area (um2)  pending measurement  pending measurement  pending measurement
-Run         pending measurement  pending measurement  pending measurement
+Cells       33,420               37,515               43,123
+Registers   10,577               12,652               14,754
+Area (um2)  5,024                5,891                6,872
+Run         ``make synth``       ``make synth``       ``make synth``
 ==========  ===================  ===================  ===================
+
+The counts are standard-cell instances of the synthesized netlist, macros
+excluded, at commit eb5eee1 with ``LANES`` given to make, and the area is
+the standard-cell area before the scan flop swap. 20 lanes come nearest
+50,000 cells, so ``LANES`` is 20.
 
 Timing budgets
 ==============
@@ -724,7 +733,9 @@ Dump chain hop                0.97 ns    One 384-bit bus across one group of
 
 Placed timing at SS, with scan flops, clock gates, derates and uncertainty,
 is brought within 5% of the period by RTL changes before the flow is tuned.
-The measured slack of each path is pending measurement. RVT and LVT cells are
+After placement at SS the worst setup slack is +55.6 ps, from the
+combiner's result tag to the coherent adder (``make place``, commit
+eb5eee1), and the worst ten paths are kept in the run records. RVT and LVT cells are
 used without limit, and SLVT cells make up at most 25% of cells, as counted
 by a project script. The dont-use list gives a reason for each entry
 and names none of the cells that the kit update bans.
@@ -753,7 +764,32 @@ synthesized netlist before RTL freeze and held to about 5% of cells through
 the multiplexer structure in RTL and synthesis, which leaves room within the
 8% for timing repair. The frozen design also keeps placement room and setup
 margin on the lane loops and the dump bus, where the capacitance rise lands
-hardest. The banned count is pending measurement.
+hardest. The lane read, the dump select, the code unit's group read and the
+peak record read are built from kept three-term parts, which map to
+six-input cells, and synthesis leaves pin load out of its cell choice so
+that the xp5 twins are taken as often as the xp33 cells. The banned cells
+are 5.8% of the synthesized netlist and 6.6% of the routed one
+(``flow/scripts/count_banned.py`` at commit eb5eee1), against about 20% in
+the first synthesis. The target of about 5% is not met yet.
+
+RTL freeze
+==========
+
+The RTL is frozen at commit 5f2bfa3, with ``LANES`` = 20 and
+``SCAN_CHAINS`` = 39. The outline that the 56% starting utilization gives at
+that netlist, synthesized at commit eb5eee1, is fixed from then on and is
+given in the following table.
+
+==================  =========================================
+Quantity            Value
+==================  =========================================
+Die                 115.992 x 230.580 um, 26,745.4 um2
+Core                113.832 x 228.420 um, 26,001.5 um2
+Core offset         1.080 um on every side
+==================  =========================================
+
+A later RTL change needs a reason from a report, a review or a failing test,
+written in its commit message.
 
 Changes from the architecture plan
 ==================================

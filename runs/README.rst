@@ -1,0 +1,73 @@
+==========
+Run record
+==========
+
+The runs that decided something are listed in the following table, failed
+ones too. Slacks are the worst at SS for setup and at FF for hold, in ps.
+Each run names the commit whose committed files built its layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 16 14 9 8 9 9 8 15
+
+   * - Run
+     - Commit and command
+     - Stage reached
+     - Setup WNS
+     - TNS
+     - Hold WNS
+     - Overflow
+     - DRC
+     - Cell area (um2)
+   * - place16
+     - before da7aab4, ``make place LANES=16``
+     - placement, ideal clocks
+     - +32.7
+     - 0
+     - not timed
+     - not routed
+     - not run
+     - 7,473
+   * - full1
+     - before da7aab4, ``signoff run``
+     - whole sign-off
+     - +31.5
+     - 0
+     - +8.8
+     - 0
+     - 0
+     - 9,330
+   * - place20
+     - eb5eee1, ``make place``
+     - placement, ideal clocks
+     - +55.6
+     - 0
+     - not timed
+     - not routed
+     - not run
+     - 8,178 (scan flops)
+   * - full2
+     - eb5eee1, ``make finish``, then ``signoff run --record``
+     - whole sign-off
+     - +56.7
+     - 0
+     - +7.4
+     - 0
+     - 0
+     - 9,080
+
+The records of the runs are these files:
+
+* ``full1.rst``: the first whole sign-off run, and the gate-level failure
+  that it found in the bench.
+* ``full2.rst``: the sign-off run of the frozen RTL, with its two failing
+  checks.
+* ``banned_cells.rst``: the cells that the kit update bans, from 20.6% to
+  6.6%.
+* ``place/``: the placement picture, region densities, worst ten paths at
+  SS and cell counts of place20.
+* ``layout/``: the routed layout and the global-route congestion map of
+  full2's layout.
+* ``full2/``: the sign-off summary, the worst setup and hold path per mode
+  and corner, and the static IR drop.
+* ``signoff.csv``: the figures that full2 recorded.
