@@ -72,7 +72,7 @@ measures         = $(addprefix $(BUILD_DIR)/$(1)/$(1).,utilization.rpt threshold
 
 # --- Stages -------------------------------------------------------------------
 
-.PHONY: all synth floorplan place scan cts route finish pictures check check-placed clean FORCE
+.PHONY: all synth floorplan place scan cts route finish pictures check check-placed signoff clean FORCE
 
 all: finish
 
@@ -179,6 +179,17 @@ check-placed: $(BUILD_DIR)/place/place.odb
 # Every check that continuous integration runs, with a closing count
 check:
 	tests/ci.sh
+
+# The whole sign-off of the routed layout, then the project's own checks of
+# it; each runs even if one before it fails, and make fails if any did
+signoff: finish pictures
+	status=0; \
+	signoff run signoff/dawson_acq.toml || status=1; \
+	tools/scan_shift.sh || status=1; \
+	tools/eqcheck_layout.sh || status=1; \
+	tools/four_state.sh --netlist $(BUILD_DIR)/finish/finish.v --out $(BUILD_DIR)/finish/four_state || status=1; \
+	$(PYTHON) flow/scripts/count_banned.py $(BUILD_DIR)/finish/finish.v --budget 5 || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD_DIR)

@@ -7,10 +7,14 @@ design  = "design.json"
 
 related_clocks = [["clk_core", "clk_cfg"]]
 
+# The flow's build folder; -D layout=FOLDER judges another build of it
+[vars]
+layout = "build/dawson_acq"
+
 [files]
-synth = "build/dawson_acq/synth/synth.v"
-def   = "build/dawson_acq/finish/finish.def"
-gds   = "build/dawson_acq/finish/finish.gds"
+synth = "$layout/synth/synth.v"
+def   = "$layout/finish/finish.def"
+gds   = "$layout/finish/finish.gds"
 
 # ------------------------------------------------------------------------------
 # Modes

@@ -11,14 +11,17 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # --- Core grid ----------------------------------------------------------------
 
-# Rails on M1 and M2, light M5 and M6 straps that leave the middle layers to
-# the dump buses, and the M8 and M9 mesh that takes the bumps.
+# Rails on M1 and M2, M5 and M6 straps that leave most of the middle layers
+# to the dump buses, and the M8 and M9 mesh that takes the bumps. The M5
+# pitch of 2.7 um and the wider M6 straps hold the static drop of the lanes
+# and spine, where the current density is highest, and give each coherent
+# memory two M5 straps across its M4 supply pins.
 define_pdn_grid -name core -voltage_domains CORE
 
 add_pdn_stripe -grid core -layer M1 -width 0.018               -pitch 0.54  -offset 0     -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018               -pitch 0.54  -offset 0     -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 5.40  -offset 0.300
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.80 -offset 0.513
+add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 2.70  -offset 0.300
+add_pdn_stripe -grid core -layer M6 -width 0.576 -spacing 0.096 -pitch 10.80 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.80 -offset 2.000
 add_pdn_stripe -grid core -layer M8 -width 1.600 -spacing 1.200 -pitch 10.80 -offset 4.000
 add_pdn_stripe -grid core -layer M9 -width 1.600 -spacing 1.200 -pitch 10.80 -offset 4.000

@@ -22,6 +22,10 @@ set block [ord::get_db_block]
 
 buffer_ports -inputs -outputs
 
+# Repair of the reset's maximum delay would otherwise buffer around rst_n's
+# port buffer and leave a reset synchronizer on the bare port.
+set_dont_touch [get_nets rst_n]
+
 # --- Global placement ---------------------------------------------------------
 
 global_placement -timing_driven -density $place_density

@@ -137,10 +137,13 @@ set clock_buffers     {BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUF
 set clock_root_buffer BUFx24
 
 # Sign-off holds clock pins to 60 ps of slew at the typical corner; the flow
-# holds them to that at the slow corner, memory clock pins included. A
+# checks 60 ps at the slow corner, memory clock pins included, and builds the
+# tree to 50 ps there because routing added up to 8 ps over the tree's
+# estimate on some leaves. A
 # memory's clock pin takes 25 fF, fifty times a flop's, so each memory gets
 # a strong leaf buffer of its own.
-set clock_sink_slew   60.0
+set clock_sink_slew   50.0
+set clock_slew_limit  60.0
 set memory_buffer     BUFx16f
 
 # clk_cfg's small tree is delayed at its root, a buffer at a time, until its

@@ -108,13 +108,13 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
     set worst      $slew
     set worst_name [get_full_name $pin]
   }
-  if {$slew > $clock_sink_slew} {
+  if {$slew > $clock_slew_limit} {
     incr over
   }
 }
-puts [format "clock pin slew: worst %.1f ps at %s, %d pins over %.1f ps" $worst $worst_name $over $clock_sink_slew]
+puts [format "clock pin slew: worst %.1f ps at %s, %d pins over %.1f ps" $worst $worst_name $over $clock_slew_limit]
 if {$over > 0} {
-  lappend failures "$over clock pins over $clock_sink_slew ps of slew"
+  lappend failures "$over clock pins over $clock_slew_limit ps of slew"
 }
 
 foreach failure $failures {
