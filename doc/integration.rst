@@ -278,44 +278,33 @@ cells (4,249 of 44,514) in the synthesis stage report and 8.0% (4,007 of
 Measured figures
 ================
 
-The figures below come from the flow's stage reports of the current build,
-and each will be replaced by the sign-off run's figure. They are given in
-the following table.
+The figures below come from the whole sign-off run full3 on the layout that
+``make finish`` built at commit 7c87d07, and from that build's stage reports.
+They are given in the following table.
 
-==================================  =====================  ===========
-Figure                              Value                  Stage
-==================================  =====================  ===========
-Die, width x height                 116.316 x 230.580 um   Floorplan
-Core, width x height                114.156 x 228.420 um   Floorplan
-Utilization at the start            56.05%                 Floorplan
-Standard cells                      56,159                 Final stage
-Scan flops                          14,754                 Clock tree
-Longest scan chain                  388 flops              Clock tree
-Mean latency of ``clk_core``        252.9 ps SS, 153.1 FF  Clock tree
-Mean latency of ``clk_cfg``         252.5 ps SS, 148.6 FF  Clock tree
-Mean latency of ``clk_fe``          76.5 ps SS, 43.9 FF    Clock tree
-``clk_core`` less ``clk_cfg``       0.4 ps SS, 4.5 FF      Clock tree
-Worst setup slack, ``func`` SS      77.2 ps                Route
-Worst hold slack, ``func`` FF       5.8 ps                 Route
-Worst slew at a clock pin           381.07 ps, limit 320   Route
-Static IR drop per rail             pending measurement
-Block power                         pending measurement
-==================================  =====================  ===========
+==================================  ===========================  ============
+Figure                              Value                        Source
+==================================  ===========================  ============
+Die, width x height                 115.992 x 230.580 um         full3
+Core, width x height                113.832 x 228.420 um         full3
+Utilization at the start            55.99%                       Floorplan
+Standard cells, routed              53,146 with taps and fill    Final stage
+Scan flops                          14,752 in 39 chains          Final stage
+Longest scan chain                  388 flops                    Final stage
+Mean latency of ``clk_core``        314.9 ps SS, 194.1 ps FF     Final stage
+Mean latency of ``clk_cfg``         308.0 ps SS, 189.2 ps FF     Final stage
+Mean latency of ``clk_fe``          158.3 ps SS, 100.4 ps FF     Final stage
+``clk_core`` less ``clk_cfg``       7.0 ps SS, 4.9 ps FF         Final stage
+Worst setup slack, ``func`` SS      37.7 ps                      full3
+Worst hold slack, ``func`` FF       6.7 ps                       full3
+Static IR drop, VDD and VSS         5.11% and 5.13%, limit 3%    full3
+Block power, workload at TT         73.4 mW, memories 64.0 mW    full3
+==================================  ===========================  ============
 
-The pin positions in the final stage's DEF are given in the following table,
-in die coordinates.
-
-===========================  =====  ========================================
-Ports                        Layer  Position (um)
-===========================  =====  ========================================
-``fe_*``, ``clk_fe``         M4     x 0.042, y 186.732 to 187.212
-``rst_n``                    M5     x 55.212, y 230.538
-``clk_core``                 M5     x 55.308, y 230.538
-``clk_cfg``                  M5     x 60.588, y 230.538
-``s_axi_*``, ``irq``         M5     x 94.188 to 105.132, y 230.538
-``res_*``                    M4     x 116.274, y 85.356 to 96.780
-``scan_*``                   M5     x 53.292 to 97.932, y 0.042
-===========================  =====  ========================================
+The IR drop is worst at the four coherent register files. Their power in the
+figure is their Liberty power plus the specification's 1 mW each, so it is
+an estimate, as is every memory figure. The pin positions stand in the final
+stage's DEF, on the edges given in section 2.
 
 The memory origins and orientations are those set by
 ``flow/dawson_acq/floorplan.tcl`` and stand in the final stage's DEF.

@@ -55,6 +55,15 @@ Each run names the commit whose committed files built its layout.
      - 0
      - 0
      - 9,080
+   * - full3
+     - 7c87d07, ``make finish``, then ``signoff run --record``
+     - whole sign-off
+     - +37.7
+     - 0
+     - +6.7
+     - 0
+     - 0
+     - 9,179
 
 The records of the runs are these files:
 
@@ -62,12 +71,15 @@ The records of the runs are these files:
   that it found in the bench.
 * ``full2.rst``: the sign-off run of the frozen RTL, with its two failing
   checks.
+* ``full3.rst``: the sign-off run after the grid and reset-buffer fixes,
+  with the items still open.
 * ``banned_cells.rst``: the cells that the kit update bans, from 20.6% to
   6.6%.
 * ``place/``: the placement picture, region densities, worst ten paths at
   SS and cell counts of place20.
-* ``layout/``: the routed layout and the global-route congestion map of
-  full2's layout.
-* ``full2/``: the sign-off summary, the worst setup and hold path per mode
-  and corner, and the static IR drop.
-* ``signoff.csv``: the figures that full2 recorded.
+* ``layout/``: the routed layout, a small copy of it and the global-route
+  congestion map of full3's layout, from ``make pictures`` at 7c87d07.
+* ``full2/`` and ``full3/``: the sign-off summary, the worst setup and hold
+  path per mode and corner (``flow/scripts/path_excerpt.py``) and the static
+  IR drop of each run.
+* ``signoff.csv``: the figures that full3 recorded.
