@@ -3,7 +3,7 @@ Run record: full1, first whole sign-off
 =======================================
 
 The first whole sign-off run (``signoff run signoff/dawson_acq.toml --out
-build/lead/full1``) read a layout that the flow built from its working tree
+build/signoff/full1``) read a layout that the flow built from its working tree
 before the flow's first commit (da7aab4). The routed layout met setup by
 31.5 ps at SS and hold by 8.8 ps at FF, with no global-route overflow and no
 router violation. Every layout, timing and logic check passed except for

@@ -3,7 +3,7 @@ Run record: full2, sign-off of frozen RTL
 ==========================================
 
 The whole sign-off run ``signoff run signoff/dawson_acq.toml --record --out
-build/lead/full2`` judged the layout that ``make finish`` built at commit
+build/signoff/full2`` judged the layout that ``make finish`` built at commit
 eb5eee1, the first with the RTL frozen at 5f2bfa3. It ended SIGNOFF FAIL
 with 26 checks passed and two failed. The summary is in
 ``full2/summary.txt``, the worst path per mode and corner in

@@ -3,7 +3,7 @@ Run record: full3, sign-off after fixes
 =======================================
 
 The whole sign-off run ``signoff run signoff/dawson_acq.toml --record --out
-build/lead/full3`` judged the layout that ``make finish`` built at commit
+build/signoff/full3`` judged the layout that ``make finish`` built at commit
 7c87d07. The summary is in ``full3/summary.txt``, the worst path per mode and
 corner in ``full3/paths.rpt`` and the IR drop in ``full3/ir.txt``.
 

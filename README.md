@@ -21,7 +21,7 @@ below and in `signoff/pending`.
 ## Targets and measured results
 
 The figures come from the whole sign-off run full3, `signoff run
-signoff/dawson_acq.toml --record --out build/lead/full3`, on the layout that
+signoff/dawson_acq.toml --record --out build/signoff/full3`, on the layout that
 `make finish` built at commit 7c87d07 (RTL frozen at 5f2bfa3), unless the row
 names another run. Excerpts of the reports are kept under `runs/`, with the
 record of each run in `runs/README.rst`.
