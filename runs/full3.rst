@@ -39,4 +39,8 @@ tree against estimated wires without margin; full2's layout had no such pin,
 and the cause of the difference between the two layouts was not traced. A repair of the routed database with
 a slew margin, as a scripted ECO stage, is the next fix.
 
-Both items stand in ``signoff/pending``.
+Both items stand in ``signoff/pending``. With those rows, ``signoff run
+signoff/dawson_acq.toml --only electrical,power,ir --out
+build/signoff/full3_pending`` on the same layout ends with both checks OPEN,
+so a whole run of this layout would end SIGNOFF OPEN, all other checks having
+passed in full3.

@@ -43,7 +43,7 @@ record of each run in `runs/README.rst`.
 | Coverage | 90% lines and branches | 99.8% lines, 99.6% branches | full3 |
 | Mutants | 26 of 30, 14 of 20 control | 29 of 30 and 20 of 20 caught | full3 |
 | Equivalence | routed netlist equal to the synthesized one and to the RTL | proved (sign-off equiv and rtl; `tools/eqcheck_layout.sh`) | full3 |
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL: 26 checks pass, `ir` and `electrical` fail (both now listed in `signoff/pending`) | full3 |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL: 26 checks pass, `ir` and `electrical` fail; with both now listed in `signoff/pending`, a rerun of those checks (`--only electrical,power,ir`) ends OPEN | full3 |
 
 ## What is closed and what is open
 
