@@ -768,9 +768,9 @@ hardest. The lane read, the dump select, the code unit's group read and the
 peak record read are built from kept three-term parts, which map to
 six-input cells, and synthesis leaves pin load out of its cell choice so
 that the xp5 twins are taken as often as the xp33 cells. The banned cells
-are 5.8% of the synthesized netlist and 6.6% of the routed one
-(``flow/scripts/count_banned.py`` at commit eb5eee1), against about 20% in
-the first synthesis. The target of about 5% is not met yet.
+are 5.8% of the synthesized netlist and 6.4% of the routed one
+(``flow/scripts/count_banned.py`` at commits eb5eee1 and 7c87d07), against
+about 20% in the first synthesis. The target of about 5% is not met yet.
 
 RTL freeze
 ==========

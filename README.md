@@ -79,7 +79,8 @@ which is the project's sign-off.
 | `make check` | The checks that continuous integration runs (`.ci/run`): the model's unit tests, the bench with coverage and mutants, the flow through placement with its floorplan and scan targets, the early sign-off check, equivalence of the placed netlist to the RTL, the lane-count check, the four-state reset check and the banned-cell count. It ends with a line `ci: N passed, M failed`. |
 | `make finish` | Synthesis, floorplan, placement, scan, clock trees, routing, fill, netlist and GDS, each stage saved under `build/dawson_acq/`. |
 | `make pictures` | Layout, placement and congestion pictures. |
-| `signoff run signoff/dawson_acq.toml` | The whole sign-off, on the layout that `make finish` built. |
+| `make signoff` | `make finish` and the pictures, then the whole sign-off and the project's own checks of the layout: scan shift, equivalence of the routed netlist to the synthesized one, the four-state reset check on the routed netlist and the banned-cell count. |
+| `signoff run signoff/dawson_acq.toml` | The whole sign-off alone, on the layout that `make finish` built. |
 | `tools/eqcheck_layout.sh` | Equivalence of the routed netlist to the synthesized one, scan held off. |
 | `tools/scan_shift.sh` | Scan shift simulation of the routed netlist through every chain. |
 
