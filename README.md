@@ -37,7 +37,7 @@ record of each run in `runs/README.rst`.
 | Region density at start | at most 65% | at most 64.1% of free area (68.1% of row area in the east region) | `make floorplan`, eb5eee1 |
 | SLVT share | at most 25% of cells | 8.8% (routed) | `make finish`, 7c87d07 |
 | Static IR drop | at most 3% per rail | 5.11% on VDD and 5.13% on VSS, at the coherent register files; standard cells at most 2.9% | full3 |
-| Scan chains | at most 400 flops, one domain each | 39 chains, longest 388; all pass the shift simulation | `make finish` and `tools/scan_shift.sh`, eb5eee1 |
+| Scan chains | at most 400 flops, one domain each | 39 chains, longest 388; all pass the shift simulation | `make finish` and `tools/scan_shift.sh`, 7c87d07 |
 | clk_core and clk_cfg insertion | matched within 20 ps | 7.0 ps (SS), 4.9 ps (FF) | `make finish`, 7c87d07 |
 | Banned cells of the kit update | about 5% before the ECO | 6.4% of the routed netlist | `count_banned.py`, 7c87d07 |
 | Coverage | 90% lines and branches | 99.8% lines, 99.6% branches | full3 |
@@ -64,8 +64,9 @@ Open:
 - The kit-update ECO and the hand-off views (LEF, Liberty, SPEF) are not built yet.
 
 Every open item stands in `signoff/pending` with its reason. The sign-off
-command refuses to run when both `tb/pending` and `signoff/pending` exist,
-so the bench's open items, of which there are none, would also go there.
+command stops with "SIGNOFF ERROR: there are two lists of open items,
+tb/pending and signoff/pending; keep one" when both exist, so the bench's
+open items, of which there are none, would also go into `signoff/pending`.
 
 ## Building and checking
 
