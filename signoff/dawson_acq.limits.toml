@@ -98,3 +98,20 @@ top_supply_layer = "M9"        # M8 and M9 carry power only
 figure = "pass_cycles_over_plan"
 value = "bench_pass_cycles - 64 * (256 + bench_lanes)"
 max = 0
+
+# Outline, fixed at RTL freeze: 115.992 x 230.580 um die, the 56% starting
+# utilization of the frozen RTL at 20 lanes on a near 1:2 rectangle.
+[[goal]]
+figure = "die_area_um2"
+min = 26740
+max = 26750
+
+[[goal]]
+figure = "die_width_um"
+min = 115.98
+max = 116.00
+
+[[goal]]
+figure = "die_height_um"
+min = 230.57
+max = 230.59
