@@ -5,6 +5,7 @@
 #
 # Usage: tools/four_state.sh [--source DIR] [--netlist FILE] [--out DIR] [--seed N]
 # Exit status 0 when every scenario passes, 1 otherwise.
+# FOUR_STATE_THREADS sets the threads of each poppy run (3).
 
 set -uo pipefail
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -36,7 +37,7 @@ source_dir=$(realpath -ms "${source_dir:-$root}")
 out_dir=$(realpath -ms "${out_dir:-$root/build/checks/four_state_$form}")
 cd "$root"
 
-threads=3
+threads=${FOUR_STATE_THREADS:-3}
 time_limit=600
 cell_models=$FLOW_HOME/platforms/asap7/verilog/stdcell
 bench=tests/four_state_tb.sv
