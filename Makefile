@@ -20,12 +20,15 @@ BUILD_DIR      ?= build/$(DESIGN)
 FLOW_DIR       := flow/$(DESIGN)
 
 include tools/tools.mk
+include flow/eco.mk
+include flow/views.mk
+include flow/kit.mk
 
 export DESIGN LANES SCAN_CHAINS THREADS RTL_FILES SDC_FILE SHIFT_SDC_FILE SDC_INCLUDE_DIR BUILD_DIR
 
 # --- Stage inputs -------------------------------------------------------------
 
-LIB_TCL          := $(sort $(wildcard flow/lib/*.tcl))
+LIB_TCL          := $(addprefix flow/lib/,stage.tcl kit.tcl query.tcl report.tcl clocks.tcl scan.tcl)
 SETUP_TCL        := $(FLOW_DIR)/setup.tcl $(LIB_TCL)
 
 SYNTH_INPUTS     := $(RTL_FILES) $(SDC_FILE) $(SYNTH_SCRIPT) $(SETUP_TCL) \
@@ -42,7 +45,7 @@ SCAN_INPUTS      := $(BUILD_DIR)/place/place.odb $(MODE_INPUTS) \
 CTS_INPUTS       := $(BUILD_DIR)/scan/scan.odb $(MODE_INPUTS) \
                     $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/scan_reorder.tcl flow/scripts/utilization.tcl
 ROUTE_INPUTS     := $(BUILD_DIR)/cts/cts.odb $(MODE_INPUTS) $(FLOW_DIR)/route.tcl
-FINISH_INPUTS    := $(BUILD_DIR)/route/route.odb $(SETUP_TCL) $(FLOW_DIR)/finish.tcl \
+FINISH_INPUTS    := $(BUILD_DIR)/$(FINISH_FROM)/$(FINISH_FROM).odb $(SETUP_TCL) $(FLOW_DIR)/finish.tcl \
                     flow/scripts/utilization.tcl
 
 # --- Stage rules --------------------------------------------------------------
@@ -72,7 +75,7 @@ measures         = $(addprefix $(BUILD_DIR)/$(1)/$(1).,utilization.rpt threshold
 
 # --- Stages -------------------------------------------------------------------
 
-.PHONY: all synth floorplan place scan cts route finish pictures check check-placed signoff clean FORCE
+.PHONY: all synth floorplan place scan cts route finish pictures check check-placed signoff eco-views clean FORCE
 
 all: finish
 
@@ -84,7 +87,7 @@ cts:       scan $(BUILD_DIR)/cts/cts.odb $(call measures,cts) $(BUILD_DIR)/cts/c
            $(BUILD_DIR)/cts/cts.clocks.rpt
 route:     cts $(BUILD_DIR)/route/route.odb $(call measures,route) $(BUILD_DIR)/route/route.chains.rpt \
            $(BUILD_DIR)/route/route.clocks.rpt
-finish:    route $(BUILD_DIR)/finish/finish.odb $(BUILD_DIR)/finish/finish.gds $(call measures,finish) \
+finish:    repair $(BUILD_DIR)/finish/finish.odb $(BUILD_DIR)/finish/finish.gds $(call measures,finish) \
            $(BUILD_DIR)/finish/finish.chains.rpt $(BUILD_DIR)/finish/finish.clocks.rpt
 
 $(BUILD_DIR)/synth/inputs.sha256: $(SYNTH_INPUTS) FORCE
@@ -180,15 +183,26 @@ check-placed: $(BUILD_DIR)/place/place.odb
 check:
 	tests/ci.sh
 
-# The whole sign-off of the routed layout, then the project's own checks of
-# it; each runs even if one before it fails, and make fails if any did
-signoff: finish pictures
+# Both databases and their sign-offs: the frozen one, then the kit update's
+# ECO of it, each with its views and the project's own checks. Each step
+# runs even if one before it fails, and make fails if any did. The runs
+# record their figures in runs/signoff.csv (SIGNOFF_RECORD= leaves it).
+SIGNOFF_RECORD  ?= --record
+ECO_FINISH       = $(ECO_BUILD_DIR)/finish
+
+signoff: finish pictures views eco eco-views
 	status=0; \
-	signoff run signoff/dawson_acq.toml || status=1; \
+	signoff run signoff/dawson_acq.toml $(SIGNOFF_RECORD) || status=1; \
 	tools/scan_shift.sh || status=1; \
 	tools/eqcheck_layout.sh || status=1; \
 	tools/four_state.sh --netlist $(BUILD_DIR)/finish/finish.v --out $(BUILD_DIR)/finish/four_state || status=1; \
-	$(PYTHON) flow/scripts/count_banned.py $(BUILD_DIR)/finish/finish.v --budget 5 || status=1; \
+	$(PYTHON) flow/scripts/count_banned.py --report $(BUILD_DIR)/finish/finish.v || status=1; \
+	signoff run signoff/dawson_acq_eco.toml $(SIGNOFF_RECORD) || status=1; \
+	tools/scan_shift.sh --netlist $(ECO_FINISH)/finish.v --report $(ECO_FINISH)/finish.chains.rpt \
+	  --orders $(BUILD_DIR)/cts/chains --out build/scan_shift/eco || status=1; \
+	tools/eqcheck_layout.sh $(ECO_FINISH)/finish.v --golden $(BUILD_DIR)/finish/finish.v --work eco || status=1; \
+	tools/four_state.sh --netlist $(ECO_FINISH)/finish.v --out $(ECO_FINISH)/four_state || status=1; \
+	$(PYTHON) flow/scripts/count_banned.py --budget 0 $(ECO_FINISH)/finish.v || status=1; \
 	exit $$status
 
 clean:

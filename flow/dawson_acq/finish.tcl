@@ -13,7 +13,13 @@ stage::begin finish
 foreach file [kit::lef_files $flavours $memory_masters] {
   read_lef $file
 }
-read_db [file join [stage::dir route] route.odb]
+# The database to finish is that of the stage FINISH_FROM names: repair, the
+# routed repair, by default, or eco for the kit update's ECO.
+set finish_from repair
+if {[info exists ::env(FINISH_FROM)]} {
+  set finish_from $::env(FINISH_FROM)
+}
+read_db [file join [stage::dir $finish_from] $finish_from.odb]
 
 
 # --- Fill ---------------------------------------------------------------------

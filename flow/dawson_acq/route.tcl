@@ -6,6 +6,7 @@ source flow/lib/stage.tcl
 source flow/lib/kit.tcl
 source flow/lib/report.tcl
 source flow/lib/clocks.tcl
+source flow/lib/query.tcl
 source flow/dawson_acq/setup.tcl
 
 stage::begin route
@@ -19,6 +20,20 @@ estimate_parasitics -placement
 
 set ::clock_tree_built 1
 stage::read_modes
+
+# --- Layers of the dump bus ---------------------------------------------------
+
+# The dump bus runs from every lane to the dump and combiner units, across
+# the spine. It goes on M4 to M7, whose capacitance the kit update raises by
+# 6% against 10% on M1 to M3; the pins' ways in may still use M2 and M3.
+set units    [report::cell_units [ord::get_db_block]]
+set dump_bus [query::unit_nets [ord::get_db_block] $units $dump_bus_from $dump_bus_to]
+set dump_bus_names {}
+foreach net $dump_bus {
+  lappend dump_bus_names [$net getName]
+}
+set_net_routing -layers $dump_bus_layers $dump_bus_names
+puts [format "dump bus: %d nets on %s" [llength $dump_bus_names] $dump_bus_layers]
 
 # --- Global route -------------------------------------------------------------
 
@@ -88,6 +103,9 @@ append summary "\n" [format "%-28s %10d" "router violations" $violations]
 append summary "\n" [format "%-28s %10d" "wiring faults" [check_wiring]]
 stage::report_file route.rpt $summary
 report_wire_length -summary > [file join [stage::dir route] wire_length.rpt]
+set channel [open [file join [stage::dir route] dump_bus.nets] w]
+puts $channel [join $dump_bus_names "\n"]
+close $channel
 
 stage::save
 

@@ -72,8 +72,28 @@ foreach name $inputs {
 
 # --- Scan enable tree and long scan wires -------------------------------------
 
+# The scan enable reaches every scan flop and switches only in shift mode.
+# Its leaf buffers stand among the flops that they drive, one for each tile
+# of the grid; repair then builds the levels above them from the port's
+# buffer. Routing adds wire that the placement estimate leaves out, so the
+# tree and every other net are built to a slew and load target below the
+# limits, by the margins of setup.tcl.
+set port_load [lindex [[[$block findBTerm $scan_enable_port] getNet] getITerms] 0]
+set leaves [scan::enable_leaves $block [[[$port_load getInst] getFirstOutput] getNet] \
+  [kit::cell $scan_enable_leaf_buffer $primary_flavour] $scan_enable_tile]
+puts [format "scan enable: %d leaf buffers on %.1f um tiles, at most %d loads each" \
+  [lindex $leaves 0] $scan_enable_tile [lindex $leaves 1]]
+
 estimate_parasitics -placement
-stage::repair_limits
+
+# Both modes hold the scan enable constant, and repair leaves constant nets
+# alone; in shift mode, with that level lifted, it builds the levels of the
+# tree above the leaves and sizes the leaves.
+set_mode shift
+unset_case_analysis [get_ports $scan_enable_port]
+repair_design -slew_margin $placed_slew_margin -cap_margin $placed_cap_margin
+set_case_analysis 1 [get_ports $scan_enable_port]
+stage::repair_limits $placed_slew_margin $placed_cap_margin
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

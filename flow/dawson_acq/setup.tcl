@@ -74,6 +74,11 @@ set spare_chain_clock clk_core
 set chain_length      400
 set scan_port_buffer  BUFx2
 
+# The scan enable's leaf buffers, one for each tile of this size: a tile
+# holds about 60 scan flops where the lanes are densest.
+set scan_enable_leaf_buffer BUFx4
+set scan_enable_tile        7.0
+
 # Flops kept off both ends of a chain. A first stage at the end would also
 # drive a scan output, which the crossing rules forbid; a FIFO entry there
 # would put the scan output under the entries' bound of one clk_core period.
@@ -158,10 +163,22 @@ set delay_buffer      BUFx4
 set hold_margin       10.0
 set routed_hold_margin 5.0
 
+# Slew and load targets on estimated wires, in percent of each limit kept in
+# hand: the routed wires of the scan enable's tree added up to 9 ps over the
+# 320 ps limit at SS where the tree had been built with no margin.
+set placed_slew_margin 20
+set placed_cap_margin  20
+
 # --- Routing ------------------------------------------------------------------
 
 set signal_layers     M2-M7
 set clock_layers      M4-M7
+
+# The dump bus: nets from the lanes into the dump and combiner units, on the
+# layers that the kit update raises least.
+set dump_bus_from     {g_lane}
+set dump_bus_to       {u_dump u_combiner}
+set dump_bus_layers   M4-M7
 
 # --- Finish -------------------------------------------------------------------
 

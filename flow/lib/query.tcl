@@ -64,3 +64,37 @@ proc query::grow {box dx dy} {
   lassign $box x0 y0 x1 y1
   return [list [expr {$x0 - $dx}] [expr {$y0 - $dy}] [expr {$x1 + $dx}] [expr {$y1 + $dy}]]
 }
+
+# Signal nets driven from one unit that reach another: from and to are lists
+# of unit names (report::cell_units gives each instance its unit).
+proc query::unit_nets {block units from to} {
+  set nets {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set driver_unit ""
+    set load_units {}
+    foreach iterm [$net getITerms] {
+      set name [[$iterm getInst] getName]
+      if {![dict exists $units $name]} {
+        continue
+      }
+      if {[$iterm isOutputSignal]} {
+        set driver_unit [dict get $units $name]
+      } else {
+        lappend load_units [dict get $units $name]
+      }
+    }
+    if {$driver_unit ni $from} {
+      continue
+    }
+    foreach unit $load_units {
+      if {$unit in $to} {
+        lappend nets $net
+        break
+      }
+    }
+  }
+  return $nets
+}

@@ -94,6 +94,54 @@ proc scan::remove_unloaded_buffers {block} {
   return $removed
 }
 
+# --- Scan enable leaves -------------------------------------------------------
+
+# The scan enable's loads, grouped by the tiles of a square grid laid over
+# the core, each group behind a buffer of its own at the centre of its
+# loads. Stitched by location, each chain fills a few neighbouring tiles, so
+# the leaves follow the spread of the chains' flops. Returns the number of
+# leaves and the largest group.
+proc scan::enable_leaves {block net cell tile_um} {
+  set dbu [$block getDbUnitsPerMicron]
+  set tile [expr {int(round($tile_um * $dbu))}]
+  set groups [dict create]
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+      set box [[$iterm getInst] getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    dict lappend groups [list [expr {$x / $tile}] [expr {$y / $tile}]] [list $iterm $x $y]
+  }
+  set largest 0
+  set index 0
+  foreach key [lsort [dict keys $groups]] {
+    set members [dict get $groups $key]
+    set pins {}
+    set sum_x 0
+    set sum_y 0
+    foreach member $members {
+      lassign $member iterm x y
+      lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set count [llength $members]
+    set location [list [expr {double($sum_x) / $count / $dbu}] [expr {double($sum_y) / $count / $dbu}]]
+    insert_buffer -buffer_cell $cell -load_pins [get_pins $pins] -location $location \
+      -buffer_name scan_enable_leaf$index -net_name scan_enable_leaf$index
+    incr index
+    if {$count > $largest} {
+      set largest $count
+    }
+  }
+  return [list $index $largest]
+}
+
 # --- Tracing ------------------------------------------------------------------
 
 # SI pins and scan output ports behind a net, through buffers and inverters,

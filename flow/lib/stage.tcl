@@ -71,10 +71,12 @@ proc stage::read_modes {} {
 
 # Slew and load limits in each mode: the scan enable and the shift paths
 # switch only in shift mode, where the other mode holds them constant.
-proc stage::repair_limits {} {
+# Margins, in percent of each limit, keep a target below it for the wires to
+# come.
+proc stage::repair_limits {{slew_margin 0} {cap_margin 0}} {
   foreach mode {shift func} {
     set_mode $mode
-    repair_design
+    repair_design -slew_margin $slew_margin -cap_margin $cap_margin
   }
 }
 

@@ -178,6 +178,9 @@ def main():
     parser.add_argument("netlist")
     parser.add_argument("--budget", type=float, default=5.0,
                         help="largest share of standard cells, in percent (default 5)")
+    parser.add_argument("--report", action="store_true",
+                        help="report the share without a budget (the frozen database, whose share is the "
+                             "ECO's starting point); an unreadable netlist still fails")
     parser.add_argument("--top", help="top module (default: the one module nothing instantiates)")
     parser.add_argument("--macro", action="append", dest="macros",
                         help="name pattern of a macro master, left out of the count (repeatable)")
@@ -231,6 +234,9 @@ def main():
     print(f"{'physical-only cells':<28} {physical:>8}  (not counted)")
     print(f"{'macros':<28} {macros:>8}  (not counted)")
 
+    if arguments.report:
+        print(f"banned share {share:.2f}% of standard cells ({banned} of {total}), reported without a budget")
+        return 0
     within = share <= arguments.budget
     verdict = "within budget" if within else "OVER BUDGET"
     print(f"banned share {share:.2f}% of standard cells, budget {arguments.budget:.2f}%: {verdict}")

@@ -386,7 +386,9 @@ def build(platform, staging, emit):
     # The links of the mirror stand where the real files go.
     targets = {job[1] for job in jobs}
     os.makedirs(os.path.join(staging, "lib", "banned"), exist_ok=True)
-    with ProcessPoolExecutor(max_workers=min(12, os.cpu_count() or 1)) as pool:
+    # KIT_UPDATE_JOBS pins the worker count beside other jobs.
+    workers = int(os.environ.get("KIT_UPDATE_JOBS", min(12, os.cpu_count() or 1)))
+    with ProcessPoolExecutor(max_workers=workers) as pool:
         results = list(pool.map(liberty_job, [(s, t + ".new", b) for s, t, b in jobs]))
     for target in sorted(targets):
         if os.path.exists(target + ".new"):
