@@ -12,3 +12,20 @@ layout = "build/dawson_acq"
 synth = "$layout/synth/synth.v"
 def   = "$layout/finish/finish.def"
 gds   = "$layout/finish/finish.gds"
+
+# ------------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------------
+# make views writes them from the final database (flow/views.mk); the copies
+# under views/frozen/ are committed and must equal the ones just built.
+[[rebuilt]]
+committed = "views/frozen/dawson_acq.lef"
+built     = "$layout/views/dawson_acq.lef"
+
+[[rebuilt]]
+committed = "views/frozen/dawson_acq_*.lib"
+built     = "$layout/views/dawson_acq_*.lib"
+
+[[rebuilt]]
+committed = "views/frozen/dawson_acq_*.sdc"
+built     = "$layout/views/dawson_acq_*.sdc"
