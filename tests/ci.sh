@@ -2,26 +2,61 @@
 # =============================================================================
 # ci.sh - checks run on every landing
 # =============================================================================
+#
+# The steps run in chains that go side by side; within a chain they run in
+# order, and every step runs even if one before it failed. Each step prints
+# its PASS or FAIL line when it ends and keeps its log in build/ci/NAME.log.
+#
+#   phase 1   function: bench, coverage and mutants on the RTL (to the end)
+#             flow:     synthesis and placement, then the placed targets
+#             own:      lane counts, then the four-state simulation of the RTL
+#   phase 2   early:    sign-off constraints and taps of the placed layout
+#             netlist:  equivalence, four-state simulation, banned cells
+#
+# Phase 2 starts when the flow and own chains of phase 1 have ended. Thread
+# and job counts are pinned so that the steps running at one time use at
+# most 15 cores: 7 + 4 + 3 in phase 1, and 7 + 6 + 2 in phase 2.
+
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
 out=build/ci
 mkdir -p "$out"
-passed=0
-failed=0
+rm -f "$out"/*.result
 
-# One step: a name, then the command; its log goes to build/ci/NAME.log
+# -----------------------------------------------------------------------------
+# Cores
+# -----------------------------------------------------------------------------
+function_jobs=7       # signoff -j of the function run
+flow_threads=4        # THREADS of synthesis and placement
+early_jobs=6          # signoff -j of the early run, which runs six timing jobs at once
+netlist_threads=2     # eqcheck and poppy threads in the netlist chain
+# tests/lanes.sh and tools/four_state.sh on the RTL use 3 threads each
+
+# Every step, in the order of the closing count
+steps=(model function place placed_targets lanes four_state_rtl supply_sources early equivalence
+       four_state_netlist banned_cells kit_update)
+
+# -----------------------------------------------------------------------------
+# Steps
+# -----------------------------------------------------------------------------
+# One step: a name, then the command; its log goes to build/ci/NAME.log and
+# its result (pass or fail) to build/ci/NAME.result
 step() {
     local name=$1
     shift
     local started=$SECONDS
+    local message
     if "$@" > "$out/$name.log" 2>&1; then
-        passed=$((passed + 1))
+        echo pass > "$out/$name.result"
         echo "PASS  $name ($((SECONDS - started)) s)"
+        return 0
     else
-        failed=$((failed + 1))
-        echo "FAIL  $name ($((SECONDS - started)) s), log $out/$name.log"
-        tail -20 "$out/$name.log" | sed 's/^/      /'
+        echo fail > "$out/$name.result"
+        message="FAIL  $name ($((SECONDS - started)) s), log $out/$name.log"
+        message+=$'\n'$(tail -20 "$out/$name.log" | sed 's/^/      /')
+        printf '%s\n' "$message"
+        return 1
     fi
 }
 
@@ -35,26 +70,106 @@ signoff_partial() {
         "$out/$name/report.json"
 }
 
-# --- Reference model ----------------------------------------------------------
-step model python3 -m unittest discover -s model
+# -----------------------------------------------------------------------------
+# Chains
+# -----------------------------------------------------------------------------
+# Each exits 1 if any of its steps failed
 
-# --- Function: bench, coverage, mutants on the RTL ----------------------------
-step function signoff_partial function --only lock,design,bench,coverage,mutants -j 4
+# Function: bench, coverage, mutants on the RTL
+function_chain() {
+    step function signoff_partial function --only lock,design,bench,coverage,mutants -j "$function_jobs"
+}
 
-# --- Flow through placement ---------------------------------------------------
-step place make place
-step placed_targets make check-placed
-step early signoff_partial early --early build/dawson_acq/place/place.def
+# Flow through placement; THREADS goes to both make calls, since it is part of
+# the placement's input hash
+flow_chain() {
+    local status=0
+    step place make THREADS="$flow_threads" place || status=1
+    step placed_targets make THREADS="$flow_threads" check-placed || status=1
+    return $status
+}
 
-# --- Equivalence of the placed netlist to the RTL -----------------------------
-step equivalence tools/eqcheck_rtl.sh
+# Own checks of the RTL
+own_chain() {
+    local status=0
+    step lanes tests/lanes.sh || status=1
+    step four_state_rtl tools/four_state.sh --out "$out/four_state_rtl" || status=1
+    step supply_sources python3 flow/scripts/bump_sources.py --check signoff/dawson_acq.common.toml || status=1
+    return $status
+}
 
-# --- Own checks ---------------------------------------------------------------
-step lanes tests/lanes.sh
-step four_state_rtl tools/four_state.sh --out "$out/four_state_rtl"
-step four_state_netlist tools/four_state.sh --netlist build/dawson_acq/synth/synth.v \
-    --out "$out/four_state_netlist"
-step banned_cells python3 flow/scripts/count_banned.py build/dawson_acq/synth/synth.v --budget 8
+# Sign-off constraints and taps of the placed layout
+early_chain() {
+    step early signoff_partial early --early build/dawson_acq/place/place.def -j "$early_jobs"
+}
 
+# Equivalence of the placed netlist to the RTL, then own checks of the netlist
+netlist_chain() {
+    local status=0
+    step equivalence env EQCHECK_THREADS="$netlist_threads" tools/eqcheck_rtl.sh || status=1
+    step four_state_netlist env FOUR_STATE_THREADS="$netlist_threads" \
+        tools/four_state.sh --netlist build/dawson_acq/synth/synth.v --out "$out/four_state_netlist" \
+        || status=1
+    step banned_cells python3 flow/scripts/count_banned.py build/dawson_acq/synth/synth.v --budget 8 \
+        || status=1
+    step kit_update env KIT_UPDATE_JOBS="$netlist_threads" python3 tests/kit_update_test.py || status=1
+    return $status
+}
+
+# -----------------------------------------------------------------------------
+# Runs
+# -----------------------------------------------------------------------------
+chain_failures=0
+
+# Waits for each named background chain; a chain that fails counts once here
+wait_chains() {
+    local pid
+    for pid in "$@"; do
+        wait "$pid" || chain_failures=$((chain_failures + 1))
+    done
+}
+
+started=$SECONDS
+
+# Reference model
+step model python3 -m unittest discover -s model || chain_failures=$((chain_failures + 1))
+
+# Phase 1
+function_chain &
+function_pid=$!
+flow_chain &
+flow_pid=$!
+own_chain &
+own_pid=$!
+wait_chains "$flow_pid" "$own_pid"
+
+# Phase 2, beside the function chain
+early_chain &
+early_pid=$!
+netlist_chain &
+netlist_pid=$!
+wait_chains "$function_pid" "$early_pid" "$netlist_pid"
+
+# -----------------------------------------------------------------------------
+# Count
+# -----------------------------------------------------------------------------
+# A step without a result did not end: it counts as failed
+passed=0
+failed=0
+for name in "${steps[@]}"; do
+    result=$(cat "$out/$name.result" 2>/dev/null)
+    if [[ $result == pass ]]; then
+        passed=$((passed + 1))
+    else
+        failed=$((failed + 1))
+        [[ $result == fail ]] || echo "FAIL  $name: no result"
+    fi
+done
+if [[ $failed -eq 0 && $chain_failures -ne 0 ]]; then
+    echo "FAIL  $chain_failures chains ended with an error although every step passed"
+    failed=$chain_failures
+fi
+
+echo "ci: all steps ended after $((SECONDS - started)) s"
 echo "ci: $passed passed, $failed failed"
 [[ $failed -eq 0 ]]
