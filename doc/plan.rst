@@ -28,16 +28,16 @@ one level. Its two parameters are given in the following table.
 ===============  =======  ====================================================
 Parameter        Default  Rule
 ===============  =======  ====================================================
-``LANES``        16       Number of lanes. Legal values are 12, 16 and 20, and
+``LANES``        20       Number of lanes. Legal values are 12, 16 and 20, and
                           any other value stops elaboration. The value is
                           chosen after trial synthesis (section 12) and fixed
                           at RTL freeze.
-``SCAN_CHAINS``  32       Number of scan chains, set by the rule of section 10
+``SCAN_CHAINS``  39       Number of scan chains, set by the rule of section 10
                           and fixed at RTL freeze.
 ===============  =======  ====================================================
 
 A pass over the snapshot takes 64 x (256 + ``LANES``) ``clk_core`` cycles,
-which is 16,384 x (256 + ``LANES``) / 256, or 17,408 cycles at 16 lanes.
+which is 16,384 x (256 + ``LANES``) / 256, or 17,664 cycles at 20 lanes.
 
 Units and data flow
 ===================
@@ -637,8 +637,48 @@ macros' M4 pins, and the main mesh is on M8 and M9. Signals use M1 to M7
 only. Static IR drop is judged with the chip's flip-chip bumps as the only
 sources, one VDD and one VSS bump on a 50 um pitch each, each a 16 um pad on
 the M9 straps. The block is one level, so the whole limit of 3% per rail
-applies to it. The memory loads are 4 mW per 2048x39, 2.5 mW per 256x64,
-4 mW per 256x128 and 1 mW per 32x46.
+(21 mV at 0.7 V) applies to it. The specification's memory loads are 4 mW
+per 2048x39, 2.5 mW per 256x64, 4 mW per 256x128 and 1 mW per 32x46, 25 mW
+in all.
+
+The sign-off command's power check adds each memory's Liberty power to the
+specification's estimated load, so it counts each register file at about
+6.5 mW (5.5 mW of Liberty power and 1 mW of estimate), each other memory at
+5.3 to 6.8 mW (about 2.8 mW of Liberty power on top of its estimate), and all
+ten memories at about 64 mW against the specification's 25 mW. The grid is
+designed for that figure, so a grid that meets the command's drop also meets
+the specification's. The figures come from the power check of run full3.
+
+The grid is sized from the current of each region at that load, 73.4 mW in
+all at the workload (full3), or 105 mA per rail at 0.7 V:
+
+* Standard cells: 9.4 mW over about 20,000 um2, about 0.7 mA per
+  1,000 um2. The M1 and M2 rails at 0.54 um and the M5 straps at 2.7 um per
+  rail carry it to the M6 straps with under 2 mV of drop.
+* Coherent register files: four 32x46 files of 6.08 x 16.80 um each draw
+  about 9.3 mA per rail each, about 90 mA per 1,000 um2, over eleven M4
+  pins per rail on a 1.536 um pitch. The core grid's M5 straps cross a file
+  only twice per rail, 22 cuts of about 12 ohm, and its M7 straps miss some
+  files altogether, so the current runs along the 0.12 um M5 straps (about
+  3.9 ohm per um) to the next M6 strap: the files read 35.8 mV in full3,
+  where the cells around them read 20 mV. Each file therefore has its own
+  grid: M5 straps on a 1.2 um pitch (five per rail, 55 cuts onto the pins),
+  M6 straps on the pins' 1.536 um pitch (eleven per rail, so that no M5
+  run is longer than 0.8 um) and M7 straps on a 2.176 um pitch, which reach
+  the M8 mesh above each file.
+* Mesh: each bump feeds about 13 mA into the M9 straps under its 16 um pad.
+  An M9 strap of 1.6 um carries 0.25 ohm per um; fed at one end and loaded
+  along 25 um, to the middle between bumps, one strap carrying a bump's
+  current would drop about 40 mV. On the 10.8 um pitch most pads land on one
+  strap of their rail, and the mesh took most of the drop between the bumps
+  and the spine. On a 5.4 um pitch every pad lands on three straps of its
+  rail, and M8 crosses them every 5.4 um, which divides that drop by about
+  three. M8 and M9 carry no signals, so the denser mesh takes no track.
+
+Run c1 (``signoff run --only ir`` on the layout with this grid) measured
+1.27% on VDD and 1.58% on VSS, against 5.11% and 5.13% in full3, which
+leaves the margin that the kit update's capacitance rise needs. The worst
+drop is still at the coherent register files.
 
 ``clk_core`` and ``clk_cfg`` enter at the middle of the north edge.
 ``clk_core`` runs as a trunk on M6 and M7 with a non-default rule down the
@@ -770,7 +810,74 @@ six-input cells, and synthesis leaves pin load out of its cell choice so
 that the xp5 twins are taken as often as the xp33 cells. The banned cells
 are 5.8% of the synthesized netlist and 6.4% of the routed one
 (``flow/scripts/count_banned.py`` at commits eb5eee1 and 7c87d07), against
-about 20% in the first synthesis. The target of about 5% is not met yet.
+about 20% in the first synthesis. The target of about 5% was not met; the
+figure is the ECO's starting point, and the ECO's own limit is its share of
+changed instances.
+
+The dump bus, the 5,922 nets from the lanes into the dump and combiner
+units, is routed on M4 to M7 in the frozen database (``set_net_routing``
+in ``flow/dawson_acq/route.tcl``), where the update raises capacitance by
+6% and not 10%. In the layout of run full4 it has 0.8% of its wire on M2 and
+M3, the pins' ways in, against 38.8% with no layer rule in run c1, for 7%
+more wire on those nets and 1% more in all, with no overflow.
+
+The updated kit
+---------------
+
+``make kit`` runs ``flow/scripts/kit_update.py``, which writes the copy to
+``build/kit/asap7_update`` with the installed platform's layout, so that the
+flow reads it with ``PLATFORM_DIR`` set to it:
+
+* The 18 banned cells leave the Liberty files of every corner (three from
+  each AO and OA file of each flavour and corner). The LEF files keep them,
+  so that the frozen database still loads. The removed cells, each marked
+  ``dont_use``, go to libraries of their own under ``lib/banned``: they give
+  the frozen netlist's banned cells a function for the equivalence check and
+  are never among the updated kit's timing libraries.
+* ``setRC.tcl``, the layer RC of placement, repair and global routing, gets
+  the capacitance of M1 to M3 times 1.10 and of M4 to M7 times 1.06; its
+  default wire capacitance, one value for all layers, times 1.08 for signals
+  and 1.07 for clocks, the factors weighted by the routed wire length on
+  each layer.
+* ``rcx_patterns.rules``, the extraction rules, gets the coupling and fringe
+  capacitance of M1 to M3 times 1.10 and of M4 to M7 times 1.06; distances
+  and resistance stay.
+
+The script prints each change and writes it to ``CHANGES.txt`` in the copy.
+
+The ECO
+-------
+
+``make eco`` runs ``flow/dawson_acq/eco.tcl`` with ``ECO_ROUND=kit`` on the
+frozen final database, with the updated kit, into ``build/dawson_acq_eco``,
+and then the final stage there (fill, netlist, DEF, GDS). The frozen RTL and
+scripts are unchanged, so ``make`` still rebuilds the frozen database. In
+order, the ECO:
+
+1. removes the fill and extracts the routed wires with the updated rules;
+2. swaps each banned instance in place for the nearest strength of its
+   function and flavour: AOI22xp5, AOI31xp67, OAI22xp5, OAI31xp67 and
+   O2A1O1Ixp5. A2O1A1I has no other strength and no other cell of its
+   function in the kit, so each A2O1A1Ixp33 becomes an AO21x1 into a
+   NAND2xp5 of its flavour, named ``eco_a2o1a1i`` and the old name. That is
+   the ECO's one change of logic; the ECO's sign-off lists the registers that
+   it feeds (``signoff/dawson_acq_eco.frozen.toml``, written by
+   ``flow/scripts/frozen_except.py``), and equivalence proves them equal;
+3. routes the changed nets and extracts again; dump bus and lane-loop nets
+   that then miss setup would go onto M4 to M7 before any sizing;
+4. repairs slew and capacitance with a 10% margin in both modes, with the
+   scan enable free of its case analysis, and then setup at SS and hold at
+   FF where they miss, sizing first and buffering after;
+5. legalizes the changed cells with every other cell locked, destroys the
+   wires of nets whose pins changed or moved, and routes them again.
+
+The changed share counts each standard-cell instance once, fill, tap and
+decap cells left out: an instance added, removed, or kept with another
+master or another place or orientation, over the standard-cell instances of
+the frozen database. ``flow/scripts/eco_changes.py`` counts it from the two
+DEF files and fails above 8% or on any banned instance left. The sign-off
+command's frozen figures count a resized cell that also moved under both
+headings.
 
 RTL freeze
 ==========

@@ -15,8 +15,8 @@ The figures of the two runs are compared in the following table.
 ==========================  ==============  ==============
 Figure                      full2           full3
 ==========================  ==============  ==============
-Setup slack, func SS (ps)   56.7  37.7
-Hold slack, func FF (ps)    7.4  6.7
+Setup slack, func SS (ps)   56.7            37.7
+Hold slack, func FF (ps)    7.4             6.7
 IR drop VDD / VSS (%)       8.45 / 8.16     5.11 / 5.13
 Worst standard-cell drop    3.7%            2.9%
 ``rst_n`` port buffer       missing         present
