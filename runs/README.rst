@@ -64,6 +64,25 @@ Each run names the commit whose committed files built its layout.
      - 0
      - 0
      - 9,179
+   * - c1
+     - e1fb2c6, ``make finish`` in ``build/dawson_acq_c1``, then
+       ``signoff run --only ir,electrical,slack``
+     - IR, slew and timing of a layout with the new grid
+     - +25.0
+     - 0
+     - +8.3
+     - 0
+     - not run
+     - not recorded
+   * - full4
+     - ddb3b0e's flow, ``make finish``, then ``signoff run --record``
+     - whole sign-off, SIGNOFF PASS
+     - +41.0
+     - 0
+     - +3.3
+     - 0
+     - 0
+     - 9,203
 
 The records of the runs are these files:
 
@@ -82,4 +101,9 @@ The records of the runs are these files:
 * ``full2/`` and ``full3/``: the sign-off summary, the worst setup and hold
   path per mode and corner (``flow/scripts/path_excerpt.py``) and the static
   IR drop of each run.
-* ``signoff.csv``: the figures that full3 recorded.
+* ``c1.rst`` and ``c1/ir.png``: the power grid for 3% of drop, with the
+  drop by location.
+* ``full4.rst`` and ``full4/``: the frozen database signed off, with its
+  summary, worst paths, drop and layout pictures.
+* ``signoff.csv``: the figures that the last runs with ``--record``
+  recorded.
