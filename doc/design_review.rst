@@ -72,7 +72,10 @@ full2 on the RTL and on both netlists (layout at commit eb5eee1).
        RTL and synthesis.
      - ``flow/scripts/count_banned.py``: 20.6% at the first synthesis,
        5.8% of the synthesized and 6.6% of the routed netlist at commit
-       eb5eee1. Still open against the 5% target.
+       eb5eee1, 6.39% of the routed netlist of run full4; the 5% target was
+       not met. Closed by the ECO's measured changed share: 3,697 of 53,632
+       standard cells, 6.89% against the 8% limit, no banned instance left
+       (``flow/scripts/eco_changes.py``, run eco1, SIGNOFF PASS).
    * - DR-9
      - A dwell start written while results are pending could run later with
        the next dwell's code and settings.

@@ -13,27 +13,62 @@ built with ``LANES`` = 20 and ``SCAN_CHAINS`` = 39. Its function, registers
 and result records are given in "Dawson-ACQ design specification" and
 "Dawson-ACQ interface".
 
-The Makefile has no separate hand-off target. The views are built by the
-flow's final stage, ``make finish``, which is also the default target. The
-views and their state are given in the following table.
+The block is handed over as two databases. The frozen database is closed
+and signed off on the installed ASAP7 kit. The ECO database is the frozen
+one taken through the late kit update (section 7), for a chip built on the
+updated kit. Each has its own set of views, built by ``make views`` from the
+final database (``flow/views.mk``, ``flow/dawson_acq/views.tcl``); ``make
+eco-views`` builds the ECO's with the updated kit, and ``make signoff`` builds
+both. The views are given in the following table, for the frozen database
+under ``build/dawson_acq/views/`` and for the ECO database under
+``build/dawson_acq_eco/views/``.
 
-==================  =========================================  ===============
-View                File                                       State
-==================  =========================================  ===============
-GDS                 ``build/dawson_acq/finish/finish.gds``     Built.
-DEF                 ``build/dawson_acq/finish/finish.def``     Built.
-Netlist             ``build/dawson_acq/finish/finish.v``       Built.
-Database            ``build/dawson_acq/finish/finish.odb``     Built.
-SDC                 ``constraints/func.sdc``, ``shift.sdc``    One per mode.
-LEF, Liberty, SPEF  None                                       Not written by
-                                                               the flow yet.
-==================  =========================================  ===============
+=======================  ==============================  =================
+View                     File                            Committed copy
+=======================  ==============================  =================
+GDS                      ``dawson_acq.gds``              No
+Netlist                  ``dawson_acq.v``                No
+Netlist, supply pins     ``dawson_acq_pg.v``             No
+LEF abstract             ``dawson_acq.lef``              Yes
+Liberty, SS, TT and FF   ``dawson_acq_SS.lib`` and so    Yes
+                         on
+SDC of each mode         ``dawson_acq_func.sdc``,        Yes
+                         ``dawson_acq_shift.sdc``
+SPEF, SS, TT and FF      ``dawson_acq_SS.spef`` and so   No
+                         on
+=======================  ==============================  =================
 
-The netlist leaves out the tap and filler cells. The kit has no layouts of
-its memories, so they stay empty cells in the GDS and are taken as black
-boxes by their LEF. Both SDC files source the sign-off SDC helpers for the
-procedure ``at_mean_arrival``, which sets each budget against the mean clock
-arrival at the registers once the clock tree exists.
+The committed copies stand in ``views/frozen/`` and ``views/eco/``. Each
+sign-off configuration proves them equal to the views just built
+(``[[rebuilt]]``, Liberty figures within 1% or 0.5 ps). Each view names the
+script that wrote it in its first lines. What each view holds and leaves
+out:
+
+* The netlists leave out tap and filler cells. The kit has no layouts of its
+  memories, so they stay empty cells in the GDS and are black boxes by
+  their LEF.
+* The LEF abstract blocks every layer that the block uses, M1 to M9, over
+  the whole die, so nothing of the chip routes across the block. The signal
+  pins lie on M4 and M5 at the edges (section 2), and the supply pins are
+  the VDD and VSS straps on M9, where the chip's bumps land (section 6).
+* Each Liberty model is written in a session of its own with only its
+  corner's libraries loaded, from the routed database with extracted
+  parasitics and propagated clocks, in the functional mode, from the
+  functional SDC less the driving cell of the three clock ports (written at
+  run time as ``func_model.sdc``). It holds each port's timing arcs to its
+  clock. It leaves out the shift mode, and exceptions that name internal
+  pins only: ``rst_n`` therefore has setup and hold arcs against all three
+  clocks, though the block times its path only by a maximum delay of 1.0 ns.
+* The SDC of each mode is the constraint file as the timer reads it on the
+  routed layout: each port budget is set against a register's clock pin at
+  the mean arrival, so it serves with the netlist and SPEF, not with the
+  Liberty model alone.
+* The kit has one set of extraction rules, so the three SPEF files of a
+  database hold the same parasitics.
+
+The memories' timing views are typical only. The block's constraints give
+their cell delays twice the derate of the standard cells, and every memory
+path in the views is an estimate.
 
 Ports
 =====
@@ -213,47 +248,57 @@ pitch, and each bump is a 16 um pad on the M9 straps. The rails interleave
 by half a pitch, with VDD bump centres at (25 + 50i, 25 + 50j) um and VSS
 bump centres at (50 + 50i, 50 + 50j) um, for each pad that lies wholly on
 the die. A pad feeds each M9 strap of its net whose centre line lies within
-the pad, at three points 6 um apart. ``signoff/dawson_acq.toml`` lists the
-resulting source points, 36 for VDD from eight bumps and 24 for VSS from
-eight bumps. They hold for any die 108 to 132 um wide and 208 to 232 um
-tall, which includes the measured die of section 8.
+the pad, at three points 6 um apart. ``signoff/dawson_acq.common.toml``
+lists the resulting source points, 72 for VDD and 72 for VSS from eight
+bumps each; ``flow/scripts/bump_sources.py`` writes them from this rule and
+the grid below, and checks them.
 
 Grid
 ----
 
 The grid runs from the rails to an M8 and M9 mesh, as given in the
-following table. The M5 straps also cross the memories and land on their M4
-power pins. Signals use M1 to M7 only, and M8 and M9 carry power only.
+following table. The core grid's M5 straps also cross the SRAMs and land on
+their M4 power pins. Signals use M1 to M7 only, and M8 and M9 carry power
+only. ``doc/plan.rst`` derives the widths and pitches from the current of
+each region.
 
-======  =====================  ==========  ==========
-Layer   Use                    Width (um)  Pitch (um)
-======  =====================  ==========  ==========
-M1, M2  Rails along the rows   0.018       0.54
-M5      Straps                 0.120       5.40
-M6      Straps                 0.288       10.80
-M7      Straps                 0.544       10.80
-M8      Mesh, horizontal       1.600       10.80
-M9      Mesh, vertical         1.600       10.80
-======  =====================  ==========  ==========
+======  ============================  ==========  =================
+Layer   Use                           Width (um)  Pitch, each rail
+======  ============================  ==========  =================
+M1, M2  Rails along the rows          0.018       0.54 um
+M5      Straps                        0.120       2.70 um
+M6      Straps                        0.576       10.80 um
+M7      Straps                        0.544       10.80 um
+M8      Mesh, horizontal              1.600       5.40 um
+M9      Mesh, vertical, supply pins   1.600       5.40 um
+======  ============================  ==========  =================
 
-The M9 straps alternate by net. VSS strap centres lie at 5.08 + 10.8k um and
-VDD strap centres at 7.88 + 10.8k um from the die's west edge.
+The four coherent register files (``fakeregfile_32x46``) have a grid of
+their own over them: M5 straps on a 1.2 um pitch, M6 on 1.536 um and M7 on
+2.176 um per rail, joined to the M8 mesh. The M9 straps alternate by net:
+VSS strap centres lie at 5.08 + 5.4k um and VDD strap centres at
+7.78 + 5.4k um from the die's west edge.
 
 Memory loads
 ------------
 
-The memory power figures used for IR drop are given in the following table.
-They are estimates, because the kit's memory views are typical-only.
+The specification gives each memory an estimated load. The sign-off
+command's power check adds each memory's Liberty power to it, so the drop
+is judged at the sum, given in the following table from the power check of
+run full4. Both parts are estimates: the kit's memory views are abstract,
+typical-only models, and their Liberty power is not a measured figure. A
+grid that meets 3% at the sum also meets it at the specification's loads.
 
-=====================  =========  =============  =========
-Memory                 Instances  Per instance   Total
-=====================  =========  =============  =========
-``fakeram7_2048x39``   2          4.0 mW         8.0 mW
-``fakeram_256x64``     2          2.5 mW         5.0 mW
-``fakeram_256x128``    2          4.0 mW         8.0 mW
-``fakeregfile_32x46``  4          1.0 mW         4.0 mW
-All memories           10                        25.0 mW
-=====================  =========  =============  =========
+=====================  =========  =============  =============  =========
+Memory                 Instances  Estimate       Liberty power  Total
+                                  per instance   per instance
+=====================  =========  =============  =============  =========
+``fakeram7_2048x39``   2          4.0 mW         2.82 mW        13.6 mW
+``fakeram_256x64``     2          2.5 mW         2.82 mW        10.6 mW
+``fakeram_256x128``    2          4.0 mW         2.82 mW        13.6 mW
+``fakeregfile_32x46``  4          1.0 mW         5.51 mW        26.0 mW
+All memories           10         25.0 mW        39.0 mW        64.0 mW
+=====================  =========  =============  =============  =========
 
 Kit update
 ==========
@@ -264,47 +309,66 @@ A late kit release makes two changes:
   AOI31, OAI22, OAI31, A2O1A1I and O2A1O1I in the R, L and SL flavours,
 * it raises wire capacitance by 10% on M1 to M3 and by 6% on M4 to M7.
 
-The frozen database is closed on the stock kit. The block is then taken
-through the update by an ECO that starts from the frozen routed database,
-replaces each banned instance, repairs timing under the new capacitance and
-reroutes incrementally. The ECO must leave no banned instance, meet the
-targets under the new capacitance, stay equivalent to the frozen netlist and
-change at most 8% of the instances. It yields its own set of the views of
-section 1, for a chip built on the updated kit. The flow has no ECO stage
-yet, so these views are pending. The banned cells make up 9.5% of standard
-cells (4,249 of 44,514) in the synthesis stage report and 8.0% (4,007 of
-49,840) in the placement stage report.
+The frozen database is closed on the installed kit. The ECO database is the
+frozen one taken through the update by a scripted ECO (``make eco``,
+``doc/plan.rst``), which replaced each banned instance, repaired slew and
+capacitance under the new capacitance and rerouted the changed nets. It is
+for a chip built on the updated kit; its views are timed with the updated
+kit's Liberty and extraction rules. The two databases differ as follows:
+
+* Same ports, pins, outline, floorplan, power grid, clock tree and scan
+  chains; the ECO moved no cell other than those it changed.
+* The ECO changed 3,697 of 53,632 standard cells (6.89%): 3,295 banned cells
+  swapped for the nearest legal strength of their function (AOI22xp5,
+  AOI31xp67, OAI22xp5, OAI31xp67, O2A1O1Ixp5), 130 A2O1A1Ixp33 cells rebuilt
+  from AO21x1 and NAND2xp5 (named ``eco_a2o1a1i`` and the old name), and
+  buffers and resized cells of the slew repair. Its netlist is proved equal
+  to the frozen one.
+* Timing: the ECO's Liberty models and SDC come from the updated kit, with
+  about 6 ps less setup slack inside the block at SS and 2.4 ps less hold
+  at FF (section 8). A chip on the installed kit takes the frozen views; a
+  chip on the updated kit takes the ECO's.
+* The ECO database holds no banned cell, and the frozen one 3,425, which
+  the updated kit's Liberty cannot time.
 
 Measured figures
 ================
 
-The figures below come from the whole sign-off run full3 on the layout that
-``make finish`` built at commit 7c87d07, and from that build's stage reports.
-They are given in the following table.
+The figures below come from the whole sign-off runs of both databases and
+from the stage reports of the builds they judged, given in the following
+table. The frozen database's run is full4 (``signoff run
+signoff/dawson_acq.toml --record`` on the layout of ``make finish``), and
+the ECO database's run is eco1 (``signoff run signoff/dawson_acq_eco.toml
+--record`` on the layout of ``make eco``), both at commit 6af3698's flow.
 
-==================================  ===========================  ============
-Figure                              Value                        Source
-==================================  ===========================  ============
-Die, width x height                 115.992 x 230.580 um         full3
-Core, width x height                113.832 x 228.420 um         full3
-Utilization at the start            55.99%                       Floorplan
-Standard cells, routed              53,146 with taps and fill    Final stage
-Scan flops                          14,752 in 39 chains          Final stage
-Longest scan chain                  388 flops                    Final stage
-Mean latency of ``clk_core``        314.9 ps SS, 194.1 ps FF     Final stage
-Mean latency of ``clk_cfg``         308.0 ps SS, 189.2 ps FF     Final stage
-Mean latency of ``clk_fe``          158.3 ps SS, 100.4 ps FF     Final stage
-``clk_core`` less ``clk_cfg``       7.0 ps SS, 4.9 ps FF         Final stage
-Worst setup slack, ``func`` SS      37.7 ps                      full3
-Worst hold slack, ``func`` FF       6.7 ps                       full3
-Static IR drop, VDD and VSS         5.11% and 5.13%, limit 3%    full3
-Block power, workload at TT         73.4 mW, memories 64.0 mW    full3
-==================================  ===========================  ============
+==================================  ====================  ====================
+Figure                              Frozen (full4)        ECO (eco1)
+==================================  ====================  ====================
+Verdict                             SIGNOFF PASS          SIGNOFF PASS
+Die, width x height                 115.992 x 230.580 um  115.992 x 230.580 um
+Core, width x height                113.832 x 228.420 um  113.832 x 228.420 um
+Standard cells, routed              53,632                53,769
+Cells that the update bans          3,425                 0
+Scan flops                          14,752 in 39 chains   14,752 in 39 chains
+Longest scan chain                  388 flops             388 flops
+Mean latency of ``clk_core``        323.9 ps SS,          328.8 ps SS,
+                                    198.2 ps FF           201.0 ps FF
+Mean latency of ``clk_cfg``         324.5 ps SS,          329.8 ps SS,
+                                    199.4 ps FF           202.7 ps FF
+``clk_core`` less ``clk_cfg``       -0.6 ps SS, -1.2 FF   -1.0 ps SS, -1.7 FF
+Worst setup slack, ``func`` SS      +41.0 ps              +34.5 ps
+Worst hold slack, ``func`` FF       +3.3 ps               +0.9 ps
+Static IR drop, VDD and VSS         1.27% and 1.58%       1.27% and 1.59%
+Block power, workload at TT         73.5 mW               73.6 mW
+==================================  ====================  ====================
 
-The IR drop is worst at the four coherent register files. Their power in the
-figure is their Liberty power plus the specification's 1 mW each, so it is
-an estimate, as is every memory figure. The pin positions stand in the final
-stage's DEF, on the edges given in section 2.
+The latencies come from each build's clock report
+(``finish/finish.clocks.rpt``, extracted wires). The ECO keeps the clock tree
+(its sign-off's frozen check); its wires carry the updated capacitance,
+which adds about 5 ps at SS. The IR drop is worst at the coherent register files on VDD and
+beside them on VSS. The memory figures in the power are estimates (section
+6). The pin positions stand in each database's DEF, on the edges given in
+section 2.
 
 The memory origins and orientations are those set by
-``flow/dawson_acq/floorplan.tcl`` and stand in the final stage's DEF.
+``flow/dawson_acq/floorplan.tcl`` and stand in the final DEF.

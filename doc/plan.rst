@@ -879,6 +879,20 @@ DEF files and fails above 8% or on any banned instance left. The sign-off
 command's frozen figures count a resized cell that also moved under both
 headings.
 
+Result
+------
+
+Run eco1 (``signoff run signoff/dawson_acq_eco.toml --record`` on the ECO of
+the frozen database of run full4) ends SIGNOFF PASS under the updated kit.
+The ECO changed 3,697 of 53,632 standard cells, 6.89%: 267 added, 130
+removed and 3,300 resized, none moved without a new master; it left no
+banned instance. It swapped 3,295 banned instances and rebuilt 130. Setup
+at SS is +34.5 ps (+41.0 ps before the update), hold at FF +0.9 ps (+3.3
+ps), the static drop 1.27% on VDD and 1.59% on VSS, and every slew at most
+90% of its limit. Setup and hold met after the swaps and the limit repair,
+so the ECO repaired neither; no dump-bus or lane-loop net missed setup, so
+none moved layer. ``runs/eco1.rst`` has the before-and-after table.
+
 RTL freeze
 ==========
 

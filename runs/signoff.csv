@@ -15,3 +15,19 @@ dawson_acq,setup_slack_ns,0.041046
 dawson_acq,synth_cells,43123
 dawson_acq,timed_endpoints,61482
 dawson_acq,wire_length_um,656974
+dawson_acq-eco,bench_lanes,20
+dawson_acq-eco,bench_pass_cycles,17664
+dawson_acq-eco,cell_area_um2,9229.33
+dawson_acq-eco,core_area_um2,26001.5
+dawson_acq-eco,die_area_um2,26745.4
+dawson_acq-eco,excepted_endpoints,72
+dawson_acq-eco,exceptions,26
+dawson_acq-eco,hold_slack_ns,0.000935
+dawson_acq-eco,max_delays_ns,1
+dawson_acq-eco,pass_cycles_over_plan,0
+dawson_acq-eco,period_ns,1
+dawson_acq-eco,power_mw,73.5826
+dawson_acq-eco,setup_slack_ns,0.034525
+dawson_acq-eco,synth_cells,53632
+dawson_acq-eco,timed_endpoints,61482
+dawson_acq-eco,wire_length_um,657250
