@@ -83,6 +83,16 @@ Each run names the commit whose committed files built its layout.
      - 0
      - 0
      - 9,203
+   * - eco1
+     - 6af3698's flow, ``make eco``, then ``signoff run
+       signoff/dawson_acq_eco.toml --record``
+     - whole sign-off of the ECO, SIGNOFF PASS
+     - +34.5
+     - 0
+     - +0.9
+     - 0
+     - 0
+     - 9,229
 
 The records of the runs are these files:
 
@@ -105,5 +115,10 @@ The records of the runs are these files:
   drop by location.
 * ``full4.rst`` and ``full4/``: the frozen database signed off, with its
   summary, worst paths, drop and layout pictures.
+* ``eco1.rst`` and ``eco1/``: the kit update's ECO signed off, with the
+  kit's changes, the swaps, the changed-cell count, the summary and the
+  worst paths.
+* ``ci.rst``: where continuous integration spends its time, before and
+  after its steps ran side by side.
 * ``signoff.csv``: the figures that the last runs with ``--record``
   recorded.

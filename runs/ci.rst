@@ -1,0 +1,56 @@
+==================================
+Run record: continuous integration
+==================================
+
+``.ci/run`` runs ``make check`` (``tests/ci.sh``) on a clean clone. Its steps
+ran one after another and took 949 s and 979 s in two rehearsals on clean
+clones made before this change (``env -i`` with the tools' settings, an
+empty ``HOME``, ``CI=true``), against an aim of about 20 minutes. The time
+went to the bench with its coverage and mutant runs (about 520 s), the
+early sign-off of the placed layout (210 to 240 s), placement (95 s) and
+the lane-count check (81 s), in that order, each waiting for the one
+before.
+
+The steps now run in chains side by side, at pinned thread counts that
+keep at most 15 cores busy: in a first phase the bench (7 jobs), the flow
+through placement and its placed targets (4 threads) and the RTL checks (3
+threads); in a second phase, beside the bench, the early sign-off (6 jobs)
+and the netlist checks (2 threads). No step was dropped or weakened, each
+keeps its log and its PASS or FAIL line, and a step that does not end
+counts as failed. The step times, in seconds, of two rehearsals before and
+after are given in the following table; the machine carried other work
+during "after 1".
+
+==================  ========  ========  =======  =======
+Step                Before 1  Before 2  After 1  After 2
+==================  ========  ========  =======  =======
+model               1         2         1        1
+function            526       520       488      359
+place               95        95        169      116
+placed_targets      2         3         2        3
+early               237       210       334      278
+equivalence         22        23        59       41
+lanes               81        81        110      85
+four_state_rtl      3         3         7        4
+four_state_netlist  5         5         11       8
+banned_cells        7         7         9        6
+Total               979       949       507      399
+==================  ========  ========  =======  =======
+
+The total is now set by placement and then the early sign-off. The bench
+keeps its figures (coverage 99.81% of lines and 99.56% of branches,
+mutants 29 of 30 and 20 of 20). Its ten runs take 55 to 67 s together in
+the sign-off's bench check, over the 40 s that the check asks for: each
+AXI4-Lite access costs 8 ``clk_cfg`` cycles in the register slave, which
+serves one access at a time, and the dwells, not the loading, take most of
+the simulated time. Shortening it further would need a change to the
+frozen RTL.
+
+Two steps were added later: the check of the supply source points
+(``flow/scripts/bump_sources.py --check``) and the kit-update script's
+tests (``tests/kit_update_test.py``, about 75 s on two workers).
+
+A rehearsal on a clean clone of commit 6af3698, with both new steps and a
+layout run of the flow beside it on the same machine, ended ``ci: 12 passed,
+0 failed`` after 411 s; the kit-update tests took 153 s of it, in the
+second phase.
