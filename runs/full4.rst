@@ -82,3 +82,31 @@ The worst setup path at SS is from the dump unit's ``comb_sums[96]`` to the
 combiner's ``prn1_part_i[1][10]``, a dump-bus path. The banned share is
 3,425 of 53,632 standard cells (``count_banned.py --report``); it is the
 kit update's starting point and no limit of the frozen database.
+
+The dump bus on M4 to M7
+========================
+
+The route stage gives the 5,922 dump-bus nets (lanes into the dump and
+combiner units, found by unit in ``flow/dawson_acq/route.tcl``) the layers
+M4 to M7 before global routing, since the kit update raises their
+capacitance by 6% there and by 10% on M2 and M3. ``flow/scripts/net_layers.py``
+on the routed DEF of each run gives the effect, in the following table.
+
+===============================  ================  ================
+Figure                           c1, no rule       full4, M4 to M7
+===============================  ================  ================
+Dump-bus wire on M2 and M3       38.8%             0.8%
+Dump-bus wire                    81,145 um         86,767 um
+Global-route wire, all nets      784,091 um        791,982 um
+Global route overflow            0                 0
+Worst setup slack at SS          +25.0 ps          +41.0 ps
+===============================  ================  ================
+
+The worst setup path at SS is a dump-bus path in both runs, from the dump
+unit's ``comb_sums`` to the combiner's partial sums, 16 ps better in full4;
+the two layouts also differ by the scan-enable tree, so not all of it is the
+layer rule's. The lane-loop nets were left on all layers. The 1,021 nets whose
+driver and loads all belong to the lanes (by ``report::cell_units`` on the
+routed database of full4's layout) carry 7,126 um of wire, 7.0 um a net on
+average, 60.5% of it on M2 and M3: they are short, and lifting them would
+add via stacks and M4 demand inside the lanes for little capacitance.
