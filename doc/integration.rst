@@ -340,6 +340,9 @@ table. The frozen database's run is full4 (``signoff run
 signoff/dawson_acq.toml --record`` on the layout of ``make finish``), and
 the ECO database's run is eco1 (``signoff run signoff/dawson_acq_eco.toml
 --record`` on the layout of ``make eco``), both at commit 6af3698's flow.
+``make signoff`` from a clean checkout of that commit (runs release1-frozen
+and release1-eco) built byte for byte the same layouts, and both ended
+SIGNOFF PASS with the same figures.
 
 ==================================  ====================  ====================
 Figure                              Frozen (full4)        ECO (eco1)

@@ -93,6 +93,24 @@ Each run names the commit whose committed files built its layout.
      - 0
      - 0
      - 9,229
+   * - release1-frozen
+     - 6af3698, ``make signoff`` from a clean checkout
+     - whole sign-off of the frozen database, SIGNOFF PASS
+     - +41.0
+     - 0
+     - +3.3
+     - 0
+     - 0
+     - 9,203
+   * - release1-eco
+     - 6af3698, ``make signoff`` from a clean checkout
+     - whole sign-off of the ECO database, SIGNOFF PASS
+     - +34.5
+     - 0
+     - +0.9
+     - 0
+     - 0
+     - 9,229
 
 The records of the runs are these files:
 
@@ -107,7 +125,9 @@ The records of the runs are these files:
 * ``place/``: the placement picture, region densities, worst ten paths at
   SS and cell counts of place20.
 * ``layout/``: the routed layout, a small copy of it and the global-route
-  congestion map of full3's layout, from ``make pictures`` at 7c87d07.
+  congestion map of the frozen database, from ``make pictures`` in run
+  release1 (commit 6af3698); the supply nets and M8 and M9 are left out of
+  the layout pictures.
 * ``full2/`` and ``full3/``: the sign-off summary, the worst setup and hold
   path per mode and corner (``flow/scripts/path_excerpt.py``) and the static
   IR drop of each run.
@@ -118,6 +138,8 @@ The records of the runs are these files:
 * ``eco1.rst`` and ``eco1/``: the kit update's ECO signed off, with the
   kit's changes, the swaps, the changed-cell count, the summary and the
   worst paths.
+* ``release.rst`` and ``release/``: ``make signoff`` from a clean checkout,
+  both databases signed off, with the report excerpts and pictures.
 * ``ci.rst``: where continuous integration spends its time, before and
   after its steps ran side by side.
 * ``signoff.csv``: the figures that the last runs with ``--record``

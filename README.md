@@ -10,89 +10,103 @@ forms four correlations per lane, and coherent and noncoherent accumulation
 feed a peak list that leaves on a 64-bit result stream. Control, replica
 loading and test access use a 32-bit AXI4-Lite slave.
 
-<img src="runs/layout/layout_small.png" alt="Routed layout" width="145">
+<img src="runs/release/eco_layout_small.png" alt="Routed layout of the ECO database" width="145">
 
-The routed layout above is 116.0 x 230.6 um, with the snapshot memories on
-the west edge, the lanes and the dump spine in the middle and the
-noncoherent memories on the east edge. The block is not signed off: the
-whole sign-off run ends SIGNOFF FAIL, and the open items are listed
-below and in `signoff/pending`.
+The routed layout above is the ECO database, 116.0 x 230.6 um, with the
+snapshot memories on the west edge, the lanes and the dump spine in the
+middle and the noncoherent memories on the east edge; the M8 and M9 supply
+mesh is left out of the picture.
+
+The block is handed over as two databases: the **frozen** database, closed
+on the installed ASAP7 kit, and the **ECO** database, the frozen one taken
+through the late kit update (banned xp33 four-input AOI/OAI cells, 10% more
+wire capacitance on M1 to M3 and 6% on M4 to M7) by a scripted ECO.
+Both are signed off: the whole sign-off of each ends **SIGNOFF PASS** with
+an empty `signoff/pending`, and every own check passes (runs release1-frozen
+and release1-eco below).
 
 ## Targets and measured results
 
-The figures come from the whole sign-off run full3, `signoff run
-signoff/dawson_acq.toml --record --out build/signoff/full3`, on the layout that
-`make finish` built at commit 7c87d07 (RTL frozen at 5f2bfa3), unless the row
-names another run. Excerpts of the reports are kept under `runs/`, with the
-record of each run in `runs/README.rst`.
+The figures come from `make signoff` run from a clean checkout of commit
+6af3698 (`build/` a link to an empty folder): the whole sign-off of the
+frozen database, run **release1-frozen** (`signoff run
+signoff/dawson_acq.toml --record`), and of the ECO database, run
+**release1-eco** (`signoff run signoff/dawson_acq_eco.toml --record`), with
+the project's own checks after each. A row names another run where its
+figure comes from elsewhere. Excerpts of the reports are kept under
+`runs/release/` (record `runs/release.rst`), and every run that decided
+something has its record in `runs/README.rst`. Both final layouts are byte
+for byte those that runs full4 and eco1 judged.
 
-| Target | Specification | Measured | Run |
-|---|---|---|---|
-| Size | about 50,000 cells (ceiling 100,000) | 43,123 synthesized cells at `LANES` = 20 (37,515 at 16, 33,420 at 12) | `make synth`, eb5eee1 |
-| Pass length | 64 x (256 + `LANES`) = 17,664 cycles | 17,664 cycles | full3, bench `test=workload` |
-| Setup slack, clk_core at SS | >= 0 at 1.0 ns, 30 ps uncertainty, 5% OCV | +37.7 ps in `func` (shift +761.4 ps) | full3 |
-| Hold slack at FF and SS | >= 0, 10 ps uncertainty | +6.7 ps at FF, +30.8 ps at SS | full3 |
-| Slew, capacitance, fanout | Liberty's and the SDC's limits | 15 scan-enable pins up to 9 ps over 320 ps at SS | full3 |
-| Starting utilization | 56% | 55.99% (routed: 62.85%) | `make floorplan` and `make finish`, 7c87d07 |
-| Region density at start | at most 65% | at most 64.1% of free area (68.1% of row area in the east region) | `make floorplan`, eb5eee1 |
-| SLVT share | at most 25% of cells | 8.8% (routed) | `make finish`, 7c87d07 |
-| Static IR drop | at most 3% per rail | 5.11% on VDD and 5.13% on VSS, at the coherent register files; standard cells at most 2.9% | full3 |
-| Scan chains | at most 400 flops, one domain each | 39 chains, longest 388; all pass the shift simulation | `make finish` and `tools/scan_shift.sh`, 7c87d07 |
-| clk_core and clk_cfg insertion | matched within 20 ps | 7.0 ps (SS), 4.9 ps (FF) | `make finish`, 7c87d07 |
-| Banned cells of the kit update | about 5% before the ECO | 6.4% of the routed netlist | `count_banned.py`, 7c87d07 |
-| Coverage | 90% lines and branches | 99.8% lines, 99.6% branches | full3 |
-| Mutants | 26 of 30, 14 of 20 control | 29 of 30 and 20 of 20 caught | full3 |
-| Equivalence | routed netlist equal to the synthesized one and to the RTL | proved (sign-off equiv and rtl; `tools/eqcheck_layout.sh`) | full3 |
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL: 26 checks pass, `ir` and `electrical` fail; with both now listed in `signoff/pending`, a rerun of those checks (`--only electrical,power,ir`) ends OPEN | full3 |
+| Target | Specification | Frozen database | ECO database | Run |
+|---|---|---|---|---|
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 checks pass, 5 not applicable | SIGNOFF PASS, 30 checks pass, 4 not applicable | release1-frozen, release1-eco |
+| Size | about 50,000 cells (ceiling 100,000) | 43,123 synthesized cells at `LANES` = 20 (37,515 at 16, 33,420 at 12); 53,632 routed | 53,769 routed | `make synth`; release1 |
+| Pass length | 64 x (256 + `LANES`) = 17,664 cycles | 17,664 cycles | 17,664 cycles | release1, bench `test=workload` |
+| Setup slack at SS | >= 0 at 1.0 ns, 30 ps uncertainty, 5% OCV | +41.0 ps in `func`, +765.0 ps in `shift` | +34.5 ps in `func`, +766.3 ps in `shift` | release1 |
+| Hold slack at FF | >= 0, 10 ps uncertainty | +3.3 ps | +0.9 ps | release1 |
+| Slew, capacitance, fanout | Liberty's and the SDC's limits; about 10% in hand | worst slew 287.9 ps of 320 (90%), worst load 68% of its limit | worst slew 287.2 ps of 320 (89.7%), worst load 70% | release1, `repair/limits.rpt` and `eco/limits.rpt` |
+| Static IR drop | at most 3% per rail (about 2.7% aimed) | 1.27% VDD, 1.58% VSS | 1.27% VDD, 1.59% VSS | release1 |
+| Power, workload | no limit | 73.5 mW (memories 64.0 mW) | 73.6 mW | release1 |
+| Starting utilization | 56% | 55.99% (routed 63.01%) | routed 63.19% | `make floorplan`, `make finish`, `make eco` |
+| Region density at start | at most 65% of free area | at most 64.1% (east region) | as frozen | `make floorplan` |
+| SLVT share | at most 25% of cells | 7.04% | 7.08% | `make finish`, `make eco` |
+| Scan chains | at most 400 flops, one domain each | 39 chains, longest 388; all 39 pass the shift simulation | the same chains; all 39 pass | `tools/scan_shift.sh` in release1 |
+| clk_core and clk_cfg insertion | matched within 20 ps | -0.6 ps SS, -1.2 ps FF | -1.0 ps SS, -1.7 ps FF | `finish.clocks.rpt` |
+| Cells that the kit update bans | 0 in the ECO | 3,425, 6.39% (the ECO's starting point) | 0 | `count_banned.py`, `eco_changes.py` |
+| ECO's changed cells | at most 8% | | 3,697 of 53,632, 6.89% | `eco_changes.py` in release1 |
+| Equivalence | to the synthesized netlist and the RTL; ECO to the frozen netlist | proved (sign-off equiv and rtl; `tools/eqcheck_layout.sh`) | proved (sign-off equiv to the frozen netlist; `tools/eqcheck_layout.sh --golden`) | release1 |
+| Four-state reset | control outputs known after reset (8 ns and 250 ns pulses, `clk_fe` running or stopped) | three scenarios pass on the routed netlist | three scenarios pass on the routed netlist | `tools/four_state.sh` in release1 |
+| Coverage | 90% lines and branches | 99.8% lines, 99.6% branches | the same bench | release1 |
+| Mutants | 26 of 30, 14 of 20 control | 29 of 30 and 20 of 20 caught | the same bench | release1 |
+| DRC, LVS | clean | clean | clean | release1 |
+| CI time | about 20 minutes | 399 s to 411 s on a clean clone | | `runs/ci.rst` |
 
 ## What is closed and what is open
 
 Closed, by the runs named above:
 
-- The full-size RTL at 20 lanes with its self-checking bench: ten runs pass on the RTL and on the synthesized and routed netlists from random and all-ones starts; coverage and mutants meet their bars.
-- Every design-review finding DR-1 to DR-13 has its test or run (`doc/review.rst`, `doc/design_review.rst`), except the banned-cell target below.
-- The floorplan designed from the data flow, placement, scan, clock trees, routing with no overflow and no router violation, GDS; DRC and LVS pass.
-- Setup and hold in both modes at SS, TT and FF, clocks, port budgets, crossings, equivalence of the routed netlist to the synthesized one and to the RTL, and the scan shift simulation through all 39 chains.
-- RTL freeze at commit 5f2bfa3 with `LANES` = 20, `SCAN_CHAINS` = 39 and the outline in `doc/plan.rst`.
+- The frozen database (RTL frozen at commit 5f2bfa3, `LANES` = 20, `SCAN_CHAINS` = 39, outline 115.992 x 230.580 um): every check of the sign-off passes. The static drop fell from 5.1% to 1.6% with a grid of their own for the coherent register files and the M8/M9 mesh on a 5.4 um pitch (`runs/c1.rst`); the scan enable is built as a tree of leaf buffers to a slew target and repaired on extracted wires by the routed repair stage (`runs/full4.rst`).
+- The kit update, applied to a copy of the kit under `build/` (`make kit`), and its ECO (`make eco`): no banned instance left, 6.89% of cells changed, every target met under the new capacitance, equivalence to the frozen netlist proved (`runs/eco1.rst`). Design-review finding DR-8 is closed on that share.
+- The hand-off views of both databases (`make views`, `make eco-views`), with the LEF, Liberty and SDC views committed under `views/` and proved equal to rebuilt ones, and `doc/integration.rst` for chip integration.
+- Continuous integration runs its steps side by side in about 7 minutes (`runs/ci.rst`).
 
-Open:
+Open, and weaknesses found:
 
-- Static IR drop is 5.1% on each rail at the four coherent register files, against 3%. Standard cells drop at most 2.9%. Sign-off counts each register file at 6.5 mW (5.5 mW of Liberty power plus the specification's 1 mW); they need a denser strap pattern of their own.
-- Fifteen pins of the scan-enable tree exceed the 320 ps slew limit at SS by up to 9 ps after extraction.
-- The cells that the kit update bans are 6.4% of the routed netlist against a target of about 5%.
-- The bench's ten runs take about 50 s against an aim of 40 s; AXI4-Lite writes of about 17 core cycles each dominate the loading of snapshots and replicas.
-- The kit-update ECO and the hand-off views (LEF, Liberty, SPEF) are not built yet.
-
-Every open item stands in `signoff/pending` with its reason. The sign-off
-command stops with "SIGNOFF ERROR: there are two lists of open items,
-tb/pending and signoff/pending; keep one" when both exist, so the bench's
-open items, of which there are none, would also go into `signoff/pending`.
+- Mutant 21 of the sign-off's draw (lane 19's code group bit 1 inverted) survives every bench run. It negates lane 19's correlation of PRN 1, and every output of the block is built from magnitudes of that value, so no port can show it; simulation of all seven dwell runs with and without it gave identical noncoherent writes and result records. The sign-off's own proof of it ran out of time. It is listed here, not removed.
+- The bench's ten runs take 55 to 67 s together against the 40 s that the sign-off's bench check asks for; each AXI4-Lite access costs 8 `clk_cfg` cycles in the register slave.
+- Hold at FF has little in hand: +3.3 ps in the frozen database and +0.9 ps in the ECO, on a FIFO entry path and an AXI4-Lite input path.
+- The cells that the kit update bans were held to 6.4% of the frozen netlist against the aim of about 5%; the ECO's share of changed cells, the limit that counts, is 6.89% of 8%.
+- The dump bus routes on M4 to M7 in the frozen database; the lane-loop nets are local and keep all layers.
 
 ## Building and checking
 
 The project needs the installed tools listed in `tools/README.rst` (the
 synthesis, place-and-route, simulation and equivalence programs, OpenROAD
 for pictures and KLayout for the GDS) and the sign-off command `signoff`,
-which is the project's sign-off.
+which is the project's sign-off: only its SIGNOFF PASS counts as signed off.
 
 | Command | What it does |
 |---|---|
-| `make check` | The checks that continuous integration runs (`.ci/run`): the model's unit tests, the bench with coverage and mutants, the flow through placement with its floorplan and scan targets, the early sign-off check, equivalence of the placed netlist to the RTL, the lane-count check, the four-state reset check and the banned-cell count. It ends with a line `ci: N passed, M failed`. |
-| `make finish` | Synthesis, floorplan, placement, scan, clock trees, routing, fill, netlist and GDS, each stage saved under `build/dawson_acq/`. |
-| `make pictures` | Layout, placement and congestion pictures. |
-| `make signoff` | `make finish` and the pictures, then the whole sign-off and the project's own checks of the layout: scan shift, equivalence of the routed netlist to the synthesized one, the four-state reset check on the routed netlist and the banned-cell count. |
-| `signoff run signoff/dawson_acq.toml` | The whole sign-off alone, on the layout that `make finish` built. |
-| `tools/eqcheck_layout.sh` | Equivalence of the routed netlist to the synthesized one, scan held off. |
-| `tools/scan_shift.sh` | Scan shift simulation of the routed netlist through every chain. |
+| `make check` | The checks that continuous integration runs (`.ci/run`), in parallel chains at pinned thread counts: the model's unit tests, the bench with coverage and mutants, the flow through placement with its floorplan and scan targets, the early sign-off check, equivalence of the placed netlist to the RTL, the lane-count check, the four-state reset checks, the banned-cell count of the synthesized netlist, the supply source points and the kit-update script's tests. It ends with a line `ci: N passed, M failed`. |
+| `make finish` | The frozen database: synthesis, floorplan, placement, scan, clock trees, routing, the routed repair (`make repair`), fill, netlist and GDS, each stage saved under `build/dawson_acq/`. |
+| `make kit` | The updated kit, a copy of the installed one under `build/kit/asap7_update` (`flow/scripts/kit_update.py`). |
+| `make eco` | The ECO database under `build/dawson_acq_eco/`, from the frozen final database with the updated kit (`flow/dawson_acq/eco.tcl`), with its changed-cell count. |
+| `make views`, `make eco-views` | The hand-off views of each database (`doc/integration.rst`). |
+| `make pictures` | Layout, placement and congestion pictures of the frozen database. |
+| `make signoff` | Both databases and their views, then for each the whole sign-off with `--record` and the project's own checks: scan shift through all 39 chains, equivalence (routed to synthesized netlist; ECO to frozen netlist), the four-state reset check and the banned-cell count. |
+| `signoff run signoff/dawson_acq.toml` | The whole sign-off of the frozen database alone; `signoff/dawson_acq_eco.toml` judges the ECO database. |
 
 `build/` may be a link to a folder outside the checkout; every result
-rebuilds from committed files.
+rebuilds from committed files. `tools/` holds the scripts that drive the
+installed tools and its `README.rst` lists them.
 
 ## Documents
 
-- `doc/plan.rst`: the specification, with the floorplan, clocking, size and RTL freeze.
+- `doc/plan.rst`: the specification, with the floorplan, power grid, clocking, size, the kit update and the ECO, and RTL freeze.
 - `doc/interface.rst`: ports, registers, windows, result records and concurrent requests.
-- `doc/integration.rst`: notes for chip integration.
+- `doc/integration.rst`: the hand-off views of both databases and what chip integration needs.
 - `doc/review.rst` and `doc/design_review.rst`: the design-review findings and their tests.
 - `model/`: the bit-exact reference model and the generator of `tests/cases/`.
 - `runs/`: run records, pictures and report excerpts.
+- `views/frozen/` and `views/eco/`: the committed LEF, Liberty and SDC views, generated by `make views` and proved equal to rebuilt ones at sign-off.
