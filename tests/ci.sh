@@ -9,7 +9,8 @@
 #
 #   phase 1   function: bench, coverage and mutants on the RTL (to the end)
 #             flow:     synthesis and placement, then the placed targets
-#             own:      lane counts, then the four-state simulation of the RTL
+#             own:      lane counts, the four-state simulation of the RTL, the
+#                       supply source points and the DRC window count's tests
 #   phase 2   early:    sign-off constraints and taps of the placed layout
 #             netlist:  equivalence, four-state simulation, banned cells
 #
@@ -35,7 +36,7 @@ netlist_threads=2     # eqcheck and poppy threads in the netlist chain
 
 # Every step, in the order of the closing count
 steps=(model function place placed_targets lanes four_state_rtl supply_sources early equivalence
-       four_state_netlist banned_cells kit_update)
+       four_state_netlist banned_cells kit_update drc_windows)
 
 # -----------------------------------------------------------------------------
 # Steps
@@ -95,6 +96,7 @@ own_chain() {
     step lanes tests/lanes.sh || status=1
     step four_state_rtl tools/four_state.sh --out "$out/four_state_rtl" || status=1
     step supply_sources python3 flow/scripts/bump_sources.py --check signoff/dawson_acq.common.toml || status=1
+    step drc_windows python3 tests/drc_windows_test.py || status=1
     return $status
 }
 
