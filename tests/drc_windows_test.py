@@ -4,7 +4,8 @@
 # =============================================================================
 # Writes sign-off output folders with window files of known windows on a die
 # of 30 x 20 um (3 columns, 2 lines) and checks that flow/scripts/drc_windows.py
-# finds each window and counts the union of two runs; and that it fails on a
+# finds each window, counts the union of two runs and the windows left out
+# over a memory; and that it fails on a
 # file without vias, on a box that spans two windows, on two files of one
 # window and on a folder without report.json.
 #
@@ -83,6 +84,19 @@ class DrcWindowsTest(unittest.TestCase):
         self.assertIn("windows (column,line): 1,0 2,1\n", result.stdout)
         self.assertIn("distinct windows over 2 runs: 3 of 6", result.stdout)
         self.assertIn("7 stock markers not judged", result.stdout)
+
+    def test_windows_over_macros(self):
+        run = os.path.join(self.folder, "a")
+        write_run(run, [(corners(0, 0),)])
+        lef = os.path.join(self.folder, "mem.lef")
+        with open(lef, "w") as handle:
+            handle.write("MACRO mem\n  SIZE 12.0 BY 20.0 ;\nEND mem\n")
+        with open(self.def_path, "w") as handle:
+            handle.write(DEF.replace("END DESIGN", "COMPONENTS 1 ;\n- u_mem mem + FIXED ( 15000 0 ) N ;\nEND COMPONENTS\nEND DESIGN"))
+        result = subprocess.run([sys.executable, SCRIPT, "--def", self.def_path, "--macro-lef", lef, "--", run],
+                                capture_output=True, text=True)
+        self.assertEqual(result.returncode, 0, result.stdout + result.stderr)
+        self.assertIn("windows left out: 5, of which 2 lie more than half over the 1 memories", result.stdout)
 
     def test_file_without_vias_fails(self):
         run = os.path.join(self.folder, "a")

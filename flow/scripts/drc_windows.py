@@ -21,7 +21,9 @@
 #
 # Each argument is a sign-off output folder (with drc/ and report.json). The
 # script prints, for each run, its drc figures from report.json and its
-# windows as column,line; then the union. Exit status 0 only if every file
+# windows as column,line; then the union. With --macro-lef (the LEF files of
+# the memories), it also counts the windows left out that lie more than half
+# over a memory, placed as the DEF gives. Exit status 0 only if every file
 # was placed and every report was read.
 # =============================================================================
 
@@ -109,6 +111,42 @@ def place(box, xs, ys):
     return (column, line), None
 
 
+def macro_boxes(def_path, lef_paths):
+    """Boxes (left, bottom, right, top) in um of the DEF's instances of the LEF macros."""
+    sizes = {}
+    for path in lef_paths:
+        text = open(path).read()
+        for name, body in re.findall(r"^MACRO\s+(\S+)(.*?)^END\s+\1", text, re.MULTILINE | re.DOTALL):
+            found = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", body)
+            if not found:
+                sys.exit(f"error: {path}: macro {name} has no SIZE")
+            sizes[name] = (float(found.group(1)), float(found.group(2)))
+    text = open(def_path).read()
+    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    boxes = []
+    pattern = r"-\s+(\S+)\s+(\S+)\s+\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\w+)"
+    for _, master, x, y, orient in re.findall(pattern, text):
+        if master not in sizes:
+            continue
+        width, height = sizes[master]
+        if orient in ("E", "W", "FE", "FW"):
+            width, height = height, width
+        left, bottom = int(x) / units, int(y) / units
+        boxes.append((left, bottom, left + width, bottom + height))
+    if not boxes:
+        sys.exit(f"error: {def_path}: no instance of the macros in {', '.join(sizes)}")
+    return boxes
+
+
+def macro_share(square, xs, ys, boxes):
+    """Share of a window's area that memories cover."""
+    column, line = square
+    left, right, bottom, top = xs[column], xs[column + 1], ys[line], ys[line + 1]
+    covered = sum(max(0.0, min(right, box[2]) - max(left, box[0])) * max(0.0, min(top, box[3]) - max(bottom, box[1]))
+                  for box in boxes)
+    return covered / ((right - left) * (top - bottom))
+
+
 def drc_figures(folder):
     """(markers judged, stock markers not judged, status) from a run's report.json."""
     path = os.path.join(folder, "report.json")
@@ -128,6 +166,7 @@ def drc_figures(folder):
 def main():
     parser = argparse.ArgumentParser(description="Windows of the die that the sign-off DRC runs checked")
     parser.add_argument("--def", dest="def_path", required=True, help="the layout's DEF, for the die")
+    parser.add_argument("--macro-lef", nargs="*", default=[], help="LEF files of the memories")
     parser.add_argument("runs", nargs="+", help="sign-off output folders")
     args = parser.parse_args()
 
@@ -171,6 +210,13 @@ def main():
         print(f"  windows (column,line): {listed}")
     print(f"distinct windows over {len(args.runs)} runs: {len(union)} of {total} "
           f"({100.0 * len(union) / total:.1f}%)")
+    if args.macro_lef:
+        boxes = macro_boxes(args.def_path, args.macro_lef)
+        squares = [(column, line) for column in range(len(xs) - 1) for line in range(len(ys) - 1)]
+        left_out = [square for square in squares if square not in union]
+        over = [square for square in left_out if macro_share(square, xs, ys, boxes) > 0.5]
+        print(f"windows left out: {len(left_out)}, of which {len(over)} lie more than half over "
+              f"the {len(boxes)} memories")
     if errors:
         print(f"drc_windows: FAIL, {errors} errors")
         return 1
