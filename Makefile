@@ -75,7 +75,7 @@ measures         = $(addprefix $(BUILD_DIR)/$(1)/$(1).,utilization.rpt threshold
 
 # --- Stages -------------------------------------------------------------------
 
-.PHONY: all synth floorplan place scan cts route finish pictures check check-placed signoff eco-views clean FORCE
+.PHONY: all synth floorplan place scan cts route finish pictures check check-placed signoff release eco-views clean FORCE
 
 all: finish
 
@@ -204,6 +204,12 @@ signoff: finish pictures views eco eco-views
 	tools/four_state.sh --netlist $(ECO_FINISH)/finish.v --out $(ECO_FINISH)/four_state || status=1; \
 	$(PYTHON) flow/scripts/count_banned.py --budget 0 $(ECO_FINISH)/finish.v || status=1; \
 	exit $$status
+
+# The release: the same steps, with the sign-off's release bars in place of
+# --record, so that each sign-off run allows no open item and compares its
+# figures with runs/signoff.csv.
+release:
+	$(MAKE) signoff SIGNOFF_RECORD=--release
 
 clean:
 	rm -rf $(BUILD_DIR)
