@@ -90,8 +90,8 @@ def workload(lanes):
 def dual(lanes):
     step = 0x0010_0000
     config = model.DwellConfig(
-        coh_log2=3, dual=1, nc_shift=2, passes=2, code_steps=2, code_length=1023,
-        code_start=211 * CHIP + HALF_CHIP, code_rate=0x0001_0000, lane_spacing=HALF_CHIP,
+        coh_log2=3, dual=1, nc_shift=2, passes=2, code_steps=2, code_length=4092,
+        code_start=2054 * CHIP + HALF_CHIP, code_rate=0x0001_0123, lane_spacing=0x0007_FFFF,
         doppler_start=(-step) & model.NCO_MASK, doppler_step=step,
     )
     satellites = [
@@ -103,7 +103,11 @@ def dual(lanes):
         Satellite(2, chip_phase(config, 20.25), 0x0000_0000, 0.40, 5.0, "code phase outside the window"),
     ]
     return Case("dual", config, 2002, satellites, 1, 1,
-                "Dual-Doppler mode, K = 8, code stepping by LANES / 2 lane spacings.")
+                "Dual-Doppler mode, K = 8, code stepping by LANES / 2 lane spacings. A code of 4092 "
+                "chips: the second code step puts lane 0 just above chip 2048, the top bit of the "
+                "chip index. LANE_SPACING is one LSB below half a chip, so the code step has most "
+                "of its fraction bits set, and CODE_RATE has low fraction bits, so sample phases "
+                "sweep across chip edges.")
 
 
 def coherent1(lanes):

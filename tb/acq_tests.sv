@@ -170,13 +170,37 @@ package acq_tests_pkg;
     // ------------------------------------------------------------------------
     // nco: dual-Doppler mode
     // ------------------------------------------------------------------------
+    // Value a case writes to a register, X if it writes none
+    function logic [31:0] case_register(acq_case c, logic [15:0] address);
+      case_register = 'x;
+      foreach (c.register_address[k])
+        if (c.register_address[k] == address)
+          case_register = c.register_value[k];
+    endfunction
+
     task test_nco();
-      acq_case dual;
+      acq_case     dual;
+      logic [31:0] code_length;
+      logic [31:0] code_rate;
+      logic [31:0] lane_spacing;
 
       dual = load_case("dual");
       if (dual == null)
         return;
       check(dual.dual == 1, "case dual does not set DWELL_MODE.DUAL");
+
+      // A code longer than 2048 chips uses bit 11 of the chip index, and low
+      // fraction bits in LANE_SPACING and CODE_RATE make the code steps and
+      // the sample phases other than whole sixteenths of a chip
+      code_length  = case_register(dual, ADDR_CODE_LENGTH);
+      code_rate    = case_register(dual, ADDR_CODE_RATE);
+      lane_spacing = case_register(dual, ADDR_LANE_SPACING);
+      check(!$isunknown(code_length) && code_length > 32'd2048,
+            $sformatf("case dual has CODE_LENGTH %0d, expected above 2048", code_length));
+      check(!$isunknown(lane_spacing) && lane_spacing[15:0] != 16'h0,
+            $sformatf("case dual has LANE_SPACING 0x%08h, expected low fraction bits set", lane_spacing));
+      check(!$isunknown(code_rate) && code_rate[15:0] != 16'h0,
+            $sformatf("case dual has CODE_RATE 0x%08h, expected low fraction bits set", code_rate));
 
       // Low halves of the replica go through the other bank's addresses
       load_data(dual, 1, 1'b1);
