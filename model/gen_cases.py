@@ -198,12 +198,16 @@ def short(lanes, passes=1, name="short"):
     satellites = [
         Satellite(1, lane_phase(config, lanes, 0, 6), lane_frequency(config, lanes, 0, 6, 0x0C00),
                   0.55, 1.3, "clear, lane 6 of pass 0"),
-        Satellite(0, chip_phase(config, 400.0), 0x0010_0000, 0.40, 0.1, "code phase outside the window"),
+        Satellite(0, lane_phase(config, lanes, 0, 1, -CHIP // 8), lane_frequency(config, lanes, 0, 1),
+                  0.40, 0.1, "pass 0, an eighth of a chip from lane 1 towards lane 2; cells 1, 2 and 0 "
+                  "are the three largest of pass 0 and are offered in the order 0, 1, 2, so cells 1 and 2 "
+                  "enter above entries filled in the cycles before"),
         Satellite(2, chip_phase(config, 800.0), 0x0030_0000, 0.40, 2.3, "code phase outside the window"),
         Satellite(3, chip_phase(config, 999.5), 0x0050_0000, 0.40, 4.9, "code phase outside the window"),
     ]
     return Case(name, config, 7007, satellites, 1, 1,
-                f"Pass length measurement, PASSES = {passes}.")
+                f"Pass length measurement, PASSES = {passes}; PRN 0 has its largest cells among the "
+                "first four cells offered, out of value order.")
 
 
 def short2(lanes):

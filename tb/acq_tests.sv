@@ -671,6 +671,7 @@ package acq_tests_pkg;
       bit          seen;
       longint      capture_started;
       longint      ignored;
+      int          done_cycles;
 
       one_pass = load_case("short");
       if (one_pass == null)
@@ -727,6 +728,19 @@ package acq_tests_pkg;
       wait_core_cycles(200);
       check(results.records.size() == 0 && results.cb.res_valid == 1'b0, "records offered after a reset");
       expect_reset_values("a reset during the results");
+
+      // Reset of minimum width 27 cycles before the same dwell's DWELL_DONE,
+      // while its last cells are formed: the dwell stops and no record or
+      // DWELL_DONE follows the reset
+      done_cycles = core_cycles_between(started, done);
+      load_case_into(one_pass, 0);
+      clear_interrupts();
+      start_dwell(0, 0, started);
+      wait_core_cycles(done_cycles - 27 - core_cycles_between(started, $realtime));
+      apply_reset(3);
+      wait_core_cycles(200);
+      check(results.records.size() == 0 && results.cb.res_valid == 1'b0, "records offered after a reset at the dwell's end");
+      expect_reset_values("a reset at the dwell's end");
 
       // Reset during a capture, with the front end running
       fe.period_ns     = 7.3;
