@@ -83,6 +83,14 @@ package acq_tests_pkg;
       wait_core_cycles(400);
       expect_status(32'h1 << STATUS_OVERRUN, 32'h1 << STATUS_OVERRUN, "overrun flag with a 0.7 ns front end");
       expect_register(ADDR_IRQ_STATUS, 32'h1 << IRQ_OVERRUN, 32'h1 << IRQ_OVERRUN, "OVERRUN interrupt");
+      // The flag stays high while the capture runs, so it does not rise
+      // again and the cleared OVERRUN bit stays clear
+      reg_write(ADDR_IRQ_STATUS, 32'h1 << IRQ_OVERRUN);
+      wait_core_cycles(40);
+      expect_status((32'h1 << STATUS_OVERRUN) | (32'h1 << STATUS_CAPTURE_ACTIVE),
+                    (32'h1 << STATUS_OVERRUN) | (32'h1 << STATUS_CAPTURE_ACTIVE),
+                    "overrun flag still high in the running capture");
+      expect_register(ADDR_IRQ_STATUS, 32'h0, 32'h1 << IRQ_OVERRUN, "OVERRUN clear with the flag held high");
       capture_command(CAPTURE_CODE_STOP, RESP_OKAY, ignored, "capture stop");
       expect_status(32'h1 << STATUS_OVERRUN, (32'h1 << STATUS_OVERRUN) | (32'h1 << STATUS_CAPTURE_ACTIVE),
                     "overrun flag sticky after the stop");
@@ -247,6 +255,145 @@ package acq_tests_pkg;
             $sformatf("%s: SNAP_ECC 0x%02h, expected 0x%02h", what, value, stored[38:32]));
     endtask
 
+    // Error injection on the capture path: bit A steps through every
+    // position while a capture runs. Each stored word must carry exactly the
+    // flip that ERR_INJECT held when it was written, so the flipped positions
+    // rise in word order, no word between two flipped words is clean, every
+    // position 0 to 38 appears and positions above 38 flip no bit.
+    localparam int INJECT_HOLD_CYCLES = 12;
+
+    task check_capture_injection();
+      logic [31:0] words [$];
+      logic [6:0]  check_bits [$];
+      int          positions [$];
+      logic [31:0] value;
+      logic [31:0] expected;
+      logic [38:0] difference;
+      longint      issued;
+      longint      started;
+      longint      stopped;
+      longint      first;
+      real         period;
+      int          word_count;
+      int          position;
+      int          first_error;
+      int          last_error;
+      int          unordered;
+      int          clean_inside;
+      int          missing;
+      bit          found;
+      bit          seen [39];
+
+      period           = fe.period_ns;
+      fe.period_ns     = 1.3;
+      fe.valid_percent = 100;
+      restart_samples(PATTERN_HASH);
+      fe.drive_samples = 1'b1;
+      reg_write(ADDR_ERR_INJECT, 32'h0);
+      // The run level rises only after the start is accepted, so no sample
+      // offered before the write is issued can be captured
+      issued = fe.sample_count;
+      capture_command(CAPTURE_CODE_START | 32'h10, RESP_OKAY, started, "capture start for error injection");
+      wait_samples(started + 64, 4000, "clean words before error injection");
+      for (int p = 0; p < 39; p++) begin
+        reg_write(ADDR_ERR_INJECT, inject_value(p, 0, 1'b1, 1'b0));
+        wait_core_cycles(INJECT_HOLD_CYCLES);
+      end
+      reg_write(ADDR_ERR_INJECT, inject_value(39, 0, 1'b1, 1'b0));
+      wait_core_cycles(INJECT_HOLD_CYCLES);
+      // Held longer, so that clean words follow the last flipped word within
+      // the words read back
+      reg_write(ADDR_ERR_INJECT, inject_value(63, 0, 1'b1, 1'b0));
+      wait_core_cycles(8 * INJECT_HOLD_CYCLES);
+      capture_command(CAPTURE_CODE_STOP, RESP_OKAY, stopped, "capture stop after error injection");
+      reg_write(ADDR_ERR_INJECT, 32'h0);
+      fe.drive_samples = 1'b0;
+      fe.period_ns     = period;
+
+      // Words whose samples all left the FIFO before the stop: the first
+      // sample lies within 32 of the start, and the last three words offered
+      // may still be in the FIFO or the packer
+      word_count = int'((stopped - started - 32) / 8) - 3;
+      check(word_count > 41, $sformatf("injection capture: only %0d words captured", word_count));
+      if (word_count <= 41)
+        return;
+      for (int a = 0; a < word_count; a++) begin
+        reg_read(snap_base(1) + 16'(4 * a), value, RESP_OKAY, "word captured with error injection");
+        words.push_back(value);
+        reg_read(ADDR_SNAP_ECC, value, RESP_OKAY, "SNAP_ECC of a word captured with error injection");
+        check_bits.push_back(value[6:0]);
+      end
+
+      found = 1'b0;
+      first = issued;
+      for (longint start = issued; start <= started + 32 && !found; start++) begin
+        for (int k = 0; k < 8; k++)
+          expected[4 * k +: 4] = pattern_sample(PATTERN_HASH, start + longint'(k));
+        if (secded_encode(expected) === {check_bits[0], words[0]}) begin
+          found = 1'b1;
+          first = start;
+        end
+      end
+      check(found, $sformatf("injection capture: first word 0x%08h is not a clean word of the samples from %0d to %0d",
+                             words[0], issued, started + 32));
+      if (!found)
+        return;
+
+      // Flipped position of each word: -1 for none, 39 for more than one bit
+      foreach (seen[p])
+        seen[p] = 1'b0;
+      first_error = -1;
+      last_error  = -1;
+      for (int a = 0; a < word_count; a++) begin
+        for (int k = 0; k < 8; k++)
+          expected[4 * k +: 4] = pattern_sample(PATTERN_HASH, first + 8 * longint'(a) + longint'(k));
+        difference = {check_bits[a], words[a]} ^ secded_encode(expected);
+        position   = 39;
+        if (difference === 39'h0) begin
+          position = -1;
+        end else if (!$isunknown(difference) && $onehot(difference)) begin
+          for (int p = 0; p < 39; p++)
+            if (difference[p])
+              position = p;
+          seen[position] = 1'b1;
+          if (first_error < 0)
+            first_error = a;
+          last_error = a;
+        end
+        check(position != 39, $sformatf("injection capture: word %0d differs in bits 0x%010h, not in one known bit",
+                                        a, difference));
+        positions.push_back(position);
+      end
+
+      unordered    = 0;
+      clean_inside = 0;
+      for (int a = first_error + 1; a <= last_error && first_error >= 0; a++) begin
+        if (positions[a] < 0)
+          clean_inside++;
+        else if (positions[a] < positions[a - 1])
+          unordered++;
+      end
+      missing = 0;
+      foreach (seen[p])
+        if (!seen[p])
+          missing++;
+      check(unordered == 0, $sformatf("injection capture: %0d words flip a lower position than the word before",
+                                      unordered));
+      check(clean_inside == 0, $sformatf("injection capture: %0d clean words between flipped words, with bit A enabled",
+                                         clean_inside));
+      check(missing == 0, $sformatf("injection capture: %0d of the 39 positions never flipped", missing));
+      foreach (seen[p])
+        if (!seen[p])
+          $display("BENCH FAIL: [%0t] %s: injection capture: no word flipped at bit %0d", $realtime, test_name, p);
+      check(last_error >= 0 && last_error < word_count - 1,
+            $sformatf("injection capture: no clean word after the last flipped word %0d of %0d (positions 39 and 63)",
+                      last_error, word_count));
+      $display("[%0t] injection capture: %0d words from sample %0d, flipped words %0d to %0d",
+               $realtime, word_count, first, first_error, last_error);
+      if (last_error >= 0)
+        $display("[%0t] injection capture: last flipped word at bit %0d", $realtime, positions[last_error]);
+    endtask
+
     task test_secded();
       acq_case     dwell_case;
       logic [31:0] data;
@@ -263,6 +410,7 @@ package acq_tests_pkg;
         return;
       check(dwell_case.passes == 1, "case short must have one pass for the error counts");
       load_case_into(dwell_case, 0);
+      check_capture_injection();
 
       // Clean words and their check bits
       for (int k = 0; k < 8; k++) begin
