@@ -13,6 +13,9 @@ built with ``LANES`` = 20 and ``SCAN_CHAINS`` = 39. Its function, registers
 and result records are given in "Dawson-ACQ design specification" and
 "Dawson-ACQ interface".
 
+Release 1.0 hands over the views of both databases as built from the
+commit tagged ``v1.0`` (section 11).
+
 The block is handed over as two databases. The frozen database is closed
 and signed off on the installed ASAP7 kit. The ECO database is the frozen
 one taken through the late kit update (section 7), for a chip built on the
@@ -323,7 +326,8 @@ kit's Liberty and extraction rules. The two databases differ as follows:
   AOI31xp67, OAI22xp5, OAI31xp67, O2A1O1Ixp5), 130 A2O1A1Ixp33 cells rebuilt
   from AO21x1 and NAND2xp5 (named ``eco_a2o1a1i`` and the old name), and
   buffers and resized cells of the slew repair. Its netlist is proved equal
-  to the frozen one.
+  to the frozen one with ``scan_en`` held at 0 and the scan outputs left
+  out; scan mode rests on the shift simulation of all 39 chains.
 * Timing: the ECO's Liberty models and SDC come from the updated kit, with
   about 6 ps less setup slack inside the block at SS and 2.4 ps less hold
   at FF (section 8). A chip on the installed kit takes the frozen views; a
@@ -375,3 +379,106 @@ section 2.
 
 The memory origins and orientations are those set by
 ``flow/dawson_acq/floorplan.tcl`` and stand in the final DEF.
+
+Margins at the ports
+====================
+
+The thinnest margins at the block's ports are given in the following table,
+from the timing reports of the whole sign-off runs release1-frozen and
+release1-eco (``timing/func/CORNER/*.rpt`` and the ``slack`` check's items).
+Each input budget counts from the mean arrival of its clock at the block's
+registers (section 2), so each margin holds only while the chip keeps the
+external delays that the budgets state.
+
+==========================  ==========================  ===========  =========  =========
+Margin                      Worst path                  Corner       Frozen     ECO
+==========================  ==========================  ===========  =========  =========
+Input hold                  ``s_axi_araddr[3]`` to      ``func`` FF  +5.4 ps    +0.9 ps
+                            ``u_regs.access_address``
+Output hold                 ``u_regs`` register to      ``func`` FF  +55.2 ps   +56.1 ps
+                            ``scan_out[16]``
+Output setup                a register to ``scan_out``  ``func`` SS  +128.1 ps  +118.5 ps
+                            (``[22]``, ``[13]``)
+Input setup, ``res_ready``  ``res_ready`` to            ``func`` TT  +225.1 ps  +213.8 ps
+                            ``u_peaks.res_data``
+``rst_n``, maximum delay    ``rst_n`` to a reset        ``func`` SS  +771.7 ps  +766.3 ps
+of 1.0 ns                   synchronizer's first stage
+==========================  ==========================  ===========  =========  =========
+
+The AXI4-Lite input hold is the margin that chip integration must keep. In
+the ECO database it is +0.9 ps at FF, and it rests on the minimum external
+delay of 0 ns counted from the mean arrival of ``clk_cfg`` at the block's
+registers: the AXI4-Lite master's outputs must not change before that
+arrival. Any skew by which the chip clocks the master earlier than the
+block's ``clk_cfg`` registers, or any clock-to-output of the master below
+that skew, comes straight off the 0.9 ps; the chip's own hold repair on the
+AXI4-Lite inputs must cover it. The frozen database has +5.4 ps on the same
+path. The reports list port paths only where they are the worst of their
+path group, so the sign-off reports give no ``func`` SS setup margin of an
+input port other than ``rst_n`` and the ``clk_fe`` inputs; such a margin is
+at least the block's worst setup slack, +41.0 ps (frozen) and +34.5 ps
+(ECO). The Liberty views (section 1) carry each port's arcs.
+
+What the sign-off checked
+=========================
+
+The whole sign-off ends SIGNOFF PASS for both databases, and its checks do
+what follows, no more:
+
+* Equivalence: ``equiv`` proves the routed netlist equal to the synthesized
+  one (for the ECO, to the frozen routed netlist): 108 of 108 outputs,
+  14,752 registers' next states, clocks and resets, and 958 memory inputs.
+  ``rtl`` proves it equal to the RTL, but not fully: 34 of its 45,286
+  compare points, bits of ``u_replay.data_word``, rest on 64 random runs of
+  20,000 cycles with no difference. ``equiv``, ``rtl`` and
+  ``tools/eqcheck_layout.sh`` all hold ``scan_en`` at 0 and leave out the 39
+  scan outputs. Scan mode rests on the shift simulation of all 39 chains
+  (``tools/scan_shift.sh``).
+* DRC: the kit has no sign-off deck. The sign-off runs the flow's KLayout
+  deck (258 rules) on a draw of 58 of the die's 288 windows of 10 um and
+  finds no marker in the rules it judges; 96,673 markers (frozen) and
+  96,913 (ECO) of 13 rules that stock blocks also break are counted and not
+  judged. A second draw of windows is recorded in ``runs/draws.rst``. The
+  memories have no layout in the kit and are black boxes taken as their LEF
+  pins.
+* LVS: no device is extracted, since the kit has no LVS deck. Each cell is
+  held to its library layout, and the GDS's metal and vias are traced to
+  every pin and port: no open, no short, every port labelled. The memories
+  are black boxes.
+* Power and IR drop are estimates. The memories' power is their
+  typical-only Liberty power plus the specification's loads (section 6),
+  and the activity comes from a simulation of the workload without cell
+  delays, so glitch power is left out.
+* The kit update's ban: the sign-off's timing takes a cell that no Liberty
+  holds as a black box, so it would pass a netlist with banned cells. The
+  ban is judged by ``flow/scripts/count_banned.py --budget 0`` and
+  ``flow/scripts/eco_changes.py`` in ``make signoff``.
+
+Release 1.0
+===========
+
+Release 1.0 is the commit tagged ``v1.0``. Chip integration takes the
+views of that commit: the committed LEF, Liberty and SDC views under
+``views/frozen/`` and ``views/eco/``, and the GDS, netlists and SPEF that
+``make views`` and ``make eco-views`` build from it. ``make release`` from a
+clean checkout of that commit builds them and runs ``signoff run ...
+--release`` on each database (runs v1.0-frozen and v1.0-eco);
+``runs/release.rst`` records those runs. The flow repeats exactly: a clean
+build of commit 4d355a9 gave byte for byte the final DEF files of run
+release1, whose figures section 8 gives, and no later commit changes an
+input of a layout stage.
+
+What chip integration must keep, from sections 2, 3 and 9:
+
+* the AXI4-Lite inputs must not change before the mean arrival of
+  ``clk_cfg`` at the block's registers (hold at FF: +0.9 ps in the ECO
+  database, +5.4 ps in the frozen one),
+* the port budgets of section 2 and the clock relations of section 3,
+  including the coincidence of ``clk_cfg`` with every other rising edge of
+  ``clk_core`` at the block's pins,
+* the bump rule of section 6, on which the IR drop figures rest.
+
+What release 1.0 leaves open is listed in the README: the survivors of the
+mutant draws that no port or no specified behaviour shows, the sampled
+DRC, the 34 compare points of the RTL proof that rest on random cycles, the
+thin hold margins and the bench's run time.

@@ -112,6 +112,10 @@ Each run names the commit whose committed files built its layout.
      - 0
      - 9,229
 
+The second draw (``draws.rst``) judged the layouts of release1 again with
+``--only function`` and ``--only drc`` at other seeds; it made no new
+layout, so it has no row here.
+
 The records of the runs are these files:
 
 * ``full1.rst``: the first whole sign-off run, and the gate-level failure
@@ -140,6 +144,10 @@ The records of the runs are these files:
   worst paths.
 * ``release.rst`` and ``release/``: ``make signoff`` from a clean checkout,
   both databases signed off, with the report excerpts and pictures.
+* ``draws.rst`` and ``draws/``: a second draw of mutants (seeds 2 and 3)
+  and of DRC windows (seeds 2 to 4 on the frozen layout, 2 on the ECO's),
+  the survivors and the checks added for them, and the windows checked over
+  all draws.
 * ``ci.rst``: where continuous integration spends its time, before and
   after its steps ran side by side.
 * ``signoff.csv``: the figures that the last runs with ``--record``

@@ -54,3 +54,10 @@ A rehearsal on a clean clone of commit 6af3698, with both new steps and a
 layout run of the flow beside it on the same machine, ended ``ci: 12 passed,
 0 failed`` after 411 s; the kit-update tests took 153 s of it, in the
 second phase.
+
+A step was added for the DRC window script's tests
+(``tests/drc_windows_test.py``, 3 s), and the bench gained the checks of
+``draws.rst``. A rehearsal on a clean clone of commit 7bfcbbe (``env -i``
+with the tools' variables, an empty HOME, CI set, the locked limits beside
+the clone), with two sign-off function runs of 4 cores each beside it,
+ended ``ci: 13 passed, 0 failed`` after 498 s.

@@ -1,6 +1,10 @@
-==========================================================
-Run record: release1, both databases from a clean checkout
-==========================================================
+==============================================================
+Run records: release1, from a clean checkout
+==============================================================
+
+Release1
+========
+
 
 ``make signoff`` ran on a clean clone of commit 6af3698, with ``build/`` a
 link to an empty folder and the locked limits beside the clone. It built the
@@ -17,7 +21,7 @@ rebuilt ones (check ``rebuilt``), so every figure of full4 and eco1 holds
 for release1 too.
 
 Verdicts and own checks
-=======================
+-----------------------
 
 =================================  ============================  ============================
 Check                              Frozen database               ECO database
@@ -28,7 +32,9 @@ Sign-off                           SIGNOFF PASS, 29 checks       SIGNOFF PASS, 3
                                    not applicable                applicable
 Scan shift, ``scan_shift.sh``      39 of 39 chains pass          39 of 39 chains pass
 Equivalence, ``eqcheck_layout``    proved, routed to             proved, ECO to frozen
-                                   synthesized netlist (8 s)     routed netlist (3 s)
+                                   synthesized netlist (8 s),    routed netlist (3 s),
+                                   ``scan_en`` at 0, scan        ``scan_en`` at 0, scan
+                                   outputs left out              outputs left out
 Four-state reset                   3 of 3 scenarios pass         3 of 3 scenarios pass
 Banned cells, ``count_banned``     3,425 of 53,632, 6.39%,       0 (budget 0)
                                    reported
@@ -41,7 +47,7 @@ clk_core less clk_cfg, SS / FF     -0.6 / -1.2 ps                -1.0 / -1.7 ps
 =================================  ============================  ============================
 
 Figures
-=======
+-------
 
 ==============================  ==================  ==================
 Figure                          release1-frozen     release1-eco
@@ -55,8 +61,38 @@ Cell area (um2)                 9,203               9,229
 Wire length (um)                656,974             657,250
 Coverage, lines / branches      99.8% / 99.6%       99.8% / 99.6%
 Mutants caught                  29 of 30, 20 of 20  29 of 30, 20 of 20
-DRC and LVS                     clean               clean
+DRC markers judged, 58 windows  0                   0
+DRC markers not judged          96,673 in 13 rules  96,913 in 13 rules
+LVS opens and shorts            0 and 0             0 and 0
 ==============================  ==================  ==================
+
+What the checks did
+-------------------
+
+* Equivalence: the sign-off's ``equiv`` proved the routed netlist equal to
+  the synthesized one (ECO: to the frozen routed netlist), 108 of 108
+  outputs, 14,752 registers and 958 memory inputs. Its ``rtl`` proved it
+  equal to the RTL but for 34 of 45,286 compare points, bits of
+  ``u_replay.data_word``, which rest on 64 random runs of 20,000 cycles
+  with no difference. ``equiv``, ``rtl`` and ``tools/eqcheck_layout.sh`` all
+  held ``scan_en`` at 0 and left out the 39 scan outputs; scan mode rests
+  on the shift simulation of all 39 chains.
+* DRC: the kit has no sign-off deck. The sign-off ran the flow's KLayout
+  deck (258 rules) on 58 of the die's 288 windows of 10 um, drawn from the
+  default seed, and judged no marker; 96,673 (frozen) and 96,913 (ECO)
+  markers of 13 rules that stock blocks also break were counted and not
+  judged (``release/drc_stock_rules.txt``). The memories are black boxes
+  taken as their LEF pins. Other windows are recorded in ``draws.rst``.
+* LVS: no device was extracted, since the kit has no LVS deck; each cell
+  was held to its library layout and the GDS's metal and vias were traced
+  to every pin: 0 opens of 55,810 nets (ECO 55,947), 0 shorts, 270 of 270
+  ports labelled. The memories are black boxes.
+* Power and IR drop are estimates: the memories' power is their
+  typical-only Liberty power plus the specification's loads, and the
+  activity comes from a simulation of the workload without cell delays.
+* Banned cells: the sign-off's timing takes a cell that no Liberty holds
+  as a black box, so the ban rests on ``count_banned.py --budget 0`` and
+  ``eco_changes.py`` in ``make signoff``.
 
 The excerpts are ``release/frozen_summary.txt`` and
 ``release/eco_summary.txt`` (each check's line and notes),

@@ -25,6 +25,14 @@ Both are signed off: the whole sign-off of each ends **SIGNOFF PASS** with
 an empty `signoff/pending`, and every own check passes (runs release1-frozen
 and release1-eco below).
 
+## Release 1.0
+
+Release 1.0 is the commit tagged `v1.0`. It is released by `make release` run from a clean checkout of that commit, with `build/` a link to an empty folder and the locked limits beside the checkout: it builds both databases and their views and runs the sign-off with its release bars on each, `signoff run signoff/dawson_acq.toml --release` (run v1.0-frozen) and `signoff run signoff/dawson_acq_eco.toml --release` (run v1.0-eco), each followed by the project's own checks. The release bars allow no open item and compare each run's figures with `runs/signoff.csv`. `runs/release.rst` records the release runs.
+
+- Closed in release 1.0: both databases signed off with nothing open (release1); the kit update's ECO (no banned cell, 6.89% of cells changed); the hand-off views of both databases, whose committed copies the sign-off found equal to the rebuilt ones; a second draw of mutants and DRC windows, whose port-visible survivors are now caught by the bench.
+- Open in release 1.0, each described under "What is closed and what is open" below: mutant 21 of the first draw and mutants 15 and 100 of the second draw's seed 2, which no port or no specified behaviour shows; mutant 107 of seed 3, which needs 64 dwells; the sampled DRC (147 of 288 windows of the frozen layout and 103 of the ECO's checked over all draws, with 13 rules not judged); the proof against the RTL, whose 34 points in `u_replay.data_word` rest on random cycles; hold at FF of +3.3 ps (frozen) and +0.9 ps (ECO, on the AXI4-Lite input `s_axi_araddr[3]`); the bench's 57 to 67 s against the 40 s that the bench check asks for; power and IR drop as estimates.
+- Figures: the targets table below gives the figures of run release1 (`make signoff` from a clean checkout of commit 6af3698), whose final DEF files are byte for byte those of release 1.0; the release runs compared their figures with `runs/signoff.csv`, which release1 recorded. Other figures name their run or command.
+
 ## Targets and measured results
 
 The figures come from `make signoff` run from a clean checkout of commit
@@ -44,38 +52,54 @@ for byte those that runs full4 and eco1 judged.
 | Size | about 50,000 cells (ceiling 100,000) | 43,123 synthesized cells at `LANES` = 20 (37,515 at 16, 33,420 at 12); 53,632 routed | 53,769 routed | `make synth`; release1 |
 | Pass length | 64 x (256 + `LANES`) = 17,664 cycles | 17,664 cycles | 17,664 cycles | release1, bench `test=workload` |
 | Setup slack at SS | >= 0 at 1.0 ns, 30 ps uncertainty, 5% OCV | +41.0 ps in `func`, +765.0 ps in `shift` | +34.5 ps in `func`, +766.3 ps in `shift` | release1 |
-| Hold slack at FF | >= 0, 10 ps uncertainty | +3.3 ps | +0.9 ps | release1 |
+| Hold slack at FF | >= 0, 10 ps uncertainty | +3.3 ps (a sample-FIFO entry to a scan input); +5.4 ps at the ports (`s_axi_araddr[3]`) | +0.9 ps, at the ports (`s_axi_araddr[3]`) | release1 |
 | Slew, capacitance, fanout | Liberty's and the SDC's limits; about 10% in hand | worst slew 287.9 ps of 320 (90%), worst load 68% of its limit | worst slew 287.2 ps of 320 (89.7%), worst load 70% | release1, `repair/limits.rpt` and `eco/limits.rpt` |
-| Static IR drop | at most 3% per rail (about 2.7% aimed) | 1.27% VDD, 1.58% VSS | 1.27% VDD, 1.59% VSS | release1 |
-| Power, workload | no limit | 73.5 mW (memories 64.0 mW) | 73.6 mW | release1 |
+| Static IR drop | at most 3% per rail (about 2.7% aimed) | 1.27% VDD, 1.58% VSS, an estimate (see below) | 1.27% VDD, 1.59% VSS, an estimate | release1 |
+| Power, workload | no limit | 73.5 mW (memories 64.0 mW), an estimate (see below) | 73.6 mW, an estimate | release1 |
 | Starting utilization | 56% | 55.99% (routed 63.01%) | routed 63.19% | `make floorplan`, `make finish`, `make eco` |
 | Region density at start | at most 65% of free area | at most 64.1% (east region) | as frozen | `make floorplan` |
 | SLVT share | at most 25% of cells | 7.04% | 7.08% | `make finish`, `make eco` |
 | Scan chains | at most 400 flops, one domain each | 39 chains, longest 388; all 39 pass the shift simulation | the same chains; all 39 pass | `tools/scan_shift.sh` in release1 |
 | clk_core and clk_cfg insertion | matched within 20 ps | -0.6 ps SS, -1.2 ps FF | -1.0 ps SS, -1.7 ps FF | `finish.clocks.rpt` |
-| Cells that the kit update bans | 0 in the ECO | 3,425, 6.39% (the ECO's starting point) | 0 | `count_banned.py`, `eco_changes.py` |
+| Cells that the kit update bans | 0 in the ECO | 3,425, 6.39% (the ECO's starting point) | 0, judged by `count_banned.py --budget 0` in `make signoff`; the sign-off's timing takes a cell that no Liberty holds as a black box, so the sign-off itself does not judge the ban | `count_banned.py`, `eco_changes.py` |
 | ECO's changed cells | at most 8% | | 3,697 of 53,632, 6.89% | `eco_changes.py` in release1 |
-| Equivalence | to the synthesized netlist and the RTL; ECO to the frozen netlist | proved (sign-off equiv and rtl; `tools/eqcheck_layout.sh`) | proved (sign-off equiv to the frozen netlist; `tools/eqcheck_layout.sh --golden`) | release1 |
+| Equivalence, routed to synthesized netlist | proved | proved: 108 of 108 outputs, 14,752 registers, 958 memory inputs (sign-off `equiv`; `tools/eqcheck_layout.sh`) | proved to the frozen routed netlist (sign-off `equiv`; `tools/eqcheck_layout.sh --golden`) | release1 |
+| Equivalence to the RTL | proved | proved but for 34 of 45,286 compare points (bits of `u_replay.data_word`), which rest on 64 random runs of 20,000 cycles with no difference (sign-off `rtl`) | the same: 34 points simulated | release1 |
+| Scan mode | chains shift | all three equivalence checks hold `scan_en` at 0 and leave out the 39 scan outputs; scan mode rests on the shift simulation of all 39 chains | the same | `tools/scan_shift.sh` in release1 |
 | Four-state reset | control outputs known after reset (8 ns and 250 ns pulses, `clk_fe` running or stopped) | three scenarios pass on the routed netlist | three scenarios pass on the routed netlist | `tools/four_state.sh` in release1 |
 | Coverage | 90% lines and branches | 99.8% lines, 99.6% branches | the same bench | release1 |
-| Mutants | 26 of 30, 14 of 20 control | 29 of 30 and 20 of 20 caught | the same bench | release1 |
-| DRC, LVS | clean | clean | clean | release1 |
+| Mutants | 26 of 30, 14 of 20 control | 29 of 30 and 20 of 20 caught (first draw); second draw with the checks it led to: 29 of 30 and 19 of 20 (seed 2), 30 of 30 and 19 of 20 (seed 3) | the same bench | release1; `runs/draws.rst` |
+| DRC | clean | 0 markers judged in the 58 of 288 windows of 10 um that the draw picks; 96,673 markers of 13 rules that stock blocks also break not judged; memories taken as their LEF pins; over four draws (seeds 1 to 4) 147 of the 288 windows checked, no marker judged in any | 0 judged in 58 windows; 96,913 not judged; over two draws (seeds 1 and 2) 103 of 288 windows, no marker judged | release1; `runs/draws.rst` |
+| LVS | clean | no device extracted: each cell held to its library layout, the GDS's metal and vias traced to every pin: 0 opens of 55,810 nets, 0 shorts, 270 port labels; memories black boxes | the same checks: 0 opens of 55,947 nets, 0 shorts | release1 |
 | CI time | about 20 minutes | 399 s to 411 s on a clean clone | | `runs/ci.rst` |
+
+What each check did, where the table says less:
+
+- **Equivalence.** The sign-off's `equiv` proves the routed netlist equal to the synthesized one, and `rtl` proves it equal to the RTL, output by output and register by register. `rtl` is not a full proof: 34 of its 45,286 compare points, bits of `u_replay.data_word`, rest on 64 random runs of 20,000 cycles. `equiv`, `rtl` and `tools/eqcheck_layout.sh` all compare with `scan_en` held at 0 and leave out the 39 scan outputs, so scan mode rests on the shift simulation of all 39 chains (`tools/scan_shift.sh`).
+- **DRC.** The kit has no sign-off DRC deck. The sign-off runs the flow's KLayout deck (258 rules) on a draw of windows of 10 um, 58 of the die's 288, and judges only the rules that stock blocks do not break: 96,673 markers (frozen) and 96,913 (ECO) of 13 rules that they do break are counted and not judged. The memories have no layout in the kit and are taken as their LEF pins. A second draw of other windows is recorded in `runs/draws.rst`.
+- **LVS.** The kit has no LVS deck, and no device is extracted: the sign-off holds each cell to its library layout and traces the GDS's metal and vias to every pin and port. The memories are black boxes.
+- **Power and IR drop** are estimates: the memories' power is their typical-only Liberty power plus the specification's loads (64.0 mW of 73.5), and the activity comes from a simulation of the workload without cell delays, so glitch power is left out.
+- **Banned cells.** The sign-off's timing takes a cell that no Liberty holds as a black box, so it passes with banned cells in the netlist; the ban is judged by `flow/scripts/count_banned.py --budget 0` and `eco_changes.py` in `make signoff`.
 
 ## What is closed and what is open
 
 Closed, by the runs named above:
 
 - The frozen database (RTL frozen at commit 5f2bfa3, `LANES` = 20, `SCAN_CHAINS` = 39, outline 115.992 x 230.580 um): every check of the sign-off passes. The static drop fell from 5.1% to 1.6% with a grid of their own for the coherent register files and the M8/M9 mesh on a 5.4 um pitch (`runs/c1.rst`); the scan enable is built as a tree of leaf buffers to a slew target and repaired on extracted wires by the routed repair stage (`runs/full4.rst`).
-- The kit update, applied to a copy of the kit under `build/` (`make kit`), and its ECO (`make eco`): no banned instance left, 6.89% of cells changed, every target met under the new capacitance, equivalence to the frozen netlist proved (`runs/eco1.rst`). Design-review finding DR-8 is closed on that share.
-- The hand-off views of both databases (`make views`, `make eco-views`), with the LEF, Liberty and SDC views committed under `views/` and proved equal to rebuilt ones, and `doc/integration.rst` for chip integration.
+- The kit update, applied to a copy of the kit under `build/` (`make kit`), and its ECO (`make eco`): no banned instance left, 6.89% of cells changed, every target met under the new capacitance, the netlist proved equal to the frozen one with `scan_en` at 0 and the shift simulation passing on all 39 chains (`runs/eco1.rst`). Design-review finding DR-8 is closed on that share.
+- The hand-off views of both databases (`make views`, `make eco-views`), with the LEF, Liberty and SDC views committed under `views/` and found equal to rebuilt ones by the sign-off's `rebuilt` check (Liberty figures within 1% or 0.5 ps), and `doc/integration.rst` for chip integration.
+- A second draw of mutants (seeds 2 and 3) and of DRC windows (seeds 2 to 4 on the frozen layout, 2 on the ECO's): both mutant draws pass the bars, and no DRC run found a marker (`runs/draws.rst`).
 - Continuous integration runs its steps side by side in about 7 minutes (`runs/ci.rst`).
 
 Open, and weaknesses found:
 
-- Mutant 21 of the sign-off's draw (lane 19's code group bit 1 inverted) survives every bench run. It negates lane 19's correlation of PRN 1, and every output of the block is built from magnitudes of that value, so no port can show it; simulation of all seven dwell runs with and without it gave identical noncoherent writes and result records. The sign-off's own proof of it ran out of time. It is listed here, not removed.
+- Mutant 21 of the sign-off's first draw (lane 19's code group bit 1 inverted) survives every bench run. It negates lane 19's correlation of PRN 1, and every output of the block is built from magnitudes of that value, so no port can show it; simulation of all seven dwell runs with and without it gave identical noncoherent writes and result records. The sign-off's own proof of it ran out of time. It is listed here, not removed.
+- Of the second draw's survivors (`runs/draws.rst`), three stay: mutant 15 of seed 2 (coherent register file 1 written in every cycle) changes no port, since each extra write repeats the last one, as a simulation of all ten runs with a monitor on every output showed; mutant 100 of seed 2 (the capture's FLUSH wait one core cycle shorter) shows only as a capture whose first sample is one earlier, a latency that the specification does not state, so no check can judge it; mutant 107 of seed 3 (bit 6 of `DWELL_COUNT`) shows only after 64 dwells, which take 55 s of CPU, over the sign-off's 38 s limit for a run, and a one-off simulation showed it. The other six survivors of that draw are caught by checks added to the bench.
+- DRC is sampled: each run checks 58 of the die's 288 windows of 10 um. Over four draws, 147 windows of the frozen layout were checked, and over two draws 103 of the ECO's; most of the windows left out lie over the memories. Markers of the 13 rules that stock blocks also break are not judged (96,673 frozen, 96,913 ECO, in release1).
+- The proof against the RTL is incomplete: 34 of 45,286 compare points, bits of `u_replay.data_word`, rest on 64 random runs of 20,000 cycles. Scan mode is not in any equivalence check and rests on the shift simulation.
 - The bench's ten runs take 55 to 67 s together against the 40 s that the sign-off's bench check asks for; each AXI4-Lite access costs 8 `clk_cfg` cycles in the register slave.
-- Hold at FF has little in hand: +3.3 ps in the frozen database and +0.9 ps in the ECO, on a FIFO entry path and an AXI4-Lite input path.
+- Hold at FF has little in hand: +3.3 ps in the frozen database, on a sample-FIFO entry to a scan input, and +0.9 ps in the ECO, on the AXI4-Lite input `s_axi_araddr[3]` (+5.4 ps there in the frozen database). The port margin rests on a minimum external delay of 0 ns at the mean `clk_cfg` arrival, which chip integration must keep (`doc/integration.rst`, section 9).
+- Power and IR drop are estimates: the memories' power is their typical-only Liberty power plus the specification's loads, and the activity comes from a simulation without cell delays.
 - The cells that the kit update bans were held to 6.4% of the frozen netlist against the aim of about 5%; the ECO's share of changed cells, the limit that counts, is 6.89% of 8%.
 - The dump bus routes on M4 to M7 in the frozen database; the lane-loop nets are local and keep all layers.
 
@@ -88,7 +112,7 @@ which is the project's sign-off: only its SIGNOFF PASS counts as signed off.
 
 | Command | What it does |
 |---|---|
-| `make check` | The checks that continuous integration runs (`.ci/run`), in parallel chains at pinned thread counts: the model's unit tests, the bench with coverage and mutants, the flow through placement with its floorplan and scan targets, the early sign-off check, equivalence of the placed netlist to the RTL, the lane-count check, the four-state reset checks, the banned-cell count of the synthesized netlist, the supply source points and the kit-update script's tests. It ends with a line `ci: N passed, M failed`. |
+| `make check` | The checks that continuous integration runs (`.ci/run`), in parallel chains at pinned thread counts: the model's unit tests, the bench with coverage and mutants, the flow through placement with its floorplan and scan targets, the early sign-off check, equivalence of the placed netlist to the RTL, the lane-count check, the four-state reset checks, the banned-cell count of the synthesized netlist, the supply source points, the kit-update script's tests and the DRC window script's tests. It ends with a line `ci: N passed, M failed`. |
 | `make finish` | The frozen database: synthesis, floorplan, placement, scan, clock trees, routing, the routed repair (`make repair`), fill, netlist and GDS, each stage saved under `build/dawson_acq/`. |
 | `make kit` | The updated kit, a copy of the installed one under `build/kit/asap7_update` (`flow/scripts/kit_update.py`). |
 | `make eco` | The ECO database under `build/dawson_acq_eco/`, from the frozen final database with the updated kit (`flow/dawson_acq/eco.tcl`), with its changed-cell count. |
