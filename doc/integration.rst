@@ -13,8 +13,8 @@ built with ``LANES`` = 20 and ``SCAN_CHAINS`` = 39. Its function, registers
 and result records are given in "Dawson-ACQ design specification" and
 "Dawson-ACQ interface".
 
-Release 1.0 hands over the views of both databases as built from the
-commit tagged ``v1.0`` (section 11).
+Release 1.0 hands over the views of both databases as built from commit
+a7adc1a, tagged ``v1.0`` (section 11).
 
 The block is handed over as two databases. The frozen database is closed
 and signed off on the installed ASAP7 kit. The ECO database is the frozen
@@ -457,16 +457,15 @@ what follows, no more:
 Release 1.0
 ===========
 
-Release 1.0 is the commit tagged ``v1.0``. Chip integration takes the
+Release 1.0 is commit a7adc1a, tagged ``v1.0``. Chip integration takes the
 views of that commit: the committed LEF, Liberty and SDC views under
 ``views/frozen/`` and ``views/eco/``, and the GDS, netlists and SPEF that
 ``make views`` and ``make eco-views`` build from it. ``make release`` from a
 clean checkout of that commit builds them and runs ``signoff run ...
---release`` on each database (runs v1.0-frozen and v1.0-eco);
-``runs/release.rst`` records those runs. The flow repeats exactly: a clean
-build of commit 4d355a9 gave byte for byte the final DEF files of run
-release1, whose figures section 8 gives, and no later commit changes an
-input of a layout stage.
+--release`` on each database (runs v1.0-frozen and v1.0-eco); both ended
+SIGNOFF PASS, and ``runs/release.rst`` records them. The flow repeats
+exactly: the release build gave byte for byte the final DEF files of run
+release1, whose figures section 8 gives.
 
 What chip integration must keep, from sections 2, 3 and 9:
 

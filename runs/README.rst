@@ -111,6 +111,24 @@ Each run names the commit whose committed files built its layout.
      - 0
      - 0
      - 9,229
+   * - v1.0-frozen
+     - a7adc1a (``v1.0``), ``make release`` from a clean checkout
+     - release run of the frozen database, SIGNOFF PASS
+     - +41.0
+     - 0
+     - +3.3
+     - 0
+     - 0
+     - 9,203
+   * - v1.0-eco
+     - a7adc1a (``v1.0``), ``make release`` from a clean checkout
+     - release run of the ECO database, SIGNOFF PASS
+     - +34.5
+     - 0
+     - +0.9
+     - 0
+     - 0
+     - 9,229
 
 The second draw (``draws.rst``) judged the layouts of release1 again with
 ``--only function`` and ``--only drc`` at other seeds; it made no new
@@ -142,7 +160,8 @@ The records of the runs are these files:
 * ``eco1.rst`` and ``eco1/``: the kit update's ECO signed off, with the
   kit's changes, the swaps, the changed-cell count, the summary and the
   worst paths.
-* ``release.rst`` and ``release/``: ``make signoff`` from a clean checkout,
+* ``release.rst`` and ``release/``: the release runs of release 1.0
+  (``make release``) and ``make signoff`` from a clean checkout (release1),
   both databases signed off, with the report excerpts and pictures.
 * ``draws.rst`` and ``draws/``: a second draw of mutants (seeds 2 and 3)
   and of DRC windows (seeds 2 to 4 on the frozen layout, 2 on the ECO's),

@@ -140,6 +140,17 @@ stepped downwards, bit B enabled, injection left on at the start), and run
 ``nco``'s checks of the case's code length, spacing and rate fail on the old
 case files.
 
+Weak points of the added checks:
+
+* The capture checks of runs ``capture`` and ``secded`` take the first
+  captured sample to lie within 32 samples of the capture start's response.
+  That bound is the bench's, not the specification's.
+* The reset of run ``reset`` comes 27 core cycles before the dwell's
+  ``DWELL_DONE``; mutant 93 is caught for 20 to 48 cycles at 20 lanes. The
+  window at 12 and 16 lanes was reasoned, not simulated.
+* Mutant 94 is caught only because case ``short`` offers PRN 0's largest
+  cells among the first cells of a dwell; no other case does.
+
 After the checks
 ----------------
 

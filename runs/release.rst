@@ -1,6 +1,64 @@
 ==============================================================
-Run records: release1, from a clean checkout
+Run records: release 1.0 and release1, from clean checkouts
 ==============================================================
+
+Release 1.0
+===========
+
+Release 1.0 is commit a7adc1a, tagged ``v1.0``. The repository was cloned
+into a new folder and checked out at ``v1.0`` (``git status`` showed no
+change), with ``build/`` a link to an empty folder under ``/var/cache`` and
+the locked limits beside the clone. There, ``make release`` ran, which is
+``make signoff SIGNOFF_RECORD=--release``: it built the frozen database,
+its pictures and views, the updated kit, the ECO database and its views,
+and then, for each database, the sign-off with its release bars and the
+project's own checks. It ended with exit status 0 after 5,002 s (83
+minutes: 26 for the layouts and views, the rest for the two sign-offs).
+
+The two release runs, each in its own output folder:
+
+* v1.0-frozen: ``signoff run signoff/dawson_acq.toml --release``, output
+  ``build/signoff/dawson_acq``,
+* v1.0-eco: ``signoff run signoff/dawson_acq_eco.toml --release``, output
+  ``build/signoff/dawson_acq-eco``.
+
+Their verdict lines::
+
+    SIGNOFF PASS dawson_acq: 30 passed; not applicable: frozen, antenna, levels, faults
+    SIGNOFF PASS dawson_acq-eco: 31 passed; not applicable: antenna, levels, faults
+
+The release bars that the reports show applied (``report.json`` has
+``"release": true``): nothing may be open, and the pending list holds no
+row; the ``record`` check compares the run's figures with
+``runs/signoff.csv``, and passed in both runs (18 of 18 items): all 16
+recorded figures were measured and lie within 2%, each equal to its record
+but the ECO run's power, 73.582 mW against 73.583. The configurations list no ``[[fault]]`` and no
+``[[extra_bench]]``, so the release-only parts of those checks had nothing
+to judge. ``runs/signoff.csv`` was not written again: no layout changed.
+
+The final DEF files of this build are byte for byte those of release1
+(frozen ``44b5cd99``, ECO ``97376e4d``, the first digits of their MD5
+sums), so the figures of release1 below hold for release 1.0. The own
+checks after each run passed:
+
+===============================  ==========================  ==========================
+Own check                        After v1.0-frozen           After v1.0-eco
+===============================  ==========================  ==========================
+Scan shift, ``scan_shift.sh``    39 of 39 chains pass        39 of 39 chains pass
+Equivalence, ``eqcheck_layout``  proved in 8 s               proved in 3 s
+Four-state reset                 3 of 3 scenarios pass       3 of 3 scenarios pass
+Banned cells, ``count_banned``   3,425 of 53,632 reported    0, budget 0
+===============================  ==========================  ==========================
+
+Mutant 21 of the default draw survives in both runs, as in release1
+(29 of 30 and 20 of 20 caught). The bench's ten runs took 56 s (frozen run)
+and 65 s (ECO run) together. Each run's printed summary, without the
+passed items, is in ``release/v1.0_frozen_summary.txt`` and
+``release/v1.0_eco_summary.txt``.
+
+Release1
+========
+
 
 Release1
 ========
