@@ -29,7 +29,7 @@ and release1-eco below, and the release runs of release 1.0).
 
 Release 1.0 is commit **a7adc1a**, tagged `v1.0`. It was released by `make release` run from a clean checkout of that commit, with `build/` a link to an empty folder and the locked limits beside the checkout: it builds both databases and their views and runs the sign-off with its release bars on each, `signoff run signoff/dawson_acq.toml --release` (run v1.0-frozen) and `signoff run signoff/dawson_acq_eco.toml --release` (run v1.0-eco), each followed by the project's own checks. The release bars allow no open item and compare each run's figures with `runs/signoff.csv`. `make release` ended with exit status 0: **SIGNOFF PASS** for `dawson_acq` (30 checks pass; frozen, antenna, levels and faults not applicable) and for `dawson_acq-eco` (31 pass; antenna, levels and faults not applicable), every recorded figure within 2% of `runs/signoff.csv`, and every own check passing. `runs/release.rst` records the release runs.
 
-- Closed in release 1.0: both databases signed off with nothing open (v1.0-frozen, v1.0-eco); the kit update's ECO (no banned cell, 6.89% of cells changed); the hand-off views of both databases, whose committed copies the sign-off found equal to the rebuilt ones; a second draw of mutants and DRC windows, whose port-visible survivors are now caught by the bench.
+- Closed in release 1.0: both databases signed off with nothing open (v1.0-frozen, v1.0-eco); the kit update's ECO (no banned cell, 6.89% of cells changed); the hand-off views of both databases, whose committed copies the sign-off found equal to the rebuilt ones; a second draw of mutants and DRC windows: no DRC marker, and six of its nine surviving mutants now caught by checks added to the bench.
 - Open in release 1.0, each described under "What is closed and what is open" below: mutant 21 of the first draw and mutants 15 and 100 of the second draw's seed 2, which no port or no specified behaviour shows; mutant 107 of seed 3, which needs 64 dwells; the sampled DRC (147 of 288 windows of the frozen layout and 103 of the ECO's checked over all draws, with 13 rules not judged); the proof against the RTL, whose 34 points in `u_replay.data_word` rest on random cycles; hold at FF of +3.3 ps (frozen) and +0.9 ps (ECO, on the AXI4-Lite input `s_axi_araddr[3]`); the bench's 55 to 67 s against the 40 s that the bench check asks for; power and IR drop as estimates.
 - Figures: the targets table below gives the figures of run release1 (`make signoff` from a clean checkout of commit 6af3698), whose final DEF files the release build of a7adc1a repeated byte for byte; the release runs compared their figures with `runs/signoff.csv`, which release1 recorded, and found each within 2%. Other figures name their run or command.
 
