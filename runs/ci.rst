@@ -61,3 +61,5 @@ A step was added for the DRC window script's tests
 with the tools' variables, an empty HOME, CI set, the locked limits beside
 the clone), with two sign-off function runs of 4 cores each beside it,
 ended ``ci: 13 passed, 0 failed`` after 498 s.
+The same rehearsal of commit 8e85a63, on an otherwise idle machine, ended
+``ci: 13 passed, 0 failed`` after 327 s.

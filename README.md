@@ -71,7 +71,7 @@ for byte those that runs full4 and eco1 judged.
 | Mutants | 26 of 30, 14 of 20 control | 29 of 30 and 20 of 20 caught (first draw); second draw with the checks it led to: 29 of 30 and 19 of 20 (seed 2), 30 of 30 and 19 of 20 (seed 3) | the same bench | release1; `runs/draws.rst` |
 | DRC | clean | 0 markers judged in the 58 of 288 windows of 10 um that the draw picks; 96,673 markers of 13 rules that stock blocks also break not judged; memories taken as their LEF pins; over four draws (seeds 1 to 4) 147 of the 288 windows checked, no marker judged in any | 0 judged in 58 windows; 96,913 not judged; over two draws (seeds 1 and 2) 103 of 288 windows, no marker judged | release1; `runs/draws.rst` |
 | LVS | clean | no device extracted: each cell held to its library layout, the GDS's metal and vias traced to every pin: 0 opens of 55,810 nets, 0 shorts, 270 port labels; memories black boxes | the same checks: 0 opens of 55,947 nets, 0 shorts | release1 |
-| CI time | about 20 minutes | 399 s to 411 s on a clean clone | | `runs/ci.rst` |
+| CI time | about 20 minutes | 327 s to 498 s on a clean clone (13 steps) | | `runs/ci.rst` |
 
 What each check did, where the table says less:
 
@@ -89,7 +89,7 @@ Closed, by the runs named above:
 - The kit update, applied to a copy of the kit under `build/` (`make kit`), and its ECO (`make eco`): no banned instance left, 6.89% of cells changed, every target met under the new capacitance, the netlist proved equal to the frozen one with `scan_en` at 0 and the shift simulation passing on all 39 chains (`runs/eco1.rst`). Design-review finding DR-8 is closed on that share.
 - The hand-off views of both databases (`make views`, `make eco-views`), with the LEF, Liberty and SDC views committed under `views/` and found equal to rebuilt ones by the sign-off's `rebuilt` check (Liberty figures within 1% or 0.5 ps), and `doc/integration.rst` for chip integration.
 - A second draw of mutants (seeds 2 and 3) and of DRC windows (seeds 2 to 4 on the frozen layout, 2 on the ECO's): both mutant draws pass the bars, and no DRC run found a marker (`runs/draws.rst`).
-- Continuous integration runs its steps side by side in about 7 minutes (`runs/ci.rst`).
+- Continuous integration runs its steps side by side in 5 to 8 minutes (`runs/ci.rst`).
 
 Open, and weaknesses found:
 
