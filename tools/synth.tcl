@@ -34,12 +34,16 @@ set_design_rules -same_polarity
 # takes the xp5 strength as often as the xp33 one. The late kit update bans
 # the xp33 four-input AOI and OAI cells, and the fewer of them the frozen
 # netlist holds, the fewer cells its ECO has to change.
-set_layout_estimate -figures {pin_price 0}
+set_layout_estimate -figures $synthesis_figures
 
 # --- Design -------------------------------------------------------------------
 
+set define_options {}
+foreach define $rtl_defines {
+  lappend define_options -define $define
+}
 read_rtl -top $design -parameter LANES=$::env(LANES) -parameter SCAN_CHAINS=$::env(SCAN_CHAINS) \
-  {*}$::env(RTL_FILES)
+  {*}$define_options {*}$::env(RTL_FILES)
 read_sdc -read_dir $::env(SDC_INCLUDE_DIR) $::env(SDC_FILE)
 
 # The inner stages guide the equivalence checker; the netlist stays the same.
