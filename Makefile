@@ -19,17 +19,23 @@ SHIFT_SDC_FILE ?= constraints/shift.sdc
 BUILD_DIR      ?= build/$(DESIGN)
 FLOW_DIR       := flow/$(DESIGN)
 
+# A speed grade's settings, flow/dawson_acq/GRADE.tcl, follow setup.tcl in
+# every stage; none for release 1.0.
+GRADE          ?=
+GRADE_TCL      := $(if $(GRADE),$(FLOW_DIR)/$(GRADE).tcl)
+
 include tools/tools.mk
 include flow/eco.mk
 include flow/views.mk
 include flow/kit.mk
 
-export DESIGN LANES SCAN_CHAINS THREADS RTL_FILES SDC_FILE SHIFT_SDC_FILE SDC_INCLUDE_DIR BUILD_DIR
+export DESIGN LANES SCAN_CHAINS THREADS RTL_FILES SDC_FILE SHIFT_SDC_FILE SDC_INCLUDE_DIR BUILD_DIR GRADE
 
 # --- Stage inputs -------------------------------------------------------------
 
 LIB_TCL          := $(addprefix flow/lib/,stage.tcl kit.tcl query.tcl report.tcl clocks.tcl scan.tcl)
-SETUP_TCL        := $(FLOW_DIR)/setup.tcl $(LIB_TCL)
+# A copy of the kit in PLATFORM_DIR counts by its record of changes.
+SETUP_TCL        := $(FLOW_DIR)/setup.tcl $(GRADE_TCL) $(LIB_TCL) $(if $(PLATFORM_DIR),$(PLATFORM_DIR)/CHANGES.txt)
 
 SYNTH_INPUTS     := $(RTL_FILES) $(SDC_FILE) $(SYNTH_SCRIPT) $(SETUP_TCL) \
                     flow/scripts/cell_count.tcl
@@ -115,7 +121,7 @@ $(BUILD_DIR)/finish/finish.gds: $(BUILD_DIR)/finish/finish.odb flow/scripts/gds_
 
 # Limits come from the design's settings, so make and the stages agree.
 LEF_OPTIONS      = $(addprefix --lef ,$(call setting,lef_files))
-MEASURE_INPUTS  := flow/scripts/design_files.py $(FLOW_DIR)/setup.tcl
+MEASURE_INPUTS  := flow/scripts/design_files.py $(FLOW_DIR)/setup.tcl $(GRADE_TCL)
 
 # A measurement that fails leaves its output in a .log beside the report.
 define measure
@@ -131,7 +137,9 @@ $(BUILD_DIR)/synth/scan_plan.rpt: $(BUILD_DIR)/synth/synth.v flow/scripts/scan_p
 	  $(addprefix --clock ,$(call setting,scan_clocks)) --room $(call setting,spare_chain_clock) \
 	  --max-length $(call setting,chain_length))
 
-$(BUILD_DIR)/floorplan/floorplan.utilization.rpt: UTILIZATION_LIMIT = --target $(call setting,utilization)
+# Release 1.0 sizes the core for its utilization; a grade in the fixed outline
+# stays below its own.
+$(BUILD_DIR)/floorplan/floorplan.utilization.rpt: UTILIZATION_LIMIT = --$(call setting,utilization_bound) $(call setting,utilization)
 
 $(BUILD_DIR)/%.utilization.rpt: $(BUILD_DIR)/%.odb flow/scripts/utilization.py $(MEASURE_INPUTS)
 	$(call measure,utilization.py $(BUILD_DIR)/$*.def $(LEF_OPTIONS) $(UTILIZATION_LIMIT))
@@ -213,5 +221,22 @@ release:
 
 clean:
 	rm -rf $(BUILD_DIR)
+
+# --- Speed grade 1.1 GHz ------------------------------------------------------
+
+# The grade is built from synthesis on the updated kit, in a folder of its
+# own, with its constraints and settings (flow/dawson_acq/g11.tcl). make
+# g11 builds it to the final database and GDS; make g11-TARGET runs any
+# target above on it, such as g11-place, g11-views or g11-pictures.
+G11_BUILD_DIR   := build/dawson_acq_g11
+G11_SETTINGS     = BUILD_DIR=$(G11_BUILD_DIR) GRADE=g11 PLATFORM_DIR=$(abspath $(KIT_UPDATE_DIR)) \
+                   SDC_FILE=constraints/g11/func.sdc SHIFT_SDC_FILE=constraints/g11/shift.sdc
+
+.PHONY: g11 signoff-g11
+
+g11: g11-finish
+
+g11-%: kit
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) $(G11_SETTINGS) $*
 
 FORCE:

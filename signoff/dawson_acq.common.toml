@@ -1,24 +1,13 @@
 # ==============================================================================
-# dawson_acq.common.toml  Design settings that both sign-off configurations of
-# dawson_acq share: modes, memories, inserted scan, crossings and supplies
+# dawson_acq.common.toml  Design settings that every sign-off configuration of
+# dawson_acq shares: memories, inserted scan, crossings and supplies
 # ==============================================================================
-# Included by dawson_acq.toml (the frozen database) and dawson_acq_eco.toml
-# (the kit update's ECO of it).
-
-design  = "design.json"
+# Included by dawson_acq.toml (the frozen database), dawson_acq_eco.toml (the
+# kit update's ECO of it) and dawson_acq_g11.toml (the 1.1 GHz grade). The
+# design file and the modes' constraints follow the clock, so each
+# configuration names its own.
 
 related_clocks = [["clk_core", "clk_cfg"]]
-
-# ------------------------------------------------------------------------------
-# Modes
-# ------------------------------------------------------------------------------
-[[mode]]
-name = "func"
-sdc  = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/shift.sdc"]
 
 # ------------------------------------------------------------------------------
 # Memories

@@ -4,6 +4,19 @@
 
 include = ["signoff/dawson_acq.limits.toml", "signoff/dawson_acq.common.toml"]
 
+design = "design.json"
+
+# ------------------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
+
 # The flow's build folder; -D layout=FOLDER judges another build of it
 [vars]
 layout = "build/dawson_acq"

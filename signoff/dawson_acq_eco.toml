@@ -14,6 +14,19 @@ include = ["signoff/dawson_acq.limits.toml", "signoff/dawson_acq.common.toml",
            "signoff/dawson_acq_eco.frozen.toml"]
 name    = "dawson_acq-eco"
 
+design = "design.json"
+
+# ------------------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
+
 [vars]
 frozen = "build/dawson_acq"
 layout = "build/dawson_acq_eco"

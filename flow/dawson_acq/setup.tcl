@@ -89,7 +89,10 @@ set chain_end_exclusions {
 
 # --- Outline ------------------------------------------------------------------
 
+# Release 1.0 sizes its core for this utilization (bound: target); a grade
+# in the fixed outline stays below it (bound: max).
 set utilization       0.56
+set utilization_bound target
 set aspect_ratio      2.0
 set core_margin       1.08
 set macro_halo_x      0.54
@@ -190,3 +193,16 @@ set gds_allow_empty   {fake.*}
 # --- Placement ----------------------------------------------------------------
 
 set place_density     0.62
+
+# --- Synthesis ----------------------------------------------------------------
+
+# RTL defines and layout estimate figures of synthesis; a speed grade sets its own.
+set rtl_defines       {}
+set synthesis_figures {pin_price 0}
+
+# --- Speed grade --------------------------------------------------------------
+
+# A speed grade's settings follow, from flow/dawson_acq/GRADE.tcl.
+if {[info exists ::env(GRADE)] && $::env(GRADE) ne ""} {
+  source [file join flow dawson_acq $::env(GRADE).tcl]
+}

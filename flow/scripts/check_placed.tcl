@@ -38,8 +38,13 @@ close $channel
 regexp {standard cells with scan flops\s+([0-9.]+)} $outline -> start_area
 lassign [query::box [$block getCoreArea]] x0 y0 x1 y1
 set start_utilization [expr {$start_area / (($x1 - $x0) * ($y1 - $y0) - $macro_area)}]
-result utilization [expr {abs($start_utilization - $utilization) <= 0.01}] \
-  [format "%.3f at the start, target %.3f" $start_utilization $utilization]
+if {$utilization_bound eq "max"} {
+  result utilization [expr {$start_utilization <= $utilization}] \
+    [format "%.3f at the start, at most %.3f" $start_utilization $utilization]
+} else {
+  result utilization [expr {abs($start_utilization - $utilization) <= 0.01}] \
+    [format "%.3f at the start, target %.3f" $start_utilization $utilization]
+}
 
 # --- Memories -----------------------------------------------------------------
 
