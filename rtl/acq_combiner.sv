@@ -41,22 +41,70 @@ module acq_combiner (
 
   typedef logic signed [WIDTH-1:0] value_t;
 
+`ifdef ACQ_G11
+  // ---------------------------------------------------------------------------
+  // Four-term sums
+  // ---------------------------------------------------------------------------
+
+  // A sum of four terms in one stage: two rows of full adders reduce the terms
+  // to two words, and a parallel-prefix carry network (Kogge-Stone) adds them.
+  // The shifted carry rows leave bits 0 free, which take the ones of the two
+  // subtractions that a term may carry (ones = 0, 1 or 2). The network is
+  // written out as logic, so that synthesis keeps its depth of four levels
+  // where a ripple carry would take eleven.
+  function automatic value_t sum4(value_t a, value_t b, value_t c, value_t d, int ones);
+    logic [WIDTH-1:0] sum1;
+    logic [WIDTH-1:0] carry1;
+    logic [WIDTH-1:0] sum2;
+    logic [WIDTH-1:0] carry2;
+    logic [WIDTH-1:0] generate_bits;
+    logic [WIDTH-1:0] propagate_bits;
+    logic [WIDTH-1:0] next_generate;
+    logic [WIDTH-1:0] next_propagate;
+    logic [WIDTH-1:0] half_sum;
+
+    sum1   = a ^ b ^ c;
+    carry1 = {(a[WIDTH-2:0] & b[WIDTH-2:0]) | (a[WIDTH-2:0] & c[WIDTH-2:0]) | (b[WIDTH-2:0] & c[WIDTH-2:0]), ones >= 1};
+    sum2   = sum1 ^ carry1 ^ d;
+    carry2 = {(sum1[WIDTH-2:0] & carry1[WIDTH-2:0]) | (sum1[WIDTH-2:0] & d[WIDTH-2:0]) | (carry1[WIDTH-2:0] & d[WIDTH-2:0]), ones >= 2};
+
+    half_sum       = sum2 ^ carry2;
+    generate_bits  = sum2 & carry2;
+    propagate_bits = half_sum;
+    for (int span = 1; span < WIDTH; span = 2 * span) begin
+      next_generate  = generate_bits;
+      next_propagate = propagate_bits;
+      for (int bit_index = span; bit_index < WIDTH; bit_index++) begin
+        next_generate[bit_index]  = generate_bits[bit_index] | (propagate_bits[bit_index] & generate_bits[bit_index - span]);
+        next_propagate[bit_index] = propagate_bits[bit_index] & propagate_bits[bit_index - span];
+      end
+      generate_bits  = next_generate;
+      propagate_bits = next_propagate;
+    end
+
+    return half_sum ^ {generate_bits[WIDTH-2:0], 1'b0};
+  endfunction
+`endif
+
   // ---------------------------------------------------------------------------
   // Stage 1: pairs and quads
   // ---------------------------------------------------------------------------
 
   value_t sum_i       [16];
   value_t sum_q       [16];
+`ifndef ACQ_G11
   value_t pair_sum_i  [8];
   value_t pair_sum_q  [8];
   value_t pair_diff_i [8];
   value_t pair_diff_q [8];
+`endif
 
   for (genvar g = 0; g < 16; g++) begin : g_unpack
     assign sum_i[g] = comb_sums[24*g      +: WIDTH];
     assign sum_q[g] = comb_sums[24*g + 12 +: WIDTH];
   end
 
+`ifndef ACQ_G11
   // Pair h joins groups 2h and 2h+1, which differ in bit 0 (PRN 0)
   for (genvar h = 0; h < 8; h++) begin : g_pair
     assign pair_sum_i[h]  = sum_i[2*h] + sum_i[2*h+1];
@@ -64,6 +112,7 @@ module acq_combiner (
     assign pair_diff_i[h] = sum_i[2*h] - sum_i[2*h+1];
     assign pair_diff_q[h] = sum_q[2*h] - sum_q[2*h+1];
   end
+`endif
 
   logic           stage1_valid;
   logic           stage1_clock;
@@ -95,6 +144,18 @@ module acq_combiner (
   end
 
   // Quad k joins pairs 2k and 2k+1, which differ in bit 1 (PRN 1)
+`ifdef ACQ_G11
+  for (genvar k = 0; k < 4; k++) begin : g_quad
+    always_ff @(posedge stage1_clock) begin
+      prn0_part_i[k] <= sum4(sum_i[4*k], ~sum_i[4*k+1], sum_i[4*k+2], ~sum_i[4*k+3], 2);
+      prn0_part_q[k] <= sum4(sum_q[4*k], ~sum_q[4*k+1], sum_q[4*k+2], ~sum_q[4*k+3], 2);
+      prn1_part_i[k] <= sum4(sum_i[4*k], sum_i[4*k+1], ~sum_i[4*k+2], ~sum_i[4*k+3], 2);
+      prn1_part_q[k] <= sum4(sum_q[4*k], sum_q[4*k+1], ~sum_q[4*k+2], ~sum_q[4*k+3], 2);
+      quad_sum_i[k]  <= sum4(sum_i[4*k], sum_i[4*k+1], sum_i[4*k+2], sum_i[4*k+3], 0);
+      quad_sum_q[k]  <= sum4(sum_q[4*k], sum_q[4*k+1], sum_q[4*k+2], sum_q[4*k+3], 0);
+    end
+  end
+`else
   for (genvar k = 0; k < 4; k++) begin : g_quad
     always_ff @(posedge stage1_clock) begin
       prn0_part_i[k] <= pair_diff_i[2*k] + pair_diff_i[2*k+1];
@@ -105,6 +166,7 @@ module acq_combiner (
       quad_sum_q[k]  <= pair_sum_q[2*k]  + pair_sum_q[2*k+1];
     end
   end
+`endif
 
   // ---------------------------------------------------------------------------
   // Stage 2: correlations
@@ -134,6 +196,16 @@ module acq_combiner (
 
   always_ff @(posedge stage2_clock) begin
     result_tag  <= stage1_tag;
+`ifdef ACQ_G11
+    result_i[0] <= sum4(prn0_part_i[0], prn0_part_i[1], prn0_part_i[2], prn0_part_i[3], 0);
+    result_q[0] <= sum4(prn0_part_q[0], prn0_part_q[1], prn0_part_q[2], prn0_part_q[3], 0);
+    result_i[1] <= sum4(prn1_part_i[0], prn1_part_i[1], prn1_part_i[2], prn1_part_i[3], 0);
+    result_q[1] <= sum4(prn1_part_q[0], prn1_part_q[1], prn1_part_q[2], prn1_part_q[3], 0);
+    result_i[2] <= sum4(quad_sum_i[0], ~quad_sum_i[1], quad_sum_i[2], ~quad_sum_i[3], 2);
+    result_q[2] <= sum4(quad_sum_q[0], ~quad_sum_q[1], quad_sum_q[2], ~quad_sum_q[3], 2);
+    result_i[3] <= sum4(quad_sum_i[0], quad_sum_i[1], ~quad_sum_i[2], ~quad_sum_i[3], 2);
+    result_q[3] <= sum4(quad_sum_q[0], quad_sum_q[1], ~quad_sum_q[2], ~quad_sum_q[3], 2);
+`else
     result_i[0] <= (prn0_part_i[0] + prn0_part_i[1]) + (prn0_part_i[2] + prn0_part_i[3]);
     result_q[0] <= (prn0_part_q[0] + prn0_part_q[1]) + (prn0_part_q[2] + prn0_part_q[3]);
     result_i[1] <= (prn1_part_i[0] + prn1_part_i[1]) + (prn1_part_i[2] + prn1_part_i[3]);
@@ -142,6 +214,7 @@ module acq_combiner (
     result_q[2] <= (quad_sum_q[0] - quad_sum_q[1]) + (quad_sum_q[2] - quad_sum_q[3]);
     result_i[3] <= (quad_sum_i[0] + quad_sum_i[1]) - (quad_sum_i[2] + quad_sum_i[3]);
     result_q[3] <= (quad_sum_q[0] + quad_sum_q[1]) - (quad_sum_q[2] + quad_sum_q[3]);
+`endif
   end
 
   for (genvar p = 0; p < 4; p++) begin : g_out

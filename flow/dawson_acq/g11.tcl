@@ -12,6 +12,11 @@ foreach pattern $banned_by_update {
   dict set dont_use $pattern "banned by the kit update, on which the grade is built"
 }
 
+# --- RTL ----------------------------------------------------------------------
+
+# The grade's RTL: parallel-prefix carries in both combiner stages.
+set rtl_defines {ACQ_G11=1}
+
 # --- Outline ------------------------------------------------------------------
 
 # Core of the released 115.992 x 230.580 um die, inside the same margin.
