@@ -6,7 +6,10 @@
 # Usage: tools/eqcheck_rtl.sh [NETLIST]
 # Proves the netlist written from place/place.odb, or NETLIST, equal to the RTL
 # with scan enable held low. Needs the stages of synthesis (make synth).
-# Exit status 0 only for a proof; the work folder is build/eq/rtl.
+# RTL_DEFINES (NAME=VALUE words) are given to the reference as to synthesis,
+# and EQCHECK_WORK names the work folder.
+# Exit status 0 only for a proof; the work folder is build/eq/rtl, or
+# build/eq/EQCHECK_WORK.
 
 set -uo pipefail
 
@@ -23,7 +26,7 @@ source "$(dirname "$0")/eqcheck_common.sh"
 stages=$build_dir/synth/stages
 database=$build_dir/place/place.odb
 require "$stages/hints.lec"
-work_folder rtl
+work_folder "${EQCHECK_WORK:-rtl}"
 
 # -----------------------------------------------------------------------------
 # Reference
@@ -39,7 +42,12 @@ library_options=()
 for library in "${libraries[@]}"; do
     library_options+=(--lib "$library")
 done
-gatesyn ref --top "$design" -G LANES="$lanes" -G SCAN_CHAINS="$scan_chains" "${library_options[@]}" \
+define_options=()
+for define in ${RTL_DEFINES:-}; do
+    define_options+=(-D "$define")
+done
+
+gatesyn ref --top "$design" -G LANES="$lanes" -G SCAN_CHAINS="$scan_chains" "${define_options[@]}" "${library_options[@]}" \
     --findings "$work/in/findings.txt" -o "$work/in/ref.v" "${sources[@]}" > "$work/ref.log" 2>&1 \
     || { cat "$work/ref.log"; echo "eqcheck_rtl: FAIL, no reference"; exit 5; }
 
