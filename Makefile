@@ -134,7 +134,7 @@ endef
 # The scan chain count follows the flops of each clock domain in the netlist.
 $(BUILD_DIR)/synth/scan_plan.rpt: $(BUILD_DIR)/synth/synth.v flow/scripts/scan_plan.py $(MEASURE_INPUTS)
 	$(call measure,scan_plan.py $< --top $(DESIGN) $(LEF_OPTIONS) --expect $(SCAN_CHAINS) \
-	  $(addprefix --clock ,$(call setting,scan_clocks)) --room $(call setting,spare_chain_clock) \
+	  $(addprefix --clock ,$(call setting,scan_clocks)) $(addprefix --room ,$(call setting,spare_chain_clock)) \
 	  --max-length $(call setting,chain_length))
 
 # Release 1.0 sizes the core for its utilization; a grade in the fixed outline
@@ -162,6 +162,13 @@ $(BUILD_DIR)/%.clocks.rpt: $(BUILD_DIR)/%.odb flow/scripts/clock_report.tcl flow
 	@rm -f $@
 	STAGE=$(notdir $*) $(LAYOUT_RUN) flow/scripts/clock_report.tcl > $@.log 2>&1 || { tail -30 $@.log; exit 1; }
 	@sed -n '/^clock /,$$p' $@.log > $@
+	@cat $@
+
+# Setup and hold margin of each port group, behind the clock tree.
+$(BUILD_DIR)/%.ports.rpt: $(BUILD_DIR)/%.odb flow/scripts/port_report.tcl $(MODE_INPUTS)
+	@rm -f $@
+	STAGE=$(notdir $*) $(LAYOUT_RUN) flow/scripts/port_report.tcl > $@.log 2>&1 || { tail -30 $@.log; exit 1; }
+	@sed -n '/^group /,$$p' $@.log > $@
 	@cat $@
 
 # --- Pictures -----------------------------------------------------------------
@@ -234,9 +241,25 @@ G11_SETTINGS     = BUILD_DIR=$(G11_BUILD_DIR) GRADE=g11 PLATFORM_DIR=$(abspath $
 
 .PHONY: g11 signoff-g11
 
-g11: g11-finish
+g11: g11-finish g11-$(G11_BUILD_DIR)/finish/finish.ports.rpt
 
 g11-%: kit
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) $(G11_SETTINGS) $*
+
+# The grade's database, pictures and views, then its whole sign-off with
+# --record and the project's own checks: scan shift through all 39 chains,
+# equivalence of the routed to the synthesized netlist, the four-state reset
+# check and the banned-cell count. Each step runs even if one before it fails.
+G11_FINISH       = $(G11_BUILD_DIR)/finish
+
+signoff-g11: g11 g11-pictures g11-views
+	status=0; \
+	signoff run signoff/dawson_acq_g11.toml $(SIGNOFF_RECORD) || status=1; \
+	tools/scan_shift.sh --netlist $(G11_FINISH)/finish.v --report $(G11_FINISH)/finish.chains.rpt \
+	  --orders $(G11_BUILD_DIR)/cts/chains --out build/scan_shift/g11 || status=1; \
+	BUILD_DIR=$(G11_BUILD_DIR) tools/eqcheck_layout.sh --work g11 || status=1; \
+	tools/four_state.sh --netlist $(G11_FINISH)/finish.v --out $(G11_FINISH)/four_state || status=1; \
+	$(PYTHON) flow/scripts/count_banned.py --budget 0 $(G11_FINISH)/finish.v || status=1; \
+	exit $$status
 
 FORCE:

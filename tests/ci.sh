@@ -7,12 +7,15 @@
 # order, and every step runs even if one before it failed. Each step prints
 # its PASS or FAIL line when it ends and keeps its log in build/ci/NAME.log.
 #
-#   phase 1   function: bench, coverage and mutants on the RTL (to the end)
-#             flow:     synthesis and placement, then the placed targets
+#   phase 1   function: bench, coverage and mutants on the RTL, release 1.0
+#                       and then the 1.1 GHz grade (to the end)
+#             flow:     synthesis and placement, then the placed targets, of
+#                       release 1.0 and then of the grade
 #             own:      lane counts, the four-state simulation of the RTL, the
 #                       supply source points and the DRC window count's tests
-#   phase 2   early:    sign-off constraints and taps of the placed layout
-#             netlist:  equivalence, four-state simulation, banned cells
+#   phase 2   early:    sign-off constraints and taps of both placed layouts
+#             netlist:  equivalence, four-state simulation, banned cells, of
+#                       both; the kit-update script's tests
 #
 # Phase 2 starts when the flow and own chains of phase 1 have ended. Thread
 # and job counts are pinned so that the steps running at one time use at
@@ -36,7 +39,9 @@ netlist_threads=2     # eqcheck and poppy threads in the netlist chain
 
 # Every step, in the order of the closing count
 steps=(model function place placed_targets lanes four_state_rtl supply_sources early equivalence
-       four_state_netlist banned_cells kit_update drc_windows)
+       four_state_netlist banned_cells kit_update drc_windows
+       function_g11 place_g11 placed_targets_g11 early_g11 equivalence_g11 four_state_netlist_g11
+       banned_cells_g11)
 
 # -----------------------------------------------------------------------------
 # Steps
@@ -62,11 +67,12 @@ step() {
 }
 
 # A sign-off run passes only with a PARTIAL verdict, which --only and
-# --early give at best when no check fails
+# --early give at best when no check fails. SIGNOFF_CONFIG names the
+# configuration, release 1.0's frozen database by default.
 signoff_partial() {
     local name=$1
     shift
-    signoff run signoff/dawson_acq.toml "$@" --out "$out/$name" || return 1
+    signoff run "${SIGNOFF_CONFIG:-signoff/dawson_acq.toml}" "$@" --out "$out/$name" || return 1
     python3 -c 'import json, sys; verdict = json.load(open(sys.argv[1]))["verdict"]; print("verdict", verdict); sys.exit(verdict != "PARTIAL")' \
         "$out/$name/report.json"
 }
@@ -78,7 +84,12 @@ signoff_partial() {
 
 # Function: bench, coverage, mutants on the RTL
 function_chain() {
-    step function signoff_partial function --only lock,design,bench,coverage,mutants -j "$function_jobs"
+    local status=0
+    step function signoff_partial function --only lock,design,bench,coverage,mutants -j "$function_jobs" \
+        || status=1
+    step function_g11 env SIGNOFF_CONFIG=signoff/dawson_acq_g11.toml \
+        signoff_partial function_g11 --only lock,design,bench,coverage,mutants -j "$function_jobs" || status=1
+    return $status
 }
 
 # Flow through placement; THREADS goes to both make calls, since it is part of
@@ -87,6 +98,8 @@ flow_chain() {
     local status=0
     step place make THREADS="$flow_threads" place || status=1
     step placed_targets make THREADS="$flow_threads" check-placed || status=1
+    step place_g11 make THREADS="$flow_threads" g11-place || status=1
+    step placed_targets_g11 make THREADS="$flow_threads" g11-check-placed || status=1
     return $status
 }
 
@@ -102,7 +115,11 @@ own_chain() {
 
 # Sign-off constraints and taps of the placed layout
 early_chain() {
-    step early signoff_partial early --early build/dawson_acq/place/place.def -j "$early_jobs"
+    local status=0
+    step early signoff_partial early --early build/dawson_acq/place/place.def -j "$early_jobs" || status=1
+    step early_g11 env SIGNOFF_CONFIG=signoff/dawson_acq_g11.toml \
+        signoff_partial early_g11 --early build/dawson_acq_g11/place/place.def -j "$early_jobs" || status=1
+    return $status
 }
 
 # Equivalence of the placed netlist to the RTL, then own checks of the netlist
@@ -115,6 +132,14 @@ netlist_chain() {
     step banned_cells python3 flow/scripts/count_banned.py build/dawson_acq/synth/synth.v --budget 8 \
         || status=1
     step kit_update env KIT_UPDATE_JOBS="$netlist_threads" python3 tests/kit_update_test.py || status=1
+    step equivalence_g11 env EQCHECK_THREADS="$netlist_threads" BUILD_DIR=build/dawson_acq_g11 \
+        RTL_DEFINES="$(GRADE=g11 tclsh flow/scripts/setting.tcl rtl_defines | tr '\n' ' ')" EQCHECK_WORK=rtl_g11 \
+        tools/eqcheck_rtl.sh || status=1
+    step four_state_netlist_g11 env FOUR_STATE_THREADS="$netlist_threads" \
+        tools/four_state.sh --netlist build/dawson_acq_g11/synth/synth.v --out "$out/four_state_netlist_g11" \
+        || status=1
+    step banned_cells_g11 python3 flow/scripts/count_banned.py build/dawson_acq_g11/synth/synth.v --budget 0 \
+        || status=1
     return $status
 }
 
