@@ -81,7 +81,7 @@ measures         = $(addprefix $(BUILD_DIR)/$(1)/$(1).,utilization.rpt threshold
 
 # --- Stages -------------------------------------------------------------------
 
-.PHONY: all synth floorplan place scan cts route finish pictures check check-placed signoff release eco-views clean FORCE
+.PHONY: all synth floorplan place scan cts route finish ports classes pictures check check-placed signoff release eco-views clean FORCE
 
 all: finish
 
@@ -165,11 +165,22 @@ $(BUILD_DIR)/%.clocks.rpt: $(BUILD_DIR)/%.odb flow/scripts/clock_report.tcl flow
 	@cat $@
 
 # Setup and hold margin of each port group, behind the clock tree.
+ports: $(BUILD_DIR)/finish/finish.ports.rpt
+
 $(BUILD_DIR)/%.ports.rpt: $(BUILD_DIR)/%.odb flow/scripts/port_report.tcl $(MODE_INPUTS)
 	@rm -f $@
 	STAGE=$(notdir $*) $(LAYOUT_RUN) flow/scripts/port_report.tcl > $@.log 2>&1 || { tail -30 $@.log; exit 1; }
 	@sed -n '/^group /,$$p' $@.log > $@
 	@cat $@
+
+# Worst setup path of each path class at the slow corner, with the paths.
+classes: $(BUILD_DIR)/finish/finish.classes.rpt
+
+$(BUILD_DIR)/%.classes.rpt: $(BUILD_DIR)/%.odb flow/scripts/class_paths.tcl $(MODE_INPUTS)
+	@rm -f $@
+	STAGE=$(notdir $*) $(LAYOUT_RUN) flow/scripts/class_paths.tcl > $@.log 2>&1 || { tail -30 $@.log; exit 1; }
+	@sed -n '/^class /,$$p' $@.log > $@
+	@sed -n '/^class /,/^wires /p' $@
 
 # --- Pictures -----------------------------------------------------------------
 
@@ -233,7 +244,8 @@ clean:
 
 # The grade is built from synthesis on the updated kit, in a folder of its
 # own, with its constraints and settings (flow/dawson_acq/g11.tcl). make
-# g11 builds it to the final database and GDS; make g11-TARGET runs any
+# g11 builds it to the final database and GDS, with the reports of its port
+# margins and of the worst path of each class; make g11-TARGET runs any
 # target above on it, such as g11-place, g11-views or g11-pictures.
 G11_BUILD_DIR   := build/dawson_acq_g11
 G11_SETTINGS     = BUILD_DIR=$(G11_BUILD_DIR) GRADE=g11 PLATFORM_DIR=$(abspath $(KIT_UPDATE_DIR)) \
@@ -241,7 +253,7 @@ G11_SETTINGS     = BUILD_DIR=$(G11_BUILD_DIR) GRADE=g11 PLATFORM_DIR=$(abspath $
 
 .PHONY: g11 signoff-g11
 
-g11: g11-finish g11-$(G11_BUILD_DIR)/finish/finish.ports.rpt
+g11: g11-finish g11-ports g11-classes
 
 g11-%: kit
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) $(G11_SETTINGS) $*

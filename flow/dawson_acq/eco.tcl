@@ -174,10 +174,10 @@ if {$setup_miss < 0} {
 } else {
   append timing_text "\n" [format "setup met at %s (worst %.1f ps): no setup repair" $setup_corner $setup_miss]
 }
-if {$hold_miss < 0} {
+if {$hold_miss < $eco_hold_below} {
   set count [llength [$block getInsts]]
-  append timing_text "\n" [format "hold misses by %.1f ps at %s: repair_timing -hold" $hold_miss $hold_corner]
-  repair_timing -hold -hold_margin $routed_hold_margin -skip_cell_moves -skip_placing_again
+  append timing_text "\n" [format "hold %.1f ps at %s, below %.1f ps: repair_timing -hold" $hold_miss $hold_corner $eco_hold_below]
+  repair_timing -hold -hold_margin [expr {max($routed_hold_margin, $eco_hold_below)}] -skip_cell_moves -skip_placing_again
   append timing_text "\n" [format "  %+d instances" [expr {[llength [$block getInsts]] - $count}]]
 } else {
   append timing_text "\n" [format "hold met at %s (worst %.1f ps): no hold repair" $hold_corner $hold_miss]

@@ -17,6 +17,13 @@ foreach pattern $banned_by_update {
 # The grade's RTL: parallel-prefix carries in both combiner stages.
 set rtl_defines {ACQ_G11=1}
 
+# --- Repair -------------------------------------------------------------------
+
+# Sign-off extraction read hold at a replica memory's data input 6 ps below
+# the flow's (-0.7 ps against +5.6 ps, run g11_try1), so the routed repair
+# brings every end below 10 ps at FF up to 10 ps.
+set eco_hold_below 10.0
+
 # --- Outline ------------------------------------------------------------------
 
 # Core of the released 115.992 x 230.580 um die, inside the same margin.

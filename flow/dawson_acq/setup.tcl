@@ -166,6 +166,10 @@ set delay_buffer      BUFx4
 set hold_margin       10.0
 set routed_hold_margin 5.0
 
+# The routed repair (eco.tcl) repairs hold where an end's slack lies below
+# this, in ps, up to the larger of it and routed_hold_margin.
+set eco_hold_below    0.0
+
 # Slew and load targets on estimated wires, in percent of each limit kept in
 # hand: the routed wires of the scan enable's tree added up to 9 ps over the
 # 320 ps limit at SS where the tree had been built with no margin.
