@@ -168,9 +168,13 @@ $(BUILD_DIR)/%.clocks.rpt: $(BUILD_DIR)/%.odb flow/scripts/clock_report.tcl flow
 ports: $(BUILD_DIR)/finish/finish.ports.rpt
 
 $(BUILD_DIR)/%.ports.rpt: $(BUILD_DIR)/%.odb flow/scripts/port_report.tcl $(MODE_INPUTS)
-	@rm -f $@
-	STAGE=$(notdir $*) $(LAYOUT_RUN) flow/scripts/port_report.tcl > $@.log 2>&1 || { tail -30 $@.log; exit 1; }
-	@sed -n '/^group /,$$p' $@.log > $@
+	@rm -f $@ $@.new
+	for corner in $(call setting,setup_corner) $(call setting,hold_corner); do \
+	  STAGE=$(notdir $*) CORNER=$$corner $(LAYOUT_RUN) flow/scripts/port_report.tcl > $@.$$corner.log 2>&1 \
+	    || { tail -30 $@.$$corner.log; exit 1; }; \
+	  sed -n '/^group /,$$p' $@.$$corner.log >> $@.new; \
+	done
+	@mv $@.new $@
 	@cat $@
 
 # Worst setup path of each path class at the slow corner, with the paths.

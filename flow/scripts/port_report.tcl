@@ -2,11 +2,12 @@
 # port_report.tcl - setup and hold margin of each port group
 # ------------------------------------------------------------------------------
 # Reads the DEF of a stage behind the clock tree, extracts its routed wires
-# (or estimates placed ones)
-# and reports, for each group of ports, the worst setup slack at the slow
-# corner and the worst hold slack at the fast one in functional mode, with
-# the port that gives it. It fails when a group has no timed path or a slack
-# is negative.
+# (or estimates placed ones) and reports, for each group of ports, the worst
+# setup slack at the slow corner and the worst hold slack at the fast one in
+# functional mode, with the port that gives it. Each corner is timed in a
+# session of its own, as sign-off does (CORNER names it), since the port
+# budgets count from the mean clock arrival of the corner loaded. It fails
+# when a group has no timed path or a slack is negative.
 
 source flow/lib/stage.tcl
 source flow/lib/kit.tcl
@@ -23,21 +24,26 @@ if {![file exists $def]} {
 foreach file [kit::lef_files $flavours $memory_masters] {
   read_lef $file
 }
-set corners [list $setup_corner $hold_corner]
-foreach corner $corners {
-  set libraries($corner) [concat [kit::liberty_files $corner $flavours] [kit::macro_liberty_files $memory_masters]]
-  foreach file $libraries($corner) {
-    read_liberty $file
-  }
+set corner [stage::setting CORNER]
+if {$corner eq $setup_corner} {
+  set delay max
+  set kind  setup
+} elseif {$corner eq $hold_corner} {
+  set delay min
+  set kind  hold
+} else {
+  error "corner $corner is neither $setup_corner nor $hold_corner"
+}
+set libraries [concat [kit::liberty_files $corner $flavours] [kit::macro_liberty_files $memory_masters]]
+foreach file $libraries {
+  read_liberty $file
 }
 # Port budgets count from the trees' mean arrival, as behind a built tree.
 read_def $def
 set ::clock_tree_built 1
 read_sdc -mode func [stage::setting SDC_FILE]
 set_propagated_clock [all_clocks]
-foreach corner $corners {
-  define_scene func_$corner -mode func -liberty $libraries($corner)
-}
+define_scene func_$corner -mode func -liberty $libraries
 source [kit::rc_file]
 set_extraction_rules_file [kit::rcx_file]
 set_routing_layers -signal $signal_layers -clock $trunk_layers
@@ -87,20 +93,17 @@ proc worst_port_path {direction ports delay scene} {
 }
 
 set failures {}
-set text [format "%-18s %-7s %10s  %-22s %10s  %-22s" group kind "setup ps" "at $setup_corner" "hold ps" "at $hold_corner"]
+set text [format "%-18s %-7s %-6s %-6s %10s  %s" group kind check corner "slack ps" port]
 foreach {group direction ports} $port_groups {
-  set setup [worst_port_path $direction $ports max func_$setup_corner]
-  set hold  [worst_port_path $direction $ports min func_$hold_corner]
-  if {$setup eq "" || $hold eq ""} {
+  set worst [worst_port_path $direction $ports $delay func_$corner]
+  if {$worst eq ""} {
     lappend failures "$group has no timed path"
-    append text "\n" [format "%-18s %-7s %10s" $group $direction "no path"]
+    append text "\n" [format "%-18s %-7s %-6s %-6s %10s" $group $direction $kind $corner "no path"]
     continue
   }
-  lassign $setup setup_slack setup_port
-  lassign $hold hold_slack hold_port
-  append text "\n" [format "%-18s %-7s %10.1f  %-22s %10.1f  %-22s" $group $direction \
-    $setup_slack $setup_port $hold_slack $hold_port]
-  if {$setup_slack < 0 || $hold_slack < 0} {
+  lassign $worst slack port
+  append text "\n" [format "%-18s %-7s %-6s %-6s %10.1f  %s" $group $direction $kind $corner $slack $port]
+  if {$slack < 0} {
     lappend failures "$group misses its budget"
   }
 }
