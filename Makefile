@@ -248,8 +248,10 @@ clean:
 
 # The grade is built from synthesis on the updated kit, in a folder of its
 # own, with its constraints and settings (flow/dawson_acq/g11.tcl). make
-# g11 builds it to the final database and GDS, with the reports of its port
-# margins and of the worst path of each class; make g11-TARGET runs any
+# g11 builds it to the final database and GDS, with the reports of its
+# scan chain plan, starting utilization and region densities (which fail
+# beyond the grade's room), its port margins and the worst path of each
+# class; make g11-TARGET runs any
 # target above on it, such as g11-place, g11-views or g11-pictures.
 G11_BUILD_DIR   := build/dawson_acq_g11
 G11_SETTINGS     = BUILD_DIR=$(G11_BUILD_DIR) GRADE=g11 PLATFORM_DIR=$(abspath $(KIT_UPDATE_DIR)) \
@@ -257,7 +259,7 @@ G11_SETTINGS     = BUILD_DIR=$(G11_BUILD_DIR) GRADE=g11 PLATFORM_DIR=$(abspath $
 
 .PHONY: g11 signoff-g11
 
-g11: g11-finish g11-ports g11-classes
+g11: g11-floorplan g11-finish g11-ports g11-classes
 
 g11-%: kit
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) $(G11_SETTINGS) $*

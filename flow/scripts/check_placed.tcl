@@ -46,6 +46,18 @@ if {$utilization_bound eq "max"} {
     [format "%.3f at the start, target %.3f" $start_utilization $utilization]
 }
 
+# --- Region density at the start ---------------------------------------------
+
+# The floorplan's report of each region's planned density against its limit.
+set channel [open [file join [stage::dir floorplan] density_planned.rpt]]
+set density_text [read $channel]
+close $channel
+if {![regexp {limit ([0-9.]+)% of free area: ([^\n]*)} $density_text -> density_limit density_result]} {
+  error "no limit line in the floorplan's density report"
+}
+result "region density" [expr {$density_result eq "met"}] \
+  "every region at most ${density_limit}% of its free area at the start: $density_result"
+
 # --- Memories -----------------------------------------------------------------
 
 set bad_orientation {}
