@@ -1,7 +1,7 @@
 # ------------------------------------------------------------------------------
 # class_paths.tcl - worst setup path of each path class at the slow corner
 # ------------------------------------------------------------------------------
-# Reads a stage's DEF, extracts its routed wires (or estimates placed ones)
+# Reads a stage's database, extracts its routed wires (or estimates placed ones)
 # and reports, for each class of paths, the worst setup slack in functional
 # mode at the slow corner, then that path in full. Placed stages are timed
 # with ideal clocks, later ones through the built tree. It fails when a class
@@ -12,9 +12,9 @@ source flow/lib/kit.tcl
 source flow/dawson_acq/setup.tcl
 
 set stage [stage::setting STAGE]
-set def   [file join [stage::dir $stage] $stage.def]
-if {![file exists $def]} {
-  error "no DEF for stage $stage"
+set database [file join [stage::dir $stage] $stage.odb]
+if {![file exists $database]} {
+  error "no database for stage $stage"
 }
 
 # --- Design -------------------------------------------------------------------
@@ -26,7 +26,7 @@ set libraries [concat [kit::liberty_files $setup_corner $flavours] [kit::macro_l
 foreach file $libraries {
   read_liberty $file
 }
-read_def $def
+read_db $database
 set tree_built [expr {$stage ni {floorplan place}}]
 if {$tree_built} {
   set ::clock_tree_built 1
@@ -36,9 +36,13 @@ if {$tree_built} {
   set_propagated_clock [all_clocks]
 }
 define_scene func_$setup_corner -mode func -liberty $libraries
+# Wires are estimated as the stage did: placed ones from the layer RC alone,
+# and from the clock tree on with the extraction rules too.
 source [kit::rc_file]
-set_extraction_rules_file [kit::rcx_file]
 set_routing_layers -signal $signal_layers -clock $trunk_layers
+if {$tree_built} {
+  set_extraction_rules_file [kit::rcx_file]
+}
 if {[design_is_routed]} {
   extract_parasitics -ext_model_file [kit::rcx_file] -for_timing
   set wires extracted

@@ -1,7 +1,7 @@
 # ------------------------------------------------------------------------------
 # port_report.tcl - setup and hold margin of each port group
 # ------------------------------------------------------------------------------
-# Reads the DEF of a stage behind the clock tree, extracts its routed wires
+# Reads the database of a stage behind the clock tree, extracts its routed wires
 # (or estimates placed ones) and reports, for each group of ports, the worst
 # setup slack at the slow corner and the worst hold slack at the fast one in
 # functional mode, with the port that gives it. Each corner is timed in a
@@ -14,9 +14,9 @@ source flow/lib/kit.tcl
 source flow/dawson_acq/setup.tcl
 
 set stage [stage::setting STAGE]
-set def   [file join [stage::dir $stage] $stage.def]
-if {![file exists $def]} {
-  error "no DEF for stage $stage"
+set database [file join [stage::dir $stage] $stage.odb]
+if {![file exists $database]} {
+  error "no database for stage $stage"
 }
 
 # --- Design -------------------------------------------------------------------
@@ -39,7 +39,7 @@ foreach file $libraries {
   read_liberty $file
 }
 # Port budgets count from the trees' mean arrival, as behind a built tree.
-read_def $def
+read_db $database
 set ::clock_tree_built 1
 read_sdc -mode func [stage::setting SDC_FILE]
 set_propagated_clock [all_clocks]
