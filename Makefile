@@ -257,7 +257,7 @@ G11_BUILD_DIR   := build/dawson_acq_g11
 G11_SETTINGS     = BUILD_DIR=$(G11_BUILD_DIR) GRADE=g11 PLATFORM_DIR=$(abspath $(KIT_UPDATE_DIR)) \
                    SDC_FILE=constraints/g11/func.sdc SHIFT_SDC_FILE=constraints/g11/shift.sdc
 
-.PHONY: g11 signoff-g11
+.PHONY: g11 signoff-g11 release-g11
 
 g11: g11-floorplan g11-finish g11-ports g11-classes
 
@@ -279,5 +279,10 @@ signoff-g11: g11 g11-pictures g11-views
 	tools/four_state.sh --netlist $(G11_FINISH)/finish.v --out $(G11_FINISH)/four_state || status=1; \
 	$(PYTHON) flow/scripts/count_banned.py --budget 0 $(G11_FINISH)/finish.v || status=1; \
 	exit $$status
+
+# The grade's release: the same steps, with the sign-off's release bars in
+# place of --record.
+release-g11:
+	$(MAKE) signoff-g11 SIGNOFF_RECORD=--release
 
 FORCE:
