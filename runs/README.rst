@@ -129,6 +129,80 @@ Each run names the commit whose committed files built its layout.
      - 0
      - 0
      - 9,229
+   * - g11-trial
+     - 458369e, ``make g11-place`` (release 1.0's RTL)
+     - placement, ideal clocks
+     - +33.3
+     - 0
+     - not timed
+     - not routed
+     - not run
+     - 8,184 (scan flops)
+   * - g11-aim
+     - 458369e with synthesis aimed at 85% of the period, ``place``
+     - placement, ideal clocks
+     - -29.8
+     - -32.5
+     - not timed
+     - not routed
+     - not run
+     - 8,232 (scan flops)
+   * - g11-select
+     - c6fdafc with a one-hot select in the code unit, ``place``
+     - placement, ideal clocks
+     - +35.7
+     - 0
+     - not timed
+     - not routed
+     - not run
+     - 8,301 (scan flops)
+   * - g11-prefix
+     - c6fdafc, ``make g11-place``
+     - placement, ideal clocks
+     - +53.1
+     - 0
+     - not timed
+     - not routed
+     - not run
+     - 8,251 (scan flops)
+   * - g11-base
+     - 458369e, ``make g11-route`` (release 1.0's RTL)
+     - routing, flow extraction
+     - +49.9
+     - 0
+     - +10.8
+     - 0
+     - 0 (router)
+     - not recorded
+   * - g11_try1
+     - c6fdafc, ``make g11``, then ``signoff run
+       signoff/dawson_acq_g11.toml``
+     - whole sign-off, FAIL (hold, power, ir)
+     - +32.2
+     - 0
+     - -0.7
+     - 0
+     - 0
+     - 9,201
+   * - g11_try2
+     - 6b800c1, ``make g11``, then ``signoff run
+       signoff/dawson_acq_g11.toml``
+     - whole sign-off, FAIL (record only)
+     - +31.7
+     - 0
+     - +7.3
+     - 0
+     - 0
+     - 9,260
+   * - g11-rec
+     - 7d44b25, ``make signoff-g11`` from a clean checkout
+     - whole sign-off of the 1.1 GHz grade, SIGNOFF PASS
+     - +31.7
+     - 0
+     - +7.3
+     - 0
+     - 0
+     - 9,260
 
 The second draw (``draws.rst``) judged the layouts of release1 again with
 ``--only function`` and ``--only drc`` at other seeds; it made no new
@@ -169,5 +243,9 @@ The records of the runs are these files:
   all draws.
 * ``ci.rst``: where continuous integration spends its time, before and
   after its steps ran side by side.
+* ``g11.rst`` and ``g11/``: the 1.1 GHz grade, from the placed trial on
+  release 1.0's RTL to its sign-off, with the worst path of each class at
+  placement and on the final layout, the port margins, the summary, the
+  worst paths, the drop and the layout pictures.
 * ``signoff.csv``: the figures that the last runs with ``--record``
   recorded.

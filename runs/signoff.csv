@@ -31,3 +31,20 @@ dawson_acq-eco,setup_slack_ns,0.034525
 dawson_acq-eco,synth_cells,53632
 dawson_acq-eco,timed_endpoints,61482
 dawson_acq-eco,wire_length_um,657250
+dawson_acq_g11,bench_lanes,20
+dawson_acq_g11,bench_pass_cycles,17664
+dawson_acq_g11,cell_area_um2,9259.76
+dawson_acq_g11,core_area_um2,26001.5
+dawson_acq_g11,die_area_um2,26745.4
+dawson_acq_g11,excepted_endpoints,72
+dawson_acq_g11,exceptions,26
+dawson_acq_g11,hold_slack_ns,0.007338
+dawson_acq_g11,max_delays_ns,0.908
+dawson_acq_g11,pass_cycles_over_plan,0
+dawson_acq_g11,pass_time_ns,16038.9
+dawson_acq_g11,period_ns,0.908
+dawson_acq_g11,power_mw,80.246
+dawson_acq_g11,setup_slack_ns,0.031741
+dawson_acq_g11,synth_cells,44265
+dawson_acq_g11,timed_endpoints,61482
+dawson_acq_g11,wire_length_um,585252
