@@ -112,3 +112,51 @@ full2 on the RTL and on both netlists (layout at commit eb5eee1).
      - High. A command is lost although its write returns OKAY.
      - Every event from ``clk_cfg`` to ``clk_core`` is a toggle.
      - ``test=axi`` with back-to-back writes (passes).
+
+Speed grade findings
+====================
+
+The plan of the 1.1 GHz grade (specification, "Speed grade 1.1 GHz") was
+reviewed against the grade's limits, the requirements and release 1.0's
+reports and bench, for faults against the budgets at the new clock. The
+findings are listed in the following table, each with the result of its
+test in the grade's runs (``runs/g11.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 26 14 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+   * - DR-G1
+     - The bench's clock waits half a period in 1 ps steps, so 0.909 ns runs
+       as 0.910 ns while the cycle count divides by 0.909: a pass reads
+       17,683 cycles and 16,074 ns.
+     - High. The pass-length assertion and the throughput goal fail.
+     - ``clk_core`` is 0.908 ns, ``clk_cfg`` 1.816 ns, the maximum delays
+       0.908 ns; the pass limit is 16,039 ns.
+     - The workload run at ``+period_ns=0.908`` prints 17,664 pass cycles,
+       16,039 ns by the sign-off's goal (runs g11_try2 and g11-rec, passes).
+   * - DR-G2
+     - A registered one-hot select (240 flops) and a combiner register stage
+       (about 400) need a 38th ``clk_core`` chain and start at about 57.6%,
+       beyond the 39 fixed scan ports.
+     - High. The scan ports and the outline are fixed.
+     - No combiner register stage: a parallel-prefix carry in the existing
+       stage. The flop and area room is checked at the first synthesis.
+     - 14,752 flops in 39 chains, 56.49% at the start, densest region
+       64.5% (``scan_plan.rpt``, ``floorplan.utilization.rpt``,
+       ``density_planned.rpt``, passes). The one-hot select was tried and
+       left out (run g11-select).
+   * - DR-G3
+     - The sign-off elaborates from the design file without parameters, and
+       a new generate block renames release 1.0's registers.
+     - High. The grade's proofs or release 1.0's rebuild would fail.
+     - The define ``ACQ_G11``, set by ``design_g11.json`` and the grade's
+       flow settings only; release 1.0's text preprocesses unchanged.
+     - The grade's ``rtl`` and ``equiv`` pass (run g11-rec); ``make finish
+       eco`` of release 1.0 repeats its final DEF files, MD5 44b5cd99 and
+       97376e4d (clean checkout of commit 6b800c1, passes).

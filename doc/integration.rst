@@ -481,3 +481,61 @@ What release 1.0 leaves open is listed in the README: the survivors of the
 mutant draws that no port or no specified behaviour shows, the sampled
 DRC, the 34 compare points of the RTL proof that rest on random cycles, the
 thin hold margins and the bench's run time.
+
+Speed grade 1.1 GHz
+===================
+
+The speed grade is a second build of the same block for a chip that runs
+``clk_core`` at 0.908 ns (1.101 GHz) and ``clk_cfg`` at 1.816 ns, on the
+updated kit. Its cell is also named ``dawson_acq``, with the same ports, pin
+places, outline, supply pins and bump rule (section 6), so a chip takes
+either build, not both. ``make g11-views`` writes its views under
+``build/dawson_acq_g11/views/`` in the form of section 1, from the grade's
+final database with the updated kit, and the committed copies of the LEF,
+Liberty and SDC views stand in ``views/g11/``. The grade's sign-off finds
+them equal to rebuilt ones. The specification's "Speed grade 1.1 GHz"
+section gives the grade's RTL and clocks.
+
+For chip integration the grade differs from the ECO database in the
+following:
+
+* ``clk_core`` has a period of 0.908 ns and ``clk_cfg`` one of 1.816 ns.
+  The rising edges of ``clk_cfg`` must still coincide with every other
+  rising edge of ``clk_core`` at the block's pins (section 3).
+* The port budgets keep their absolute values of section 2: 0.9 ns for
+  AXI4-Lite and ``irq``, 0.45 ns for the result stream and the scan ports
+  in ``func``, 24 ns for the samples and 4 ns for every port in ``shift``.
+  The maximum delay of ``rst_n`` is one ``clk_core`` period, 0.908 ns.
+* The memory loads of the IR drop figures are the specification's estimates
+  scaled by 1.1 with the clock: 4.4 mW per 2048x39, 2.75 mW per 256x64,
+  4.4 mW per 256x128 and 1.1 mW per 32x46.
+
+The grade's figures and its thinnest margins at the ports are given in the
+following table, from the whole sign-off run g11-rec (``make signoff-g11``
+from a clean checkout of commit 7d44b25) and from the build's port report
+(``finish.ports.rpt``, flow extraction, one corner a session).
+
+=========================================  ======================================
+Figure                                     Grade (g11-rec)
+=========================================  ======================================
+Verdict                                    SIGNOFF PASS
+Standard cells, routed                     55,339
+Cells that the update bans                 0
+Scan flops                                 14,752 in 39 chains, longest 388
+Mean latency of ``clk_core``               316.9 ps SS, 194.3 ps FF
+Mean latency of ``clk_cfg``                306.3 ps SS, 180.1 ps FF
+Worst setup slack, ``func`` SS             +31.7 ps
+Worst hold slack, ``func`` FF              +7.3 ps, ``u_regs.access_data[25]``
+                                           to REP0's data input
+``res_ready`` setup at SS                  +71.0 ps
+Input hold, AXI4-Lite at FF                +17.4 ps (``s_axi_araddr[0]``)
+Output hold, result stream at FF           +23.1 ps (``res_data[63]``)
+Output setup, scan at SS                   +54.1 ps (``scan_out[2]``)
+Static IR drop, VDD and VSS                1.39% and 1.67%
+Block power, workload at TT                80.2 mW
+=========================================  ======================================
+
+The power and IR figures are estimates, for the reasons of section 10. The
+port margins rest on the same external delays as section 9: the AXI4-Lite
+inputs must not change before the mean arrival of ``clk_cfg`` at the
+block's registers.

@@ -966,3 +966,130 @@ Test access       Access to a memory is refused only while that memory is in
                   use, so software can load the other snapshot or replica bank
                   during a dwell.
 ================  =============================================================
+
+Speed grade 1.1 GHz
+===================
+
+The speed grade ``dawson_acq_g11`` is a second configuration of the same
+block, with ``clk_core`` at 0.908 ns (1.101 GHz). Its function, memories,
+ports, modes, scan chains, clock gates, fixed latencies and outline are those
+of release 1.0, and it is built from synthesis on the updated kit of the
+kit update section. Release 1.0's two databases build unchanged beside it.
+
+Clocks and budgets
+------------------
+
+The grade's clocks are given in the following table. The bench's clock has a
+time precision of 1 ps and waits half a period between edges, so the period
+is a whole number of 2 ps: 0.909 ns would run as 0.910 ns and miscount a
+pass, while 0.908 ns runs as written.
+
+==============  ===========  ================================================
+Clock           Period       Use
+==============  ===========  ================================================
+``clk_core``    0.908 ns     Engine, memories and result stream
+``clk_cfg``     1.816 ns     AXI4-Lite, twice ``clk_core``'s period, synchronous
+``clk_fe``      61.095 ns    Front end, asynchronous
+All three       10.0 ns      Scan shift (``shift``)
+==============  ===========  ================================================
+
+The port budgets keep their absolute values, because the neighbouring
+blocks' launch, wire and capture do not scale with the block's clock: 24 ns
+for the samples against the ``clk_fe`` pin, 0.9 ns for AXI4-Lite and
+``irq``, 0.45 ns for the result stream and the scan ports in ``func``, and
+4 ns for every port in ``shift``. The maximum delay of the Gray-coded FIFO
+pointers, the run and status levels, the FIFO entries and the reset input is
+one ``clk_core`` period, 0.908 ns. The uncertainties, derates and corners
+are those of the timing budgets section. The constraints are
+``constraints/g11/func.sdc`` and ``constraints/g11/shift.sdc``.
+
+A pass takes 17,664 ``clk_core`` cycles at 20 lanes, or 16,038.9 ns at
+0.908 ns, within the grade's 16,039 ns.
+
+RTL
+---
+
+The grade's RTL is release 1.0's with the define ``ACQ_G11``, which only
+``design_g11.json`` and the grade's flow settings
+(``flow/dawson_acq/g11.tcl``) set. Without the define the source
+preprocesses to release 1.0's text, so release 1.0's registers and scopes
+keep their names.
+
+With the define, each of the combiner's two stages forms its four-term sums
+as two rows of full adders, which reduce the four terms to two words, and a
+Kogge-Stone carry network of four levels, which adds them. The ones of the
+subtractions enter the free low bits of the carry rows. Release 1.0 writes
+the same sums as pairs of two-term sums, which synthesis built with an
+eleven-stage ripple carry. The sums, the register stages and the registers
+are unchanged, so the fixed latencies of the pipeline section hold, as given
+in the following table for lane 0.
+
+====  ========================================================================
+Edge  Action for lane 0 in the grade
+====  ========================================================================
+0     Last sample added, in the one-cycle partial-sum loop.
+1     Group register holds lane 0's 384 bits, and lane 0 is cleared.
+2     Combiner input register.
+3     First combiner stage. Coherent read of entry 0 issued.
+4     Second combiner stage. Coherent read data of entry 0 valid.
+5     Coherent add register.
+6     Coherent write of entry 0. The limit is edge 7.
+====  ========================================================================
+
+A one-hot group select registered in the code unit, which would take the
+group decode out of the partial-sum loop for 240 more flops, was built and
+tried at placement, and is not part of the grade: the loop was not the
+binding class at 0.908 ns, and the flops would take the only spare scan
+chain.
+
+Room in the outline
+-------------------
+
+The grade keeps release 1.0's outline and its 39 scan ports, so its growth
+is bounded at the first synthesis. The bounds and the figures of the grade's
+synthesis and floorplan are given in the following table.
+
+==================================  ===================  ==========================
+Quantity                            Bound                Grade
+==================================  ===================  ==========================
+``clk_core`` flops                  14,800 (37 x 400)    14,332 in 37 chains
+``clk_cfg`` and ``clk_fe`` flops    one chain each       361 and 59
+Starting utilization                at most 60%          56.49%
+Densest region at the start         at most 68%          64.5% (east)
+SLVT share                          at most 25%          6.64% routed
+==================================  ===================  ==========================
+
+``flow/scripts/scan_plan.py`` (``scan_plan.rpt``) fails if the flops need
+more than the 39 chains, ``flow/scripts/utilization.py`` fails above 60% at
+the floorplan, and the placed-target check (``make g11-check-placed``) fails
+on a region above 68%. A chain of room in ``clk_core`` is kept as in release
+1.0.
+
+Implementation
+--------------
+
+``make g11`` builds the grade in ``build/dawson_acq_g11`` through the same
+flow scripts as release 1.0, with the grade's settings in
+``flow/dawson_acq/g11.tcl`` after ``setup.tcl`` and the updated kit in
+``PLATFORM_DIR``. The settings that differ are given in the following table.
+
+========================  ====================================================
+Setting                   Grade
+========================  ====================================================
+Kit                       The updated kit from synthesis on. The banned cells
+                          are on the dont-use list, with that reason.
+RTL defines               ``ACQ_G11=1``, for synthesis and the proofs.
+Outline                   The released core, 113.832 x 228.420 um, in place of
+                          one computed from the utilization.
+Utilization and regions   At most 60% and 68%, in place of 56% and 65%.
+Routed repair             Hold at FF repaired up to 10 ps wherever it lies
+                          below 10 ps (release 1.0 repairs only misses).
+========================  ====================================================
+
+The floorplan, macro and pin placement, power grid, clock trunk and trees,
+scan stitching, dump-bus layers and repair stages are release 1.0's scripts
+unchanged. Synthesis maps for the grade's period with the same figures as
+release 1.0. The routed repair's hold margin follows from the first
+sign-off of the grade, where the sign-off's extraction read a replica
+memory's data input 6 ps below the flow's. The run record ``runs/g11.rst``
+gives the trial by path class, the attempts and the result.

@@ -82,3 +82,42 @@ interface".
        placement, and the lane 0 latency assertion (coherent write by edge
        7) in every bench run.
      - closed: global route with no overflow and zero router violations (commit eb5eee1), congestion map in ``runs/layout/congestion.png``, and the lane 0 write assertion held in every bench run
+
+Speed grade findings
+====================
+
+The findings of the review of the 1.1 GHz grade's plan are tracked in the
+following table. The fixes are specified in "Dawson-ACQ design
+specification", section "Speed grade 1.1 GHz".
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 20 28 26 20
+
+   * - ID
+     - Failing case
+     - Fix as built
+     - Test or run
+     - Status
+   * - DR-G1
+     - At 0.909 ns the bench's 1 ps clock would miscount a pass.
+     - ``clk_core`` 0.908 ns in ``design_g11.json`` and
+       ``constraints/g11/``; the sign-off appends ``+period_ns=0.908`` to
+       every bench run.
+     - The workload run's pass cycles and the goal ``pass_time_ns``.
+     - closed: 17,664 cycles, 16,039 ns at most 16,039 (runs g11_try2 and g11-rec)
+   * - DR-G2
+     - The planned register levers need a 38th chain and more area than
+       the outline holds.
+     - No combiner register stage; the combiner's carry is a Kogge-Stone
+       network in its stage. The one-hot select is left out.
+     - Flops per clock, starting utilization and region density at the
+       first synthesis, checked by the project's scripts.
+     - closed: 14,332 ``clk_core`` flops in 37 chains, 56.49% at the start, at most 64.5% in a region (``make g11``)
+   * - DR-G3
+     - A parameter cannot select the grade's RTL in the sign-off, and a new
+       generate block would rename release 1.0's registers.
+     - The define ``ACQ_G11``; release 1.0's text unchanged after
+       preprocessing.
+     - The grade's ``rtl`` and ``equiv`` checks, and release 1.0's rebuild.
+     - closed: ``rtl`` and ``equiv`` pass (run g11-rec); release 1.0's final DEF files rebuilt byte for byte (commit 6b800c1)

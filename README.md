@@ -1,7 +1,8 @@
 # Dawson-ACQ
 
 Dawson-ACQ is the GNSS acquisition correlator bank of a satellite navigation
-receiver, implemented as one flat ASAP7 block (`dawson_acq`) at 1.0 GHz. It
+receiver, implemented as one flat ASAP7 block (`dawson_acq`) at 1.0 GHz and,
+as a faster grade, at 1.1 GHz. It
 captures a 16,384-sample snapshot of 2-bit I/Q from the RF front end into two
 ping-pong snapshot memories and replays it at core speed against a window of
 code phases and Doppler bins, for four PRNs at once. Twenty lanes each add
@@ -24,6 +25,34 @@ wire capacitance on M1 to M3 and 6% on M4 to M7) by a scripted ECO.
 Both are signed off: the whole sign-off of each ends **SIGNOFF PASS** with
 an empty `signoff/pending`, and every own check passes (runs release1-frozen
 and release1-eco below, and the release runs of release 1.0).
+
+## Speed grade 1.1 GHz
+
+The speed grade `dawson_acq_g11` is the same block with `clk_core` at 0.908 ns (1.101 GHz) and `clk_cfg` at 1.816 ns: the same function, memories, ports, scan chains, fixed latencies and outline, built from synthesis on the updated kit (`make g11`, `flow/dawson_acq/g11.tcl`, `constraints/g11/`, `design_g11.json`). Its RTL is release 1.0's with the define `ACQ_G11`, which gives the combiner's two stages a parallel-prefix carry in place of an eleven-stage ripple. It is signed off: `make signoff-g11` from a clean checkout of commit 7d44b25 (run **g11-rec**, `signoff run signoff/dawson_acq_g11.toml --record` and the project's own checks) ended **SIGNOFF PASS** (29 checks pass; frozen, antenna, levels and faults not applicable, and record wrote the figures to `runs/signoff.csv`), and every own check passed: scan shift 39 of 39 chains, the routed netlist proved equal to the synthesized one, three four-state reset scenarios, and no banned cell. `runs/g11.rst` records the trial, the attempts and the result.
+
+The grade's targets, from `signoff/dawson_acq_g11.limits.toml` and the specification, are given with the measured figures of run g11-rec in the following table.
+
+| Target | Specification | Grade (g11-rec) | Measured by |
+|---|---|---|---|
+| Sign-off verdict | SIGNOFF PASS, nothing pending | SIGNOFF PASS, 29 checks pass, 5 not applicable; `signoff/pending` lists nothing | `signoff run signoff/dawson_acq_g11.toml --record` |
+| Setup slack at SS | >= 0 at 0.908 ns, 30 ps uncertainty, 5% OCV | +31.7 ps in `func` (coherent adder), +393.5 ps in `shift` | sign-off `slack` |
+| Hold slack at FF | >= 0, 10 ps uncertainty | +7.3 ps | sign-off `slack` |
+| Port budgets | AXI4-Lite and `irq` 0.9 ns, result stream and scan 0.45 ns, samples 24 ns, shift 4 ns | all met; `res_ready` at SS +71.0 ps setup, +35.4 ps hold at FF | sign-off `slack`; `finish.ports.rpt` (`flow/scripts/port_report.tcl`) |
+| Pass | 17,664 cycles in at most 16,039 ns | 17,664 cycles, 16,038.9 ns | bench `test=workload`, sign-off `goals` |
+| Banned cells | 0 | 0 | `count_banned.py --budget 0` |
+| SLVT share | at most 25% of cells | 6.64% | `finish.threshold.rpt` |
+| Starting utilization | at most 60% | 56.49% | `floorplan.utilization.rpt` |
+| Region density at start | at most 68% of free area | at most 64.5% (east) | `density_planned.rpt`, `make g11-check-placed` |
+| Flops and scan chains | chains of at most 400, 39 ports | 14,752 flops in 39 chains, longest 388; 14,332 `clk_core` flops, 468 short of a 38th chain | `scan_plan.rpt`, `finish.chains.rpt`, `tools/scan_shift.sh` (39 of 39 pass) |
+| `clk_core` insertion and skew | | 316.9 ps mean at SS, 29.3 ps skew; 194.3 ps at FF | `finish.clocks.rpt` |
+| `clk_core` and `clk_cfg` match | within 20 ps | +10.6 ps SS, +14.2 ps FF | `finish.clocks.rpt` |
+| Static IR drop | at most 3% per rail, memory loads x 1.1 | 1.39% VDD, 1.67% VSS, an estimate | sign-off `ir` |
+| Power, workload | no limit | 80.2 mW, an estimate | sign-off `power` |
+| Equivalence | proved | routed to synthesized netlist proved; to the RTL proved but for 34 of 45,286 points in `u_replay.data_word`, which rest on 64 random runs | sign-off `equiv`, `rtl`; `tools/eqcheck_layout.sh` |
+| Mutants | 26 of 30, 14 of 20 control | 29 of 30, 20 of 20 | sign-off `mutants` |
+| Coverage | 90% lines and branches | 99.8% lines, 99.6% branches | sign-off `coverage` |
+
+Release 1.0 stays buildable: `make finish eco` from a clean checkout of commit 6b800c1, the last that changed a layout stage, rebuilt both final DEF files byte for byte (MD5 44b5cd99... and 97376e4d...). The grade leaves open what release 1.0 leaves open for its bench (mutant 21, the bench's run time) and for the checks (the sampled DRC, the 34 compare points of the RTL proof, power and IR as estimates).
 
 ## Release 1.0
 
@@ -85,6 +114,8 @@ What each check did, where the table says less:
 
 Closed, by the runs named above:
 
+- The 1.1 GHz grade (`dawson_acq_g11`, `clk_core` 0.908 ns): SIGNOFF PASS with nothing pending in run g11-rec, every own check passing, built from synthesis on the updated kit in the released outline with no banned cell (`runs/g11.rst`).
+
 - The frozen database (RTL frozen at commit 5f2bfa3, `LANES` = 20, `SCAN_CHAINS` = 39, outline 115.992 x 230.580 um): every check of the sign-off passes. The static drop fell from 5.1% to 1.6% with a grid of their own for the coherent register files and the M8/M9 mesh on a 5.4 um pitch (`runs/c1.rst`); the scan enable is built as a tree of leaf buffers to a slew target and repaired on extracted wires by the routed repair stage (`runs/full4.rst`).
 - The kit update, applied to a copy of the kit under `build/` (`make kit`), and its ECO (`make eco`): no banned instance left, 6.89% of cells changed, every target met under the new capacitance, the netlist proved equal to the frozen one with `scan_en` at 0 and the shift simulation passing on all 39 chains (`runs/eco1.rst`). Design-review finding DR-8 is closed on that share.
 - The hand-off views of both databases (`make views`, `make eco-views`), with the LEF, Liberty and SDC views committed under `views/` and found equal to rebuilt ones by the sign-off's `rebuilt` check (Liberty figures within 1% or 0.5 ps), and `doc/integration.rst` for chip integration.
@@ -92,6 +123,8 @@ Closed, by the runs named above:
 - Continuous integration runs its steps side by side in 5 to 8 minutes (`runs/ci.rst`).
 
 Open, and weaknesses found:
+
+- The 1.1 GHz grade has the same open points as release 1.0 where they come from the shared bench and the checks: mutant 21 survives its draw too, the bench's ten runs take about 60 s against 40 s, DRC is sampled (58 of 288 windows, 92,479 stock-rule markers not judged), 34 compare points of its RTL proof rest on random cycles, and power and IR are estimates. Its thinnest margins are hold at FF, +7.3 ps at a replica memory's data input, and the combiner and coherent classes at about +20 ps of setup in the flow's own extraction (+31.7 ps in the sign-off's). The clock tree was not shortened: the one lever tried had no effect on the tree builder.
 
 - Mutant 21 of the sign-off's first draw (lane 19's code group bit 1 inverted) survives every bench run. It negates lane 19's correlation of PRN 1, and every output of the block is built from magnitudes of that value, so no port can show it; simulation of all seven dwell runs with and without it gave identical noncoherent writes and result records. The sign-off's own proof of it ran out of time. It is listed here, not removed.
 - Of the second draw's survivors (`runs/draws.rst`), three stay: mutant 15 of seed 2 (coherent register file 1 written in every cycle) changes no port, since each extra write repeats the last one, as a simulation of all ten runs with a monitor on every output showed; mutant 100 of seed 2 (the capture's FLUSH wait one core cycle shorter) shows only as a capture whose first sample is one earlier, a latency that the specification does not state, so no check can judge it; mutant 107 of seed 3 (bit 6 of `DWELL_COUNT`) shows only after 64 dwells, which take 55 s of CPU, over the sign-off's 38 s limit for a run, and a one-off simulation showed it. The other six survivors of that draw are caught by checks added to the bench.
@@ -120,6 +153,8 @@ which is the project's sign-off: only its SIGNOFF PASS counts as signed off.
 | `make pictures` | Layout, placement and congestion pictures of the frozen database. |
 | `make signoff` | Both databases and their views, then for each the whole sign-off with `--record` and the project's own checks: scan shift through all 39 chains, equivalence (routed to synthesized netlist; ECO to frozen netlist), the four-state reset check and the banned-cell count. |
 | `make release` | The steps of `make signoff`, with the sign-off's release bars (`--release`) in place of `--record`: no open item is allowed, and each run's figures are compared with `runs/signoff.csv`. |
+| `make g11` | The 1.1 GHz grade under `build/dawson_acq_g11/`: synthesis on the updated kit, floorplan in the released outline, placement, scan, clock trees, routing, the routed repair, fill, netlist and GDS, with its scan plan, utilization, region density, port margin and path class reports; `make g11-TARGET` runs any target on the grade, such as `g11-views`, `g11-pictures` or `g11-check-placed`. |
+| `make signoff-g11` | The grade's database, views and pictures, its whole sign-off with `--record` and the own checks (scan shift, equivalence of the routed to the synthesized netlist, four-state reset, banned cells); `make release-g11` runs them with `--release`. |
 | `signoff run signoff/dawson_acq.toml` | The whole sign-off of the frozen database alone; `signoff/dawson_acq_eco.toml` judges the ECO database. |
 
 `build/` may be a link to a folder outside the checkout; every result
@@ -128,10 +163,10 @@ installed tools and its `README.rst` lists them.
 
 ## Documents
 
-- `doc/plan.rst`: the specification, with the floorplan, power grid, clocking, size, the kit update and the ECO, and RTL freeze.
+- `doc/plan.rst`: the specification, with the floorplan, power grid, clocking, size, the kit update and the ECO, RTL freeze and the 1.1 GHz grade.
 - `doc/interface.rst`: ports, registers, windows, result records and concurrent requests.
-- `doc/integration.rst`: the hand-off views of both databases and what chip integration needs.
+- `doc/integration.rst`: the hand-off views of both databases and of the 1.1 GHz grade, and what chip integration needs.
 - `doc/review.rst` and `doc/design_review.rst`: the design-review findings and their tests.
 - `model/`: the bit-exact reference model and the generator of `tests/cases/`.
-- `runs/`: run records, pictures and report excerpts.
-- `views/frozen/` and `views/eco/`: the committed LEF, Liberty and SDC views, generated by `make views` and proved equal to rebuilt ones at sign-off.
+- `runs/`: run records, pictures and report excerpts; `runs/g11.rst` for the 1.1 GHz grade.
+- `views/frozen/`, `views/eco/` and `views/g11/`: the committed LEF, Liberty and SDC views, generated by `make views`, `make eco-views` and `make g11-views` and found equal to rebuilt ones at sign-off.
