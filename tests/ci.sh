@@ -67,12 +67,13 @@ step() {
 }
 
 # A sign-off run passes only with a PARTIAL verdict, which --only and
-# --early give at best when no check fails. SIGNOFF_CONFIG names the
-# configuration, release 1.0's frozen database by default.
+# --early give at best when no check fails. The first word names the
+# configuration, the second the run.
 signoff_partial() {
-    local name=$1
-    shift
-    signoff run "${SIGNOFF_CONFIG:-signoff/dawson_acq.toml}" "$@" --out "$out/$name" || return 1
+    local config=$1
+    local name=$2
+    shift 2
+    signoff run "$config" "$@" --out "$out/$name" || return 1
     python3 -c 'import json, sys; verdict = json.load(open(sys.argv[1]))["verdict"]; print("verdict", verdict); sys.exit(verdict != "PARTIAL")' \
         "$out/$name/report.json"
 }
@@ -85,10 +86,10 @@ signoff_partial() {
 # Function: bench, coverage, mutants on the RTL
 function_chain() {
     local status=0
-    step function signoff_partial function --only lock,design,bench,coverage,mutants -j "$function_jobs" \
-        || status=1
-    step function_g11 env SIGNOFF_CONFIG=signoff/dawson_acq_g11.toml \
-        signoff_partial function_g11 --only lock,design,bench,coverage,mutants -j "$function_jobs" || status=1
+    step function signoff_partial signoff/dawson_acq.toml function \
+        --only lock,design,bench,coverage,mutants -j "$function_jobs" || status=1
+    step function_g11 signoff_partial signoff/dawson_acq_g11.toml function_g11 \
+        --only lock,design,bench,coverage,mutants -j "$function_jobs" || status=1
     return $status
 }
 
@@ -116,9 +117,10 @@ own_chain() {
 # Sign-off constraints and taps of the placed layout
 early_chain() {
     local status=0
-    step early signoff_partial early --early build/dawson_acq/place/place.def -j "$early_jobs" || status=1
-    step early_g11 env SIGNOFF_CONFIG=signoff/dawson_acq_g11.toml \
-        signoff_partial early_g11 --early build/dawson_acq_g11/place/place.def -j "$early_jobs" || status=1
+    step early signoff_partial signoff/dawson_acq.toml early \
+        --early build/dawson_acq/place/place.def -j "$early_jobs" || status=1
+    step early_g11 signoff_partial signoff/dawson_acq_g11.toml early_g11 \
+        --early build/dawson_acq_g11/place/place.def -j "$early_jobs" || status=1
     return $status
 }
 
