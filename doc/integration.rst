@@ -485,6 +485,10 @@ thin hold margins and the bench's run time.
 Speed grade 1.1 GHz
 ===================
 
+Release 1.1 is commit 3fc7ba7, tagged ``v1.1``, and hands over the grade's
+views as built from it; ``make release-g11`` from a clean checkout of it
+ended SIGNOFF PASS (``runs/release_g11.rst``).
+
 The speed grade is a second build of the same block for a chip that runs
 ``clk_core`` at 0.908 ns (1.101 GHz) and ``clk_cfg`` at 1.816 ns, on the
 updated kit. Its cell is also named ``dawson_acq``, with the same ports, pin

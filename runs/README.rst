@@ -203,6 +203,15 @@ Each run names the commit whose committed files built its layout.
      - 0
      - 0
      - 9,260
+   * - v1.1-g11
+     - 3fc7ba7 (``v1.1``), ``make release-g11`` from a clean checkout
+     - release run of the 1.1 GHz grade, SIGNOFF PASS
+     - +31.7
+     - 0
+     - +7.3
+     - 0
+     - 0
+     - 9,260
 
 The second draw (``draws.rst``) judged the layouts of release1 again with
 ``--only function`` and ``--only drc`` at other seeds; it made no new
@@ -247,5 +256,7 @@ The records of the runs are these files:
   release 1.0's RTL to its sign-off, with the worst path of each class at
   placement and on the final layout, the port margins, the summary, the
   worst paths, the drop and the layout pictures.
+* ``release_g11.rst``: the release run of release 1.1 (``make
+  release-g11``) from a clean checkout of ``v1.1``.
 * ``signoff.csv``: the figures that the last runs with ``--record``
   recorded.

@@ -63,3 +63,16 @@ the clone), with two sign-off function runs of 4 cores each beside it,
 ended ``ci: 13 passed, 0 failed`` after 498 s.
 The same rehearsal of commit 8e85a63, on an otherwise idle machine, ended
 ``ci: 13 passed, 0 failed`` after 327 s.
+
+The 1.1 GHz grade added seven steps: its bench with coverage and mutants
+(after release 1.0's, in the same chain at seven jobs), its placement and
+placed targets (after release 1.0's, at four threads), its early sign-off
+(after release 1.0's, at six jobs), and the equivalence of its placed
+netlist to its RTL (with ``ACQ_G11``), the four-state check of its netlist
+and its banned-cell count (budget 0) in the netlist chain. A rehearsal on a
+clean clone of commit 223091d failed the grade's bench and early steps at
+once, because ``env`` cannot run the shell function that starts a sign-off
+run; the function now takes the configuration as its first word. The
+rehearsal of commit 3fc7ba7, on an otherwise idle machine, ended ``ci: 20
+passed, 0 failed`` after 722 s; the grade's bench took 358 s and its early
+sign-off 225 s, each after release 1.0's.

@@ -26,15 +26,15 @@ Both are signed off: the whole sign-off of each ends **SIGNOFF PASS** with
 an empty `signoff/pending`, and every own check passes (runs release1-frozen
 and release1-eco below, and the release runs of release 1.0).
 
-## Speed grade 1.1 GHz
+## Speed grade 1.1 GHz, release 1.1
 
-The speed grade `dawson_acq_g11` is the same block with `clk_core` at 0.908 ns (1.101 GHz) and `clk_cfg` at 1.816 ns: the same function, memories, ports, scan chains, fixed latencies and outline, built from synthesis on the updated kit (`make g11`, `flow/dawson_acq/g11.tcl`, `constraints/g11/`, `design_g11.json`). Its RTL is release 1.0's with the define `ACQ_G11`, which gives the combiner's two stages a parallel-prefix carry in place of an eleven-stage ripple. It is signed off: `make signoff-g11` from a clean checkout of commit 7d44b25 (run **g11-rec**, `signoff run signoff/dawson_acq_g11.toml --record` and the project's own checks) ended **SIGNOFF PASS** (29 checks pass; frozen, antenna, levels and faults not applicable, and record wrote the figures to `runs/signoff.csv`), and every own check passed: scan shift 39 of 39 chains, the routed netlist proved equal to the synthesized one, three four-state reset scenarios, and no banned cell. `runs/g11.rst` records the trial, the attempts and the result.
+The speed grade `dawson_acq_g11` is the same block with `clk_core` at 0.908 ns (1.101 GHz) and `clk_cfg` at 1.816 ns: the same function, memories, ports, scan chains, fixed latencies and outline, built from synthesis on the updated kit (`make g11`, `flow/dawson_acq/g11.tcl`, `constraints/g11/`, `design_g11.json`). Its RTL is release 1.0's with the define `ACQ_G11`, which gives the combiner's two stages a parallel-prefix carry in place of an eleven-stage ripple. Release 1.1 is commit **3fc7ba7**, tagged `v1.1`: `make release-g11` from a clean checkout of it (run **v1.1-g11**, `signoff run signoff/dawson_acq_g11.toml --release`) ended **SIGNOFF PASS** (30 checks pass; frozen, antenna, levels and faults not applicable), with no open item and every recorded figure equal to `runs/signoff.csv`, and every own check passed (`runs/release_g11.rst`). The figures below come from the record run before it, on the same layout byte for byte: `make signoff-g11` from a clean checkout of commit 7d44b25 (run **g11-rec**, `signoff run signoff/dawson_acq_g11.toml --record` and the project's own checks) ended **SIGNOFF PASS** (29 checks pass; frozen, antenna, levels and faults not applicable, and record wrote the figures to `runs/signoff.csv`), and every own check passed: scan shift 39 of 39 chains, the routed netlist proved equal to the synthesized one, three four-state reset scenarios, and no banned cell. `runs/g11.rst` records the trial, the attempts and the result.
 
 The grade's targets, from `signoff/dawson_acq_g11.limits.toml` and the specification, are given with the measured figures of run g11-rec in the following table.
 
 | Target | Specification | Grade (g11-rec) | Measured by |
 |---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS, nothing pending | SIGNOFF PASS, 29 checks pass, 5 not applicable; `signoff/pending` lists nothing | `signoff run signoff/dawson_acq_g11.toml --record` |
+| Sign-off verdict | SIGNOFF PASS, nothing pending | SIGNOFF PASS, 29 checks pass, 5 not applicable; `signoff/pending` lists nothing; the release run v1.1-g11 also SIGNOFF PASS (30 pass, record 19 of 19) | `signoff run signoff/dawson_acq_g11.toml --record`, then `--release` |
 | Setup slack at SS | >= 0 at 0.908 ns, 30 ps uncertainty, 5% OCV | +31.7 ps in `func` (coherent adder), +393.5 ps in `shift` | sign-off `slack` |
 | Hold slack at FF | >= 0, 10 ps uncertainty | +7.3 ps | sign-off `slack` |
 | Port budgets | AXI4-Lite and `irq` 0.9 ns, result stream and scan 0.45 ns, samples 24 ns, shift 4 ns | all met; `res_ready` at SS +71.0 ps setup, +35.4 ps hold at FF | sign-off `slack`; `finish.ports.rpt` (`flow/scripts/port_report.tcl`) |
@@ -100,7 +100,7 @@ for byte those that runs full4 and eco1 judged.
 | Mutants | 26 of 30, 14 of 20 control | 29 of 30 and 20 of 20 caught (first draw); second draw with the checks it led to: 29 of 30 and 19 of 20 (seed 2), 30 of 30 and 19 of 20 (seed 3) | the same bench | release1; `runs/draws.rst` |
 | DRC | clean | 0 markers judged in the 58 of 288 windows of 10 um that the draw picks; 96,673 markers of 13 rules that stock blocks also break not judged; memories taken as their LEF pins; over four draws (seeds 1 to 4) 147 of the 288 windows checked, no marker judged in any | 0 judged in 58 windows; 96,913 not judged; over two draws (seeds 1 and 2) 103 of 288 windows, no marker judged | release1; `runs/draws.rst` |
 | LVS | clean | no device extracted: each cell held to its library layout, the GDS's metal and vias traced to every pin: 0 opens of 55,810 nets, 0 shorts, 270 port labels; memories black boxes | the same checks: 0 opens of 55,947 nets, 0 shorts | release1 |
-| CI time | about 20 minutes | 327 s to 498 s on a clean clone (13 steps) | | `runs/ci.rst` |
+| CI time | about 20 minutes | 722 s on a clean clone of 3fc7ba7 (20 steps, with the 1.1 GHz grade's); 327 s to 498 s before the grade (13 steps) | | `runs/ci.rst` |
 
 What each check did, where the table says less:
 
