@@ -235,10 +235,20 @@ signoff: finish pictures views eco eco-views
 	$(PYTHON) flow/scripts/count_banned.py --budget 0 $(ECO_FINISH)/finish.v || status=1; \
 	exit $$status
 
-# The release: the same steps, with the sign-off's release bars in place of
-# --record, so that each sign-off run allows no open item and compares its
-# figures with runs/signoff.csv.
+# The release: every configuration with the sign-off's release bars in place
+# of --record, so that each sign-off run allows no open item and compares its
+# figures with runs/signoff.csv: release 1.0's two databases (release-1.0),
+# then the 1.1 GHz grade (release-g11, below), each with its own checks. The
+# grade runs even if release 1.0 fails, and make fails if either did.
+.PHONY: release-1.0
+
 release:
+	status=0; \
+	$(MAKE) release-1.0 || status=1; \
+	$(MAKE) release-g11 || status=1; \
+	exit $$status
+
+release-1.0:
 	$(MAKE) signoff SIGNOFF_RECORD=--release
 
 clean:

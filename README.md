@@ -152,7 +152,7 @@ which is the project's sign-off: only its SIGNOFF PASS counts as signed off.
 | `make views`, `make eco-views` | The hand-off views of each database (`doc/integration.rst`). |
 | `make pictures` | Layout, placement and congestion pictures of the frozen database. |
 | `make signoff` | Both databases and their views, then for each the whole sign-off with `--record` and the project's own checks: scan shift through all 39 chains, equivalence (routed to synthesized netlist; ECO to frozen netlist), the four-state reset check and the banned-cell count. |
-| `make release` | The steps of `make signoff`, with the sign-off's release bars (`--release`) in place of `--record`: no open item is allowed, and each run's figures are compared with `runs/signoff.csv`. |
+| `make release` | Every configuration with the sign-off's release bars (`--release`) in place of `--record`: no open item is allowed, and each run's figures are compared with `runs/signoff.csv`. It runs `make release-1.0` (the steps of `make signoff` for release 1.0's two databases) and then `make release-g11` (the steps of `make signoff-g11`), and fails if either does. |
 | `make g11` | The 1.1 GHz grade under `build/dawson_acq_g11/`: synthesis on the updated kit, floorplan in the released outline, placement, scan, clock trees, routing, the routed repair, fill, netlist and GDS, with its scan plan, utilization, region density, port margin and path class reports; `make g11-TARGET` runs any target on the grade, such as `g11-views`, `g11-pictures` or `g11-check-placed`. |
 | `make signoff-g11` | The grade's database, views and pictures, its whole sign-off with `--record` and the own checks (scan shift, equivalence of the routed to the synthesized netlist, four-state reset, banned cells); `make release-g11` runs them with `--release`. |
 | `signoff run signoff/dawson_acq.toml` | The whole sign-off of the frozen database alone; `signoff/dawson_acq_eco.toml` judges the ECO database. |
