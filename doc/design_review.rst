@@ -139,7 +139,8 @@ test in the grade's runs (``runs/g11.rst``).
      - ``clk_core`` is 0.908 ns, ``clk_cfg`` 1.816 ns, the maximum delays
        0.908 ns; the pass limit is 16,039 ns.
      - The workload run at ``+period_ns=0.908`` prints 17,664 pass cycles,
-       16,039 ns by the sign-off's goal (runs g11_try2 and g11-rec, passes).
+       16,039 ns by the sign-off's goal (runs g11_try2, g11-rec and
+       rel11-g11, passes).
    * - DR-G2
      - A registered one-hot select (240 flops) and a combiner register stage
        (about 400) need a 38th ``clk_core`` chain and start at about 57.6%,
@@ -157,6 +158,8 @@ test in the grade's runs (``runs/g11.rst``).
      - High. The grade's proofs or release 1.0's rebuild would fail.
      - The define ``ACQ_G11``, set by ``design_g11.json`` and the grade's
        flow settings only; release 1.0's text preprocesses unchanged.
-     - The grade's ``rtl`` and ``equiv`` pass (run g11-rec); ``make finish
-       eco`` of release 1.0 repeats its final DEF files, MD5 44b5cd99 and
-       97376e4d (clean checkout of commit 6b800c1, passes).
+     - The grade's ``rtl`` and ``equiv`` pass (runs g11-rec and
+       rel11-g11); ``make release`` of commit 7537de7 rebuilds release
+       1.0's final DEF files, MD5 44b5cd99 and 97376e4d, and signs both
+       databases off (runs rel11-frozen and rel11-eco), as ``make finish
+       eco`` of commit 6b800c1 rebuilt them (clean checkouts, passes).

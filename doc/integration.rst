@@ -14,7 +14,8 @@ and result records are given in "Dawson-ACQ design specification" and
 "Dawson-ACQ interface".
 
 Release 1.0 hands over the views of both databases as built from commit
-a7adc1a, tagged ``v1.0`` (section 11).
+a7adc1a (section 11); release 1.1, commit 7537de7, hands over the same
+two databases and the 1.1 GHz grade (section 12).
 
 The block is handed over as two databases. The frozen database is closed
 and signed off on the installed ASAP7 kit. The ECO database is the frozen
@@ -457,7 +458,7 @@ what follows, no more:
 Release 1.0
 ===========
 
-Release 1.0 is commit a7adc1a, tagged ``v1.0``. Chip integration takes the
+Release 1.0 is commit a7adc1a. Chip integration takes the
 views of that commit: the committed LEF, Liberty and SDC views under
 ``views/frozen/`` and ``views/eco/``, and the GDS, netlists and SPEF that
 ``make views`` and ``make eco-views`` build from it. ``make release`` from a
@@ -485,9 +486,12 @@ thin hold margins and the bench's run time.
 Speed grade 1.1 GHz
 ===================
 
-Release 1.1 is commit 3fc7ba7, tagged ``v1.1``, and hands over the grade's
-views as built from it; ``make release-g11`` from a clean checkout of it
-ended SIGNOFF PASS (``runs/release_g11.rst``).
+Release 1.1 is commit 7537de7. It hands over release 1.0's two databases
+unchanged (their final DEF files rebuild byte for byte) and the grade's
+views as built from it. ``make release`` from a clean checkout of it ran
+the sign-off with its release bars on all three configurations (runs
+rel11-frozen, rel11-eco and rel11-g11), and each ended SIGNOFF PASS with
+every own check passing (``runs/release.rst``).
 
 The speed grade is a second build of the same block for a chip that runs
 ``clk_core`` at 0.908 ns (1.101 GHz) and ``clk_cfg`` at 1.816 ns, on the

@@ -105,7 +105,7 @@ specification", section "Speed grade 1.1 GHz".
        ``constraints/g11/``; the sign-off appends ``+period_ns=0.908`` to
        every bench run.
      - The workload run's pass cycles and the goal ``pass_time_ns``.
-     - closed: 17,664 cycles, 16,039 ns at most 16,039 (runs g11_try2 and g11-rec)
+     - closed: 17,664 cycles, 16,039 ns at most 16,039 (runs g11_try2, g11-rec and rel11-g11)
    * - DR-G2
      - The planned register levers need a 38th chain and more area than
        the outline holds.
@@ -120,4 +120,4 @@ specification", section "Speed grade 1.1 GHz".
      - The define ``ACQ_G11``; release 1.0's text unchanged after
        preprocessing.
      - The grade's ``rtl`` and ``equiv`` checks, and release 1.0's rebuild.
-     - closed: ``rtl`` and ``equiv`` pass (run g11-rec); release 1.0's final DEF files rebuilt byte for byte (commit 6b800c1)
+     - closed: ``rtl`` and ``equiv`` pass (runs g11-rec and rel11-g11); release 1.0's final DEF files rebuilt byte for byte and signed off again by ``make release`` of commit 7537de7 (runs rel11-frozen and rel11-eco), and by ``make finish eco`` of commit 6b800c1

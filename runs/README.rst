@@ -112,7 +112,7 @@ Each run names the commit whose committed files built its layout.
      - 0
      - 9,229
    * - v1.0-frozen
-     - a7adc1a (``v1.0``), ``make release`` from a clean checkout
+     - a7adc1a, ``make release`` from a clean checkout
      - release run of the frozen database, SIGNOFF PASS
      - +41.0
      - 0
@@ -121,7 +121,7 @@ Each run names the commit whose committed files built its layout.
      - 0
      - 9,203
    * - v1.0-eco
-     - a7adc1a (``v1.0``), ``make release`` from a clean checkout
+     - a7adc1a, ``make release`` from a clean checkout
      - release run of the ECO database, SIGNOFF PASS
      - +34.5
      - 0
@@ -204,8 +204,35 @@ Each run names the commit whose committed files built its layout.
      - 0
      - 9,260
    * - v1.1-g11
-     - 3fc7ba7 (``v1.1``), ``make release-g11`` from a clean checkout
+     - 3fc7ba7, ``make release-g11`` from a clean checkout
      - release run of the 1.1 GHz grade, SIGNOFF PASS
+     - +31.7
+     - 0
+     - +7.3
+     - 0
+     - 0
+     - 9,260
+   * - rel11-frozen
+     - 7537de7, ``make release`` from a clean checkout
+     - release 1.1's run of the frozen database, SIGNOFF PASS
+     - +41.0
+     - 0
+     - +3.3
+     - 0
+     - 0
+     - 9,203
+   * - rel11-eco
+     - 7537de7, ``make release`` from a clean checkout
+     - release 1.1's run of the ECO database, SIGNOFF PASS
+     - +34.5
+     - 0
+     - +0.9
+     - 0
+     - 0
+     - 9,229
+   * - rel11-g11
+     - 7537de7, ``make release`` from a clean checkout
+     - release 1.1's run of the 1.1 GHz grade, SIGNOFF PASS
      - +31.7
      - 0
      - +7.3
@@ -243,9 +270,11 @@ The records of the runs are these files:
 * ``eco1.rst`` and ``eco1/``: the kit update's ECO signed off, with the
   kit's changes, the swaps, the changed-cell count, the summary and the
   worst paths.
-* ``release.rst`` and ``release/``: the release runs of release 1.0
-  (``make release``) and ``make signoff`` from a clean checkout (release1),
-  both databases signed off, with the report excerpts and pictures.
+* ``release.rst`` and ``release/``: the release runs of release 1.1 (all
+  three configurations, ``make release`` of commit 7537de7) and of release
+  1.0 (``make release`` of commit a7adc1a), the grade's first release run
+  (``make release-g11`` of commit 3fc7ba7) and ``make signoff`` from a
+  clean checkout (release1), with the report excerpts and pictures.
 * ``draws.rst`` and ``draws/``: a second draw of mutants (seeds 2 and 3)
   and of DRC windows (seeds 2 to 4 on the frozen layout, 2 on the ECO's),
   the survivors and the checks added for them, and the windows checked over
@@ -256,7 +285,5 @@ The records of the runs are these files:
   release 1.0's RTL to its sign-off, with the worst path of each class at
   placement and on the final layout, the port margins, the summary, the
   worst paths, the drop and the layout pictures.
-* ``release_g11.rst``: the release run of release 1.1 (``make
-  release-g11``) from a clean checkout of ``v1.1``.
 * ``signoff.csv``: the figures that the last runs with ``--record``
   recorded.

@@ -10,8 +10,8 @@ whole sign-off of the layout then passed every check but one hold path into a
 replica memory (-0.7 ps), which a hold margin in the scripted routed repair
 closed. The record run ``g11-rec`` (``make signoff-g11`` from a clean
 checkout of commit 7d44b25) ended SIGNOFF PASS. Excerpts are under
-``runs/g11/``. The release run of release 1.1 on the same layout is
-recorded in ``release_g11.rst``.
+``runs/g11/``. The release runs on the same layout, v1.1-g11 and
+rel11-g11 (release 1.1, commit 7537de7), are recorded in ``release.rst``.
 
 Runs
 ====

@@ -1,15 +1,96 @@
-==============================================================
-Run records: release 1.0 and release1, from clean checkouts
-==============================================================
+=================================================
+Run records: the releases, from clean checkouts
+=================================================
+
+Releases are named by commit. A clean clone of the repository carries no
+tag, so none is named here.
+
+Release 1.1
+===========
+
+Release 1.1 is commit 7537de7: release 1.0's two databases, unchanged, and
+the 1.1 GHz grade ``dawson_acq_g11``, each with its views. The repository
+was cloned into a new folder at that commit (``git status`` showed no
+change), with ``build/`` a link to an empty folder under ``/var/cache`` and
+the locked limits beside the clone, on a machine with no earlier build.
+There, ``make release`` ran: ``make release-1.0`` (the steps of ``make
+signoff`` with ``--release``: the frozen database, its pictures and views,
+the updated kit, the ECO database and its views, and the sign-off with its
+release bars and the own checks of each), then ``make release-g11`` (the
+steps of ``make signoff-g11`` with ``--release``: the grade from synthesis
+on the updated kit, its reports, pictures and views, its sign-off with the
+release bars and its own checks). It ended with exit status 0 after 8,155 s
+(136 minutes).
+
+The three release runs, each in its own output folder:
+
+* rel11-frozen: ``signoff run signoff/dawson_acq.toml --release``, output
+  ``build/signoff/dawson_acq``,
+* rel11-eco: ``signoff run signoff/dawson_acq_eco.toml --release``, output
+  ``build/signoff/dawson_acq-eco``,
+* rel11-g11: ``signoff run signoff/dawson_acq_g11.toml --release``, output
+  ``build/signoff/dawson_acq_g11``.
+
+Their verdict lines::
+
+    SIGNOFF PASS dawson_acq: 30 passed; not applicable: frozen, antenna, levels, faults
+    SIGNOFF PASS dawson_acq-eco: 31 passed; not applicable: antenna, levels, faults
+    SIGNOFF PASS dawson_acq_g11: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Each ``report.json`` has ``"release": true`` and nothing pending, and the
+``lock`` check found none of the locked files missing or changed. The
+``record`` check passed in each run (18 of 18 items for the two release
+1.0 databases, 19 of 19 for the grade): every figure that
+``runs/signoff.csv`` holds for the configuration was measured and equalled
+its record, and no figure was missing from the file. ``runs/signoff.csv``
+was not written again.
+
+The final DEF files of this build, by MD5:
+
+=============  ================================  ===========================
+Database       MD5 of ``finish.def``             Same as
+=============  ================================  ===========================
+Frozen         44b5cd9937e4268a672676e47b904aae  release 1.0 (a7adc1a)
+ECO            97376e4d17e740a923d8f9d52c3cbfb3  release 1.0 (a7adc1a)
+Grade          e683b69b3b3b745518c813887ed0afb5  run g11-rec (7d44b25)
+=============  ================================  ===========================
+
+So release 1.0's databases rebuild byte for byte after the grade's changes
+(its RTL define, flow settings, reports and make targets), and the figures
+of run release1 (below) and of run g11-rec (``g11.rst``) are those of this
+release. The own checks after each run passed:
+
+===============================  ====================  ====================  ====================
+Own check                        After rel11-frozen    After rel11-eco       After rel11-g11
+===============================  ====================  ====================  ====================
+Scan shift, ``scan_shift.sh``    39 of 39 chains pass  39 of 39 chains pass  39 of 39 chains pass
+Equivalence, ``eqcheck_layout``  proved in 9 s         proved in 3 s         proved in 8 s
+Four-state reset                 3 of 3 scenarios      3 of 3 scenarios      3 of 3 scenarios
+Banned cells, ``count_banned``   3,425 of 53,632,      0, budget 0           0, budget 0
+                                 6.39%, reported
+===============================  ====================  ====================  ====================
+
+The build of the ECO database ran ``eco_changes.py`` on it: 6.89% of cells
+changed, within 8%, and no banned master.
+
+The grade's release run measured setup +31.7 ps at SS and hold +7.3 ps at
+FF, a pass of 17,664 cycles in 16,039 ns (``pass_time_ns``), 80.2 mW and
+44,265 synthesized cells, each equal to its record. In all three runs
+mutant 21 of the default draw survives (29 of 30 and 20 of 20 caught), the
+bench's ten runs took 63 to 65 s together against the 40 s that the bench
+check asks for, DRC ran on 58 of 288 windows, and 34 compare points of the
+RTL proof rest on random cycles; these are the open points of the README.
+Each run's printed summary is in ``release/rel11_frozen_summary.txt``,
+``release/rel11_eco_summary.txt`` and ``release/rel11_g11_summary.txt``.
 
 Release 1.0
 ===========
 
-Release 1.0 is commit a7adc1a, tagged ``v1.0``. The repository was cloned
-into a new folder and checked out at ``v1.0`` (``git status`` showed no
-change), with ``build/`` a link to an empty folder under ``/var/cache`` and
-the locked limits beside the clone. There, ``make release`` ran, which is
-``make signoff SIGNOFF_RECORD=--release``: it built the frozen database,
+Release 1.0 is commit a7adc1a. The repository was cloned into a new
+folder and checked out at that commit (``git status`` showed no change),
+with ``build/`` a link to an empty folder under ``/var/cache`` and the
+locked limits beside the clone. There, ``make release`` ran, which at that
+commit was ``make signoff SIGNOFF_RECORD=--release``: it built the frozen database,
 its pictures and views, the updated kit, the ECO database and its views,
 and then, for each database, the sign-off with its release bars and the
 project's own checks. It ended with exit status 0 after 5,002 s (83
@@ -56,13 +137,35 @@ and 65 s (ECO run) together. Each run's printed summary, without the
 passed items, is in ``release/v1.0_frozen_summary.txt`` and
 ``release/v1.0_eco_summary.txt``.
 
-Release1
-========
+The grade's first release run, commit 3fc7ba7
+=============================================
 
+Before ``make release`` covered all three configurations, ``make
+release-g11`` ran alone on a clean checkout of commit 3fc7ba7 (``git
+status`` showed no change), with ``build/`` a link to an empty folder under
+``/var/cache`` and the locked limits beside the clone: ``make signoff-g11
+SIGNOFF_RECORD=--release`` built the updated kit and the grade's database
+from synthesis, its reports, pictures and views, and then ran the sign-off
+with its release bars and the project's own checks. It ended with exit
+status 0 after 2,390 s.
 
-Release1
-========
+The run v1.1-g11 is ``signoff run signoff/dawson_acq_g11.toml --release``,
+output ``build/signoff/dawson_acq_g11``. Its verdict line::
 
+    SIGNOFF PASS dawson_acq_g11: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Its ``report.json`` has ``release`` true and nothing pending. The record
+check passed 19 of 19 items: every one of the 17 figures that run g11-rec
+wrote to ``runs/signoff.csv`` was measured again and equalled its record.
+The own checks all passed: 39 of 39 chains shift through the routed netlist
+(``tools/scan_shift.sh``), the routed netlist proved equal to the
+synthesized one in 4 s (``tools/eqcheck_layout.sh``), the three reset
+scenarios pass on the routed netlist (``tools/four_state.sh``), and no
+banned cell (``count_banned.py --budget 0``). The final DEF file is byte for
+byte that of run g11-rec (MD5 e683b69b3b3b745518c813887ed0afb5).
+
+Run release1
+============
 
 ``make signoff`` ran on a clean clone of commit 6af3698, with ``build/`` a
 link to an empty folder and the locked limits beside the clone. It built the

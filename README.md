@@ -24,17 +24,32 @@ through the late kit update (banned xp33 four-input AOI/OAI cells, 10% more
 wire capacitance on M1 to M3 and 6% on M4 to M7) by a scripted ECO.
 Both are signed off: the whole sign-off of each ends **SIGNOFF PASS** with
 an empty `signoff/pending`, and every own check passes (runs release1-frozen
-and release1-eco below, and the release runs of release 1.0).
+and release1-eco below, and the release runs of releases 1.0 and 1.1).
 
-## Speed grade 1.1 GHz, release 1.1
+## Release 1.1
 
-The speed grade `dawson_acq_g11` is the same block with `clk_core` at 0.908 ns (1.101 GHz) and `clk_cfg` at 1.816 ns: the same function, memories, ports, scan chains, fixed latencies and outline, built from synthesis on the updated kit (`make g11`, `flow/dawson_acq/g11.tcl`, `constraints/g11/`, `design_g11.json`). Its RTL is release 1.0's with the define `ACQ_G11`, which gives the combiner's two stages a parallel-prefix carry in place of an eleven-stage ripple. Release 1.1 is commit **3fc7ba7**, tagged `v1.1`: `make release-g11` from a clean checkout of it (run **v1.1-g11**, `signoff run signoff/dawson_acq_g11.toml --release`) ended **SIGNOFF PASS** (30 checks pass; frozen, antenna, levels and faults not applicable), with no open item and every recorded figure equal to `runs/signoff.csv`, and every own check passed (`runs/release_g11.rst`). The figures below come from the record run before it, on the same layout byte for byte: `make signoff-g11` from a clean checkout of commit 7d44b25 (run **g11-rec**, `signoff run signoff/dawson_acq_g11.toml --record` and the project's own checks) ended **SIGNOFF PASS** (29 checks pass; frozen, antenna, levels and faults not applicable, and record wrote the figures to `runs/signoff.csv`), and every own check passed: scan shift 39 of 39 chains, the routed netlist proved equal to the synthesized one, three four-state reset scenarios, and no banned cell. `runs/g11.rst` records the trial, the attempts and the result.
+Release 1.1 is commit **7537de7**: release 1.0's two databases, unchanged, and the 1.1 GHz grade `dawson_acq_g11` with its views. Releases are named by commit; a clean clone of the repository carries no tag. `make release` ran on a clean checkout of that commit, with `build/` a link to an empty folder on a machine with no earlier build and the locked limits beside the checkout, and ended with exit status 0 after 8,155 s: `make release-1.0` and then `make release-g11`, that is, each database built from its first stage, its views, `signoff run ... --release` and the project's own checks.
+
+| Run | Configuration | Verdict | Record | Own checks |
+|---|---|---|---|---|
+| rel11-frozen | `signoff/dawson_acq.toml --release` | **SIGNOFF PASS**, 30 checks pass (frozen, antenna, levels, faults not applicable) | 18 of 18, each equal to `runs/signoff.csv` | scan shift 39 of 39, routed netlist proved equal to the synthesized one, four-state 3 of 3, banned 6.39% reported |
+| rel11-eco | `signoff/dawson_acq_eco.toml --release` | **SIGNOFF PASS**, 31 checks pass (antenna, levels, faults not applicable) | 18 of 18 | scan shift 39 of 39, proved equal to the frozen routed netlist, four-state 3 of 3, banned 0 |
+| rel11-g11 | `signoff/dawson_acq_g11.toml --release` | **SIGNOFF PASS**, 30 checks pass (frozen, antenna, levels, faults not applicable) | 19 of 19 | scan shift 39 of 39, routed netlist proved equal to the synthesized one, four-state 3 of 3, banned 0 |
+
+Each run's `report.json` has `release` true and nothing pending. The final DEF files are byte for byte those of release 1.0 (frozen MD5 44b5cd99..., ECO 97376e4d...) and of run g11-rec (e683b69b...), so the figures of run release1 (release 1.0's targets below) and of run g11-rec (the grade's targets) are the release's. `runs/release.rst` records the three runs and keeps each run's printed summary under `runs/release/`.
+
+- Closed in release 1.1: the grade at 1.1 GHz on the updated kit with nothing pending (setup +31.7 ps at SS, hold +7.3 ps at FF, pass 16,039 ns, no banned cell, IR 1.39% and 1.67%), its views under `views/g11/` found equal to rebuilt ones, its section in `doc/integration.rst`, design-review findings DR-G1 to DR-G3 closed by the runs named in `doc/review.rst`; release 1.0 rebuilt byte for byte after the grade's changes and signed off again.
+- Open in release 1.1: what release 1.0 leaves open for the shared bench and checks (mutant 21, which survives in all three runs; the bench's 63 to 65 s against 40 s; the sampled DRC; the 34 compare points of the RTL proof; power and IR as estimates), release 1.0's thin hold margins (+3.3 and +0.9 ps), and for the grade the thin margins and the clock tree listed under "What is closed and what is open".
+
+## Speed grade 1.1 GHz
+
+The speed grade `dawson_acq_g11` is the same block with `clk_core` at 0.908 ns (1.101 GHz) and `clk_cfg` at 1.816 ns: the same function, memories, ports, scan chains, fixed latencies and outline, built from synthesis on the updated kit (`make g11`, `flow/dawson_acq/g11.tcl`, `constraints/g11/`, `design_g11.json`). Its RTL is release 1.0's with the define `ACQ_G11`, which gives the combiner's two stages a parallel-prefix carry in place of an eleven-stage ripple. It is part of release 1.1 (above, run **rel11-g11**); an earlier `make release-g11` alone on a clean checkout of commit 3fc7ba7 (run v1.1-g11) also ended SIGNOFF PASS on the same layout (`runs/release.rst`). The figures below come from the record run before them, on the same layout byte for byte: `make signoff-g11` from a clean checkout of commit 7d44b25 (run **g11-rec**, `signoff run signoff/dawson_acq_g11.toml --record` and the project's own checks) ended **SIGNOFF PASS** (29 checks pass; frozen, antenna, levels and faults not applicable, and record wrote the figures to `runs/signoff.csv`), and every own check passed: scan shift 39 of 39 chains, the routed netlist proved equal to the synthesized one, three four-state reset scenarios, and no banned cell. `runs/g11.rst` records the trial, the attempts and the result.
 
 The grade's targets, from `signoff/dawson_acq_g11.limits.toml` and the specification, are given with the measured figures of run g11-rec in the following table.
 
 | Target | Specification | Grade (g11-rec) | Measured by |
 |---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS, nothing pending | SIGNOFF PASS, 29 checks pass, 5 not applicable; `signoff/pending` lists nothing; the release run v1.1-g11 also SIGNOFF PASS (30 pass, record 19 of 19) | `signoff run signoff/dawson_acq_g11.toml --record`, then `--release` |
+| Sign-off verdict | SIGNOFF PASS, nothing pending | SIGNOFF PASS, 29 checks pass, 5 not applicable; `signoff/pending` lists nothing; the release run rel11-g11 also SIGNOFF PASS (30 pass, record 19 of 19) | `signoff run signoff/dawson_acq_g11.toml --record`, then `--release` |
 | Setup slack at SS | >= 0 at 0.908 ns, 30 ps uncertainty, 5% OCV | +31.7 ps in `func` (coherent adder), +393.5 ps in `shift` | sign-off `slack` |
 | Hold slack at FF | >= 0, 10 ps uncertainty | +7.3 ps | sign-off `slack` |
 | Port budgets | AXI4-Lite and `irq` 0.9 ns, result stream and scan 0.45 ns, samples 24 ns, shift 4 ns | all met; `res_ready` at SS +71.0 ps setup, +35.4 ps hold at FF | sign-off `slack`; `finish.ports.rpt` (`flow/scripts/port_report.tcl`) |
@@ -52,11 +67,11 @@ The grade's targets, from `signoff/dawson_acq_g11.limits.toml` and the specifica
 | Mutants | 26 of 30, 14 of 20 control | 29 of 30, 20 of 20 | sign-off `mutants` |
 | Coverage | 90% lines and branches | 99.8% lines, 99.6% branches | sign-off `coverage` |
 
-Release 1.0 stays buildable: `make finish eco` from a clean checkout of commit 6b800c1, the last that changed a layout stage, rebuilt both final DEF files byte for byte (MD5 44b5cd99... and 97376e4d...). The grade leaves open what release 1.0 leaves open for its bench (mutant 21, the bench's run time) and for the checks (the sampled DRC, the 34 compare points of the RTL proof, power and IR as estimates).
+Release 1.0 stays buildable: `make release` from a clean checkout of commit 7537de7 (release 1.1) rebuilt both final DEF files byte for byte (MD5 44b5cd99... and 97376e4d...) and signed both databases off again (runs rel11-frozen and rel11-eco); so did `make finish eco` from a clean checkout of commit 6b800c1, the last commit that changed a layout stage. The grade leaves open what release 1.0 leaves open for its bench (mutant 21, the bench's run time) and for the checks (the sampled DRC, the 34 compare points of the RTL proof, power and IR as estimates).
 
 ## Release 1.0
 
-Release 1.0 is commit **a7adc1a**, tagged `v1.0`. It was released by `make release` run from a clean checkout of that commit, with `build/` a link to an empty folder and the locked limits beside the checkout: it builds both databases and their views and runs the sign-off with its release bars on each, `signoff run signoff/dawson_acq.toml --release` (run v1.0-frozen) and `signoff run signoff/dawson_acq_eco.toml --release` (run v1.0-eco), each followed by the project's own checks. The release bars allow no open item and compare each run's figures with `runs/signoff.csv`. `make release` ended with exit status 0: **SIGNOFF PASS** for `dawson_acq` (30 checks pass; frozen, antenna, levels and faults not applicable) and for `dawson_acq-eco` (31 pass; antenna, levels and faults not applicable), every recorded figure within 2% of `runs/signoff.csv`, and every own check passing. `runs/release.rst` records the release runs.
+Release 1.0 is commit **a7adc1a**. It was released by `make release` (at that commit, `make signoff` with the release bars) run from a clean checkout of that commit, with `build/` a link to an empty folder and the locked limits beside the checkout: it builds both databases and their views and runs the sign-off with its release bars on each, `signoff run signoff/dawson_acq.toml --release` (run v1.0-frozen) and `signoff run signoff/dawson_acq_eco.toml --release` (run v1.0-eco), each followed by the project's own checks. The release bars allow no open item and compare each run's figures with `runs/signoff.csv`. `make release` ended with exit status 0: **SIGNOFF PASS** for `dawson_acq` (30 checks pass; frozen, antenna, levels and faults not applicable) and for `dawson_acq-eco` (31 pass; antenna, levels and faults not applicable), every recorded figure within 2% of `runs/signoff.csv`, and every own check passing. `runs/release.rst` records the release runs.
 
 - Closed in release 1.0: both databases signed off with nothing open (v1.0-frozen, v1.0-eco); the kit update's ECO (no banned cell, 6.89% of cells changed); the hand-off views of both databases, whose committed copies the sign-off found equal to the rebuilt ones; a second draw of mutants and DRC windows: no DRC marker, and six of its nine surviving mutants now caught by checks added to the bench.
 - Open in release 1.0, each described under "What is closed and what is open" below: mutant 21 of the first draw and mutants 15 and 100 of the second draw's seed 2, which no port or no specified behaviour shows; mutant 107 of seed 3, which needs 64 dwells; the sampled DRC (147 of 288 windows of the frozen layout and 103 of the ECO's checked over all draws, with 13 rules not judged); the proof against the RTL, whose 34 points in `u_replay.data_word` rest on random cycles; hold at FF of +3.3 ps (frozen) and +0.9 ps (ECO, on the AXI4-Lite input `s_axi_araddr[3]`); the bench's 55 to 67 s against the 40 s that the bench check asks for; power and IR drop as estimates.
@@ -114,7 +129,7 @@ What each check did, where the table says less:
 
 Closed, by the runs named above:
 
-- The 1.1 GHz grade (`dawson_acq_g11`, `clk_core` 0.908 ns): SIGNOFF PASS with nothing pending in run g11-rec, every own check passing, built from synthesis on the updated kit in the released outline with no banned cell (`runs/g11.rst`).
+- The 1.1 GHz grade (`dawson_acq_g11`, `clk_core` 0.908 ns): SIGNOFF PASS with nothing pending in run g11-rec and in the release run rel11-g11, every own check passing, built from synthesis on the updated kit in the released outline with no banned cell (`runs/g11.rst`).
 
 - The frozen database (RTL frozen at commit 5f2bfa3, `LANES` = 20, `SCAN_CHAINS` = 39, outline 115.992 x 230.580 um): every check of the sign-off passes. The static drop fell from 5.1% to 1.6% with a grid of their own for the coherent register files and the M8/M9 mesh on a 5.4 um pitch (`runs/c1.rst`); the scan enable is built as a tree of leaf buffers to a slew target and repaired on extracted wires by the routed repair stage (`runs/full4.rst`).
 - The kit update, applied to a copy of the kit under `build/` (`make kit`), and its ECO (`make eco`): no banned instance left, 6.89% of cells changed, every target met under the new capacitance, the netlist proved equal to the frozen one with `scan_en` at 0 and the shift simulation passing on all 39 chains (`runs/eco1.rst`). Design-review finding DR-8 is closed on that share.
