@@ -76,3 +76,8 @@ run; the function now takes the configuration as its first word. The
 rehearsal of commit 3fc7ba7, on an otherwise idle machine, ended ``ci: 20
 passed, 0 failed`` after 722 s; the grade's bench took 358 s and its early
 sign-off 225 s, each after release 1.0's.
+
+A rehearsal on a clean clone of commit 7537de7 (release 1.1, whose only
+change to the flow is the ``make release`` target), on a machine with no
+earlier build and nothing else running, ended ``ci: 20 passed, 0 failed``
+after 784 s.
