@@ -63,6 +63,12 @@ out:
   clock. It leaves out the shift mode, and exceptions that name internal
   pins only: ``rst_n`` therefore has setup and hold arcs against all three
   clocks, though the block times its path only by a maximum delay of 1.0 ns.
+  The data inputs keep their driving cell in ``func_model.sdc``; it does not
+  enter the arcs. Models written once from a copy of ``func_model.sdc``
+  without any ``set_driving_cell``, by the same script on the databases of
+  the release 1.1 runs, were byte for byte the models with it: the grade's
+  SS and FF models (run rel11-g11) and the frozen database's FF model (run
+  rel11-frozen). The ECO database's and the TT models were not tried.
 * The SDC of each mode is the constraint file as the timer reads it on the
   routed layout: each port budget is set against a register's clock pin at
   the mean arrival, so it serves with the netlist and SPEF, not with the
