@@ -295,4 +295,44 @@ signoff-g11: g11 g11-pictures g11-views
 release-g11:
 	$(MAKE) signoff-g11 SIGNOFF_RECORD=--release
 
+# --- Derivative with 16 lanes ---------------------------------------------------
+
+# The derivative is release 1.0's RTL at 16 lanes and 34 scan chains, chosen by
+# the defines of flow/dawson_acq/l16.tcl and design_l16.json, built from
+# synthesis on the updated kit in a folder of its own, at release 1.0's clocks
+# and constraints. Its outline follows from its own synthesis by the
+# specification's utilization rule. make l16 builds it to the final database
+# and GDS with its reports; make l16-TARGET runs any target above on it, such
+# as l16-place, l16-views or l16-pictures.
+L16_BUILD_DIR   := build/dawson_acq_l16
+L16_SETTINGS     = BUILD_DIR=$(L16_BUILD_DIR) GRADE=l16 LANES=16 SCAN_CHAINS=34 \
+                   PLATFORM_DIR=$(abspath $(KIT_UPDATE_DIR))
+
+.PHONY: l16 signoff-l16 release-l16
+
+l16: l16-floorplan l16-finish l16-ports l16-classes
+
+l16-%: kit
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) $(L16_SETTINGS) $*
+
+# The derivative's database, pictures and views, then its whole sign-off and
+# the project's own checks, as for the grade: scan shift through all 34
+# chains, equivalence of the routed to the synthesized netlist, the
+# four-state reset check and the banned-cell count.
+L16_FINISH       = $(L16_BUILD_DIR)/finish
+
+signoff-l16: l16 l16-pictures l16-views
+	status=0; \
+	signoff run signoff/dawson_acq_l16.toml $(SIGNOFF_RECORD) || status=1; \
+	SCAN_CHAINS=34 tools/scan_shift.sh --netlist $(L16_FINISH)/finish.v --report $(L16_FINISH)/finish.chains.rpt \
+	  --orders $(L16_BUILD_DIR)/cts/chains --out build/scan_shift/l16 || status=1; \
+	BUILD_DIR=$(L16_BUILD_DIR) LANES=16 SCAN_CHAINS=34 tools/eqcheck_layout.sh --work l16 || status=1; \
+	tools/four_state.sh --netlist $(L16_FINISH)/finish.v --out $(L16_FINISH)/four_state || status=1; \
+	$(PYTHON) flow/scripts/count_banned.py --budget 0 $(L16_FINISH)/finish.v || status=1; \
+	exit $$status
+
+# The derivative's release: the same steps with the release bars.
+release-l16:
+	$(MAKE) signoff-l16 SIGNOFF_RECORD=--release
+
 FORCE:

@@ -2,9 +2,19 @@
 // dawson_acq.sv - GNSS acquisition correlator bank, top level
 // =============================================================================
 
+// A derivative sets its lane and scan chain counts by define; without the
+// defines the block is release 1.0's.
 module dawson_acq #(
+`ifdef ACQ_LANES
+  parameter int LANES       = `ACQ_LANES,
+`else
   parameter int LANES       = 20,
+`endif
+`ifdef ACQ_SCAN_CHAINS
+  parameter int SCAN_CHAINS = `ACQ_SCAN_CHAINS
+`else
   parameter int SCAN_CHAINS = 39
+`endif
 ) (
   input  logic                   clk_core,
   input  logic                   clk_cfg,

@@ -2,7 +2,8 @@
 # dawson_acq.toml  Sign-off configuration of the flat block, frozen database
 # ==============================================================================
 
-include = ["signoff/dawson_acq.limits.toml", "signoff/dawson_acq.common.toml"]
+include = ["signoff/dawson_acq.limits.toml", "signoff/dawson_acq.common.toml",
+           "signoff/dawson_acq.supply.toml"]
 
 design = "design.json"
 

@@ -11,7 +11,7 @@
 # What the ECO keeps of the frozen database, the [frozen] table, is in
 # dawson_acq_eco.frozen.toml, whose list of registers is generated.
 include = ["signoff/dawson_acq.limits.toml", "signoff/dawson_acq.common.toml",
-           "signoff/dawson_acq_eco.frozen.toml"]
+           "signoff/dawson_acq.supply.toml", "signoff/dawson_acq_eco.frozen.toml"]
 name    = "dawson_acq-eco"
 
 design = "design.json"

@@ -7,7 +7,8 @@
 # release 1.0. Its RTL is release 1.0's with the define ACQ_G11, which
 # design_g11.json sets.
 
-include = ["signoff/dawson_acq_g11.limits.toml", "signoff/dawson_acq.common.toml"]
+include = ["signoff/dawson_acq_g11.limits.toml", "signoff/dawson_acq.common.toml",
+           "signoff/dawson_acq.supply.toml"]
 name    = "dawson_acq_g11"
 
 design = "design_g11.json"

@@ -109,7 +109,7 @@ own_chain() {
     local status=0
     step lanes tests/lanes.sh || status=1
     step four_state_rtl tools/four_state.sh --out "$out/four_state_rtl" || status=1
-    step supply_sources python3 flow/scripts/bump_sources.py --check signoff/dawson_acq.common.toml || status=1
+    step supply_sources python3 flow/scripts/bump_sources.py --check signoff/dawson_acq.supply.toml || status=1
     step drc_windows python3 tests/drc_windows_test.py || status=1
     return $status
 }

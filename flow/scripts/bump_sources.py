@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 # ------------------------------------------------------------------------------
 # bump_sources.py - supply source points of the flip-chip bumps, for the
-# [power.sources] table of signoff/dawson_acq.toml
+# [power.sources] table of a die's supply file under signoff/
 # ------------------------------------------------------------------------------
 """Writes the source points of each supply rail from the bump pattern.
 

@@ -1,0 +1,37 @@
+# ------------------------------------------------------------------------------
+# l16.tcl - settings of the 16-lane derivative
+# ------------------------------------------------------------------------------
+
+# Sourced at the end of setup.tcl when GRADE is l16. The derivative is built
+# from synthesis on the updated kit (PLATFORM_DIR) at release 1.0's clocks, in
+# its own outline at the specification's starting utilization.
+
+# --- Cells not to use ---------------------------------------------------------
+
+foreach pattern $banned_by_update {
+  dict set dont_use $pattern "banned by the kit update, on which the derivative is built"
+}
+
+# --- RTL ----------------------------------------------------------------------
+
+# Lane and scan chain counts of the derivative; make passes the same values.
+set rtl_defines {ACQ_LANES=16 ACQ_SCAN_CHAINS=34}
+
+# --- Repair -------------------------------------------------------------------
+
+# On the updated kit, sign-off extraction read hold at a replica memory's data
+# input 6 ps below the flow's (the 1.1 GHz grade's run g11_try1), so the
+# routed repair brings every end below 10 ps at FF up to 10 ps.
+set eco_hold_below 10.0
+
+# --- Placement guide ----------------------------------------------------------
+
+# In the first placement a third of the combiner's cells went into the
+# snapshot channel, and a carry chain of its first stage crossed SNAP1 (+33.5
+# ps at SS, the worst class). Global placement holds the combiner, its input
+# register and the coherent adders to a box across the spine, 54 um high
+# around the coherent memories: about 50% of its free area.
+set guide_units     {u_combiner u_coherent}
+set guide_registers {u_dump.comb_*}
+set guide_memories  {u_coherent.*}
+set guide_height    54.0
