@@ -35,3 +35,10 @@ set guide_units     {u_combiner u_coherent}
 set guide_registers {u_dump.comb_*}
 set guide_memories  {u_coherent.*}
 set guide_height    54.0
+
+# --- Outline ------------------------------------------------------------------
+
+# Fixed at the derivative's freeze: the core that the utilization rule gave for
+# its first synthesis (7,061.9 um2 of cells with scan flops at 56%), whose
+# least height binds. Die 110.808 x 223.020 um.
+set fixed_core {108.648 220.860}
