@@ -7,15 +7,18 @@
 # order, and every step runs even if one before it failed. Each step prints
 # its PASS or FAIL line when it ends and keeps its log in build/ci/NAME.log.
 #
-#   phase 1   function: bench, coverage and mutants on the RTL, release 1.0
-#                       and then the 1.1 GHz grade (to the end)
+#   phase 1   function: bench, coverage and mutants on the RTL, release 1.0,
+#                       the 1.1 GHz grade and the 16-lane derivative (to the
+#                       end)
 #             flow:     synthesis and placement, then the placed targets, of
-#                       release 1.0 and then of the grade
+#                       release 1.0, the grade and the derivative
 #             own:      lane counts, the four-state simulation of the RTL, the
-#                       supply source points and the DRC window count's tests
-#   phase 2   early:    sign-off constraints and taps of both placed layouts
+#                       supply source points of both dies and the DRC window
+#                       count's tests
+#   phase 2   early:    sign-off constraints and taps of the three placed
+#                       layouts
 #             netlist:  equivalence, four-state simulation, banned cells, of
-#                       both; the kit-update script's tests
+#                       the three; the kit-update script's tests
 #
 # Phase 2 starts when the flow and own chains of phase 1 have ended. Thread
 # and job counts are pinned so that the steps running at one time use at
@@ -41,7 +44,9 @@ netlist_threads=2     # eqcheck and poppy threads in the netlist chain
 steps=(model function place placed_targets lanes four_state_rtl supply_sources early equivalence
        four_state_netlist banned_cells kit_update drc_windows
        function_g11 place_g11 placed_targets_g11 early_g11 equivalence_g11 four_state_netlist_g11
-       banned_cells_g11)
+       banned_cells_g11
+       supply_sources_l16 function_l16 place_l16 placed_targets_l16 early_l16 equivalence_l16
+       four_state_netlist_l16 banned_cells_l16)
 
 # -----------------------------------------------------------------------------
 # Steps
@@ -90,6 +95,8 @@ function_chain() {
         --only lock,design,bench,coverage,mutants -j "$function_jobs" || status=1
     step function_g11 signoff_partial signoff/dawson_acq_g11.toml function_g11 \
         --only lock,design,bench,coverage,mutants -j "$function_jobs" || status=1
+    step function_l16 signoff_partial signoff/dawson_acq_l16.toml function_l16 \
+        --only lock,design,bench,coverage,mutants -j "$function_jobs" || status=1
     return $status
 }
 
@@ -101,6 +108,8 @@ flow_chain() {
     step placed_targets make THREADS="$flow_threads" check-placed || status=1
     step place_g11 make THREADS="$flow_threads" g11-place || status=1
     step placed_targets_g11 make THREADS="$flow_threads" g11-check-placed || status=1
+    step place_l16 make THREADS="$flow_threads" l16-place || status=1
+    step placed_targets_l16 make THREADS="$flow_threads" l16-check-placed || status=1
     return $status
 }
 
@@ -110,6 +119,9 @@ own_chain() {
     step lanes tests/lanes.sh || status=1
     step four_state_rtl tools/four_state.sh --out "$out/four_state_rtl" || status=1
     step supply_sources python3 flow/scripts/bump_sources.py --check signoff/dawson_acq.supply.toml || status=1
+    step supply_sources_l16 python3 flow/scripts/bump_sources.py \
+        --core $(GRADE=l16 tclsh flow/scripts/setting.tcl fixed_core) \
+        --check signoff/dawson_acq_l16.supply.toml || status=1
     step drc_windows python3 tests/drc_windows_test.py || status=1
     return $status
 }
@@ -121,6 +133,8 @@ early_chain() {
         --early build/dawson_acq/place/place.def -j "$early_jobs" || status=1
     step early_g11 signoff_partial signoff/dawson_acq_g11.toml early_g11 \
         --early build/dawson_acq_g11/place/place.def -j "$early_jobs" || status=1
+    step early_l16 signoff_partial signoff/dawson_acq_l16.toml early_l16 \
+        --early build/dawson_acq_l16/place/place.def -j "$early_jobs" || status=1
     return $status
 }
 
@@ -141,6 +155,14 @@ netlist_chain() {
         tools/four_state.sh --netlist build/dawson_acq_g11/synth/synth.v --out "$out/four_state_netlist_g11" \
         || status=1
     step banned_cells_g11 python3 flow/scripts/count_banned.py build/dawson_acq_g11/synth/synth.v --budget 0 \
+        || status=1
+    step equivalence_l16 env EQCHECK_THREADS="$netlist_threads" BUILD_DIR=build/dawson_acq_l16 \
+        LANES=16 SCAN_CHAINS=34 RTL_DEFINES="$(GRADE=l16 tclsh flow/scripts/setting.tcl rtl_defines | tr '\n' ' ')" \
+        EQCHECK_WORK=rtl_l16 tools/eqcheck_rtl.sh || status=1
+    step four_state_netlist_l16 env FOUR_STATE_THREADS="$netlist_threads" \
+        tools/four_state.sh --netlist build/dawson_acq_l16/synth/synth.v --out "$out/four_state_netlist_l16" \
+        || status=1
+    step banned_cells_l16 python3 flow/scripts/count_banned.py build/dawson_acq_l16/synth/synth.v --budget 0 \
         || status=1
     return $status
 }

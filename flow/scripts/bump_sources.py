@@ -98,6 +98,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--die", nargs=2, type=float, default=(115.992, 230.580),
                         metavar=("WIDTH", "HEIGHT"), help="die size in um")
+    parser.add_argument("--core", nargs=2, type=float, metavar=("WIDTH", "HEIGHT"),
+                        help="core size in um, in place of --die: the die is the core and its inset on each side")
     parser.add_argument("--core-offset", type=float, default=1.08, help="core inset from the die edge, um")
     parser.add_argument("--pitch", type=float, default=5.4, help="M9 strap pitch of one rail, um")
     parser.add_argument("--offset", type=float, default=4.0, help="first VSS strap centre inside the core, um")
@@ -105,7 +107,10 @@ def main():
     parser.add_argument("--check", metavar="TOML", help="compare with the table in this file")
     args = parser.parse_args()
 
-    result = points(args.die[0], args.die[1], args.core_offset, args.pitch, args.offset, args.step)
+    die = args.die
+    if args.core:
+        die = (args.core[0] + 2 * args.core_offset, args.core[1] + 2 * args.core_offset)
+    result = points(die[0], die[1], args.core_offset, args.pitch, args.offset, args.step)
     if not args.check:
         print(table(result))
         return 0
