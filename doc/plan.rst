@@ -1093,3 +1093,157 @@ release 1.0. The routed repair's hold margin follows from the first
 sign-off of the grade, where the sign-off's extraction read a replica
 memory's data input 6 ps below the flow's. The run record ``runs/g11.rst``
 gives the trial by path class, the attempts and the result.
+
+Derivative with 16 lanes
+========================
+
+The derivative ``dawson_acq_l16`` is the cost-down configuration of the
+block: release 1.0's function at 16 lanes, with every unit and all ten
+memories at full size, the same ports, registers, modes, clock gates and
+fixed latencies, on the updated kit at 1.0 GHz, in the smallest outline
+that the utilization rule of the floorplan section gives. A pass takes
+16,384 x (256 + 16) / 256 = 17,408 ``clk_core`` cycles, ``ID`` reads
+0x4441_0110 and ``PASSES`` is refused above 64. Releases 1.0 and 1.1 build
+unchanged beside it.
+
+Selection
+---------
+
+The lane and scan chain counts are chosen by the defines ``ACQ_LANES`` and
+``ACQ_SCAN_CHAINS``, which only ``design_l16.json`` and the derivative's
+flow settings (``flow/dawson_acq/l16.tcl``) set, to 16 and 34. They set the
+defaults of ``LANES`` and ``SCAN_CHAINS`` at the top level, so the
+testbench, which instantiates the block without overrides, runs the
+derivative from the design file. Without them the source preprocesses to
+release 1.0's text. The grade's define ``ACQ_G11`` is not set, so the
+combiner keeps release 1.0's ripple carry.
+
+Size and scan
+-------------
+
+The derivative's first synthesis, on the updated kit with the banned cells
+on the dont-use list, gave 37,673 standard cells and ten memories, 6,139.6
+um2 of cells before the scan swap and 7,061.9 um2 after it. The flops of
+each clock domain and the chains that the rule of the scan section gives
+are listed in the following table, from ``make l16`` at the derivative's
+freeze (``build/dawson_acq_l16/synth/scan_plan.rpt``, ``finish.chains.rpt``).
+
+==============  ===========  ===========  ==============================
+Domain          Flops        Chains       Longest chain after stitching
+==============  ===========  ===========  ==============================
+``clk_core``    12,232       32 (31 + 1)  383
+``clk_cfg``     361          1            361
+``clk_fe``      59           1            59
+Total           12,652       34           383
+==============  ===========  ===========  ==============================
+
+Outline
+-------
+
+The core area is the memories' 11,396 um2 plus the cell area with scan
+flops over 0.56. A core twice as high as wide would be 218.7 um high, but
+the west column of the floorplan stacks a snapshot memory (166.6 um), the
+front-end band (12.0 um) and a replica memory (42.0 um), 220.6 um, so the
+least height binds at 16 lanes and the core is narrower rather than lower.
+The height is rounded up to two rows and the width to two sites. The outline
+is given in the following table, from the floorplan report
+(``outline.rpt``) of the derivative's first synthesis. It is fixed in the
+derivative's settings at its freeze.
+
+===============================  =========================================
+Quantity                         Value
+===============================  =========================================
+Cell area with scan flops        7,061.9 um2
+Core, width x height             108.648 x 220.860 um (23,996.0 um2)
+Die, width x height              110.808 x 223.020 um (24,712.4 um2)
+Height over width                2.01
+Starting utilization             56.05%
+Die area against release 1.0     7.6% less (26,745.4 um2)
+West gap between SNAP1 and REP1  12.26 um, front-end pins at 167.95 to
+                                 179.68 um
+===============================  =========================================
+
+Regions and pins
+----------------
+
+The regions, edges, macro orientations and pin sides are release 1.0's,
+placed by the same script from the new outline. The core is 7.56 um lower
+and 5.18 um narrower than release 1.0's. The middle loses four lanes, while
+the east region keeps its logic, so the script's boundary search moves the
+boundary between the lanes column and the east column west until both start
+near 64%. The starting density of each region is given in the following
+table (``density_planned.rpt``).
+
+==================  ======================  ==========  ==========  ========
+Region              Box (um)                Free (um2)  Cells (um2) Density
+==================  ======================  ==========  ==========  ========
+Snapshot channel    21.4 1.1 32.4 167.7     1,832.6     541.8       29.6%
+North-west          1.1 167.7 52.7 221.9    1,398.0     655.3       46.9%
+Lanes and spine     52.7 1.1 88.2 221.9     7,429.3     4,726.6     63.6%
+East                88.2 1.1 109.7 221.9    1,939.5     1,252.5     64.6%
+==================  ======================  ==========  ==========  ========
+
+The east region is the tightest, 0.4 points under the 65% limit. The pins
+lie in these ranges: the front end on the west edge at 167.95 to 179.68 um,
+``clk_core``, ``clk_cfg`` and ``rst_n`` on the north edge at 52.40 to 58.40
+um, AXI4-Lite and ``irq`` on the north edge at 88.23 to 108.81 um, the
+result stream on the east edge at 85.35 to 96.83 um, in the gap between
+NC1 and NC0, and the 69 scan ports on the south edge at 53.28 to 92.47 um.
+
+Placement guide
+---------------
+
+In the first placement of the derivative, about a third of the combiner's
+cells lay in the snapshot channel, west of SNAP1, and one carry chain of the
+combiner's first stage crossed SNAP1 twice, which made the combiner the
+worst path class at placement (+33.5 ps at SS). The derivative's settings
+therefore hold the combiner, the dump unit's combiner input register and the
+coherent adders to a box across the lanes and spine column, 54 um high
+around the coherent memories, during a first global placement. A second,
+incremental global placement then lets every cell move, and the other cells
+back into the box. Release 1.0 and the grade do not use the guide.
+
+Power
+-----
+
+The grid pitches, the register files' own grids and the M8 and M9 mesh are
+release 1.0's. The bump rule of the power section gives this die eight VDD
+bumps, at x = 25 and 75 um and y = 25, 75, 125 and 175 um, and eight VSS
+bumps, at x = 50 and 100 um and y = 50, 100, 150 and 200 um, each feeding
+three M9 straps at three points: 72 source points per rail. They are
+written in ``signoff/dawson_acq_l16.supply.toml`` by
+``flow/scripts/bump_sources.py``, which ``make check`` runs on the fixed
+core to compare them with the rule. The memory loads are the
+specification's, 4, 2.5, 4 and 1 mW, and the static drop is held to 3% per
+rail.
+
+Implementation
+--------------
+
+``make l16`` builds the derivative in ``build/dawson_acq_l16`` through the
+same flow scripts as release 1.0, with its settings in
+``flow/dawson_acq/l16.tcl`` after ``setup.tcl`` and the updated kit in
+``PLATFORM_DIR``. The constraints are release 1.0's
+(``constraints/func.sdc`` and ``constraints/shift.sdc``). The settings that
+differ from release 1.0 are given in the following table.
+
+========================  ====================================================
+Setting                   Derivative
+========================  ====================================================
+Kit                       The updated kit from synthesis on. The banned cells
+                          are on the dont-use list, with that reason.
+RTL defines               ``ACQ_LANES=16`` and ``ACQ_SCAN_CHAINS=34``, for
+                          synthesis, the proofs and the sign-off.
+Outline                   The core of the first synthesis, 108.648 x 220.860
+                          um, fixed at the freeze.
+Placement guide           The combiner, its input register and the coherent
+                          adders held around the coherent memories in a first
+                          global placement.
+Routed repair             Hold at FF repaired up to 10 ps wherever it lies
+                          below 10 ps, as in the grade, since the sign-off's
+                          extraction read a replica memory's data input 6 ps
+                          below the flow's on the updated kit.
+========================  ====================================================
+
+The run record ``runs/l16.rst`` gives the trial by path class, the runs and
+the result.

@@ -121,3 +121,31 @@ specification", section "Speed grade 1.1 GHz".
        preprocessing.
      - The grade's ``rtl`` and ``equiv`` checks, and release 1.0's rebuild.
      - closed: ``rtl`` and ``equiv`` pass (runs g11-rec and rel11-g11); release 1.0's final DEF files rebuilt byte for byte and signed off again by ``make release`` of commit 7537de7 (runs rel11-frozen and rel11-eco), and by ``make finish eco`` of commit 6b800c1
+
+Derivative findings
+===================
+
+The finding of the review of the 16-lane derivative's plan is tracked in the
+following table. The fix is specified in "Dawson-ACQ design specification",
+section "Derivative with 16 lanes".
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 20 28 26 20
+
+   * - ID
+     - Failing case
+     - Fix as built
+     - Test or run
+     - Status
+   * - DR-L1
+     - The planned 109.4 x 218.7 um core is not the one that the floorplan
+       script builds: its least core height, 220.6 um, binds at 16 lanes,
+       and a core fixed at 218.7 um would leave a 10.1 um west gap, under
+       the 12 um front-end band.
+     - The outline is the one that the script computes from the
+       derivative's own first synthesis, fixed at its freeze in
+       ``flow/dawson_acq/l16.tcl``.
+     - The derivative's floorplan report: core, die, west gap and the
+       starting density of each region.
+     - closed: core 108.648 x 220.860 um, die 110.808 x 223.020 um, west gap 12.26 um, regions at most 64.6% (east) at the start (``make l16``, run l16-pass1)
