@@ -15,7 +15,8 @@ and result records are given in "Dawson-ACQ design specification" and
 
 Release 1.0 hands over the views of both databases as built from commit
 a7adc1a (section 11); release 1.1, commit 7537de7, hands over the same
-two databases and the 1.1 GHz grade (section 12).
+two databases and the 1.1 GHz grade (section 12). The 16-lane derivative,
+a smaller build of the block, has its views in section 13.
 
 The block is handed over as two databases. The frozen database is closed
 and signed off on the installed ASAP7 kit. The ECO database is the frozen
@@ -258,7 +259,7 @@ pitch, and each bump is a 16 um pad on the M9 straps. The rails interleave
 by half a pitch, with VDD bump centres at (25 + 50i, 25 + 50j) um and VSS
 bump centres at (50 + 50i, 50 + 50j) um, for each pad that lies wholly on
 the die. A pad feeds each M9 strap of its net whose centre line lies within
-the pad, at three points 6 um apart. ``signoff/dawson_acq.common.toml``
+the pad, at three points 6 um apart. ``signoff/dawson_acq.supply.toml``
 lists the resulting source points, 72 for VDD and 72 for VSS from eight
 bumps each; ``flow/scripts/bump_sources.py`` writes them from this rule and
 the grid below, and checks them.
@@ -547,6 +548,75 @@ Output hold, result stream at FF           +23.1 ps (``res_data[63]``)
 Output setup, scan at SS                   +54.1 ps (``scan_out[2]``)
 Static IR drop, VDD and VSS                1.39% and 1.67%
 Block power, workload at TT                80.2 mW
+=========================================  ======================================
+
+The power and IR figures are estimates, for the reasons of section 10. The
+port margins rest on the same external delays as section 9: the AXI4-Lite
+inputs must not change before the mean arrival of ``clk_cfg`` at the
+block's registers.
+
+Derivative with 16 lanes
+========================
+
+The derivative ``dawson_acq_l16`` is a third build of the block for a chip
+that takes the lower die cost: release 1.0's function and clocks at 16
+lanes, on the updated kit, in a smaller outline. Its cell is also named
+``dawson_acq``, so a chip takes one build of the block, not two. ``make
+l16-views`` writes its views under ``build/dawson_acq_l16/views/`` in the
+form of section 1, from the derivative's final database with the updated
+kit, and the committed copies of the LEF, Liberty and SDC views stand in
+``views/l16/``. The derivative's sign-off finds them equal to rebuilt ones.
+The specification's "Derivative with 16 lanes" section gives its selection,
+outline and floorplan.
+
+For chip integration the derivative differs from release 1.0's ECO
+database in the following:
+
+* The outline is 110.808 x 223.020 um (24,712.4 um2), with the core
+  108.648 x 220.860 um at the same 1.08 um inset, against 115.992 x 230.580
+  um.
+* The pins keep their edges and layers (section 2), at new positions: the
+  front end on the west edge at 167.95 to 179.68 um, ``clk_core``,
+  ``clk_cfg`` and ``rst_n`` on the north edge at 52.40 to 58.40 um,
+  AXI4-Lite and ``irq`` on the north edge at 88.23 to 108.81 um, the result
+  stream on the east edge at 85.35 to 96.83 um and the scan ports on the
+  south edge at 53.28 to 92.47 um. The exact pin places stand in the LEF.
+* The block has 34 scan chains, ``scan_in[33:0]`` and ``scan_out[33:0]``:
+  32 on ``clk_core``, one on ``clk_cfg`` and one on ``clk_fe``, of at most
+  383 flops. The ports that carry the ``clk_cfg`` and ``clk_fe`` chains are
+  read from the chain report of the derivative's database.
+* ``ID`` reads 0x4441_0110 (16 lanes) and a pass takes 17,408 ``clk_core``
+  cycles.
+* The bump rule of section 6 gives eight VDD and eight VSS bumps on this
+  die too, at the same places as on release 1.0's die, and the same 72
+  source points per rail (``signoff/dawson_acq_l16.supply.toml``). The memory
+  loads of the IR drop figures are the specification's: 4 mW per 2048x39,
+  2.5 mW per 256x64, 4 mW per 256x128 and 1 mW per 32x46.
+
+The clocks, port budgets, drivers and loads are release 1.0's (sections 2
+and 3). The derivative's figures and its thinnest margins at the ports are
+given in the following table, from the whole sign-off run l16-rec (``make
+signoff-l16`` from a clean checkout of commit 12f1ebf) and from the build's
+port report (``finish.ports.rpt``, flow extraction, one corner a session).
+
+=========================================  ======================================
+Figure                                     Derivative (l16-rec)
+=========================================  ======================================
+Verdict                                    SIGNOFF PASS
+Standard cells, routed                     47,370
+Cells that the update bans                 0
+Scan flops                                 12,652 in 34 chains, longest 383
+Mean latency of ``clk_core``               313.1 ps SS, 193.4 ps FF
+Mean latency of ``clk_cfg``                317.8 ps SS, 186.9 ps FF
+Worst setup slack, ``func`` SS             +37.9 ps
+Worst hold slack, ``func`` FF              +11.7 ps, ``u_noncoherent.abs_lane[1]``
+                                           to a scan input of ``u_peaks``
+``res_ready`` setup at SS                  +72.9 ps
+Input hold, AXI4-Lite at FF                +17.8 ps (``s_axi_wdata[1]``)
+Output hold, result stream at FF           +23.1 ps (``res_data[53]``)
+Output setup, scan at SS                   +71.1 ps (``scan_out[27]``)
+Static IR drop, VDD and VSS                1.24% and 1.46%
+Block power, workload at TT                72.2 mW
 =========================================  ======================================
 
 The power and IR figures are estimates, for the reasons of section 10. The

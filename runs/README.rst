@@ -239,6 +239,61 @@ Each run names the commit whose committed files built its layout.
      - 0
      - 0
      - 9,260
+   * - l16-trial
+     - d0e4830 without the guide, ``make l16-place``
+     - placement of the 16-lane derivative, ideal clocks
+     - +33.5
+     - 0
+     - not timed
+     - not routed
+     - not run
+     - 7,450 (scan flops)
+   * - l16-guide
+     - d0e4830 with the guide and no second pass, ``make l16-place``
+     - placement, ideal clocks
+     - +45.7
+     - 0
+     - not timed
+     - not routed
+     - not run
+     - 7,462 (scan flops)
+   * - l16-guide2
+     - d0e4830, ``make l16-place``
+     - placement, ideal clocks
+     - +23.7
+     - 0
+     - not timed
+     - not routed
+     - not run
+     - 7,468 (scan flops)
+   * - l16-h40
+     - 5dd1118 with a 40 um guide box, placement only
+     - placement, ideal clocks
+     - +6.3
+     - 0
+     - not timed
+     - not routed
+     - not run
+     - not recorded
+   * - l16-pass1
+     - d0e4830, ``make signoff-l16`` without ``--record``
+     - whole sign-off of the derivative, FAIL (views not committed, no
+       record)
+     - +37.9
+     - 0
+     - +11.7
+     - 0
+     - 0
+     - 7,969
+   * - l16-rec
+     - 12f1ebf, ``make signoff-l16`` from a clean checkout
+     - whole sign-off of the derivative, SIGNOFF PASS
+     - +37.9
+     - 0
+     - +11.7
+     - 0
+     - 0
+     - 7,969
 
 The second draw (``draws.rst``) judged the layouts of release1 again with
 ``--only function`` and ``--only drc`` at other seeds; it made no new
@@ -246,6 +301,9 @@ layout, so it has no row here.
 
 The records of the runs are these files:
 
+* ``l16.rst`` and ``l16/``: the 16-lane derivative, from its placed trial
+  to the record run l16-rec, with its layout, congestion and IR pictures
+  and report excerpts.
 * ``full1.rst``: the first whole sign-off run, and the gate-level failure
   that it found in the bench.
 * ``full2.rst``: the sign-off run of the frozen RTL, with its two failing

@@ -1,0 +1,214 @@
+=====================================================
+Run record: the 16-lane derivative, trial to sign-off
+=====================================================
+
+The derivative ``dawson_acq_l16`` was built from synthesis on the updated kit
+at release 1.0's clocks, at 16 lanes and 34 scan chains, in the outline that
+its first synthesis gave. The placed trial showed the combiner's ripple carry
+as the worst class, with a carry chain of the combiner's first stage crossing
+SNAP1. A placement guide that holds the combiner, its input register and the
+coherent adders around the coherent memories in a first global placement
+moved the combiner class from +33.5 to +89.2 ps. The first whole sign-off of
+the routed layout (l16-pass1) passed every check but the two that needed
+committed files, the hand-off views and the recorded figures. The outline was
+then fixed, and the rebuild with the fixed core repeated the final DEF file
+byte for byte. The record run ``l16-rec`` (``make signoff-l16`` from a
+clean checkout of commit 12f1ebf) ended SIGNOFF PASS. Excerpts are under
+``runs/l16/``.
+
+Runs
+====
+
+The runs are given in the following table. Placed slacks are at SS with
+ideal clocks, from the stage's own report; the others are the sign-off's.
+Class figures come from ``flow/scripts/class_paths.tcl`` (``make
+l16-classes`` and the same script on the placed database), which times each
+class's worst path as the stage does.
+
+===============  ===============================================  ===========  ========================================
+Run              What changed                                     Setup (ps)   Result
+===============  ===============================================  ===========  ========================================
+l16-trial        Release 1.0's RTL at 16 lanes, synthesis on the  +33.5        Worst class the combiner: a carry chain
+                 updated kit, the computed outline, placed        placed       across SNAP1.
+l16-guide        Combiner, its input register and the coherent    +45.7        Combiner +66.1; a noncoherent register
+                 adders held to a 54 um box in global placement   placed       pushed out of the box into the snapshot
+                                                                               channel (+45.7). Not taken.
+l16-guide2       As l16-guide, then a second, incremental global  +23.7        Combiner +89.2, coherent +90.3; lane
+                 placement with the box removed                   placed       loop +23.7. Taken.
+l16-h40          As l16-guide2 with a 40 um box                   +6.3         Combiner +11.7, code unit +6.3. Not
+                                                                  placed       taken.
+l16-pass1        l16-guide2 to the final database, whole          +37.9        Every check passes but ``rebuilt``
+                 sign-off                                         sign-off     (views not committed) and ``record``.
+l16-frozen       Core fixed in ``l16.tcl`` at the first           not timed    Final DEF byte for byte that of
+                 synthesis's, rebuilt from synthesis (5dd1118)                 l16-pass1 (MD5 4b03b9a3...).
+l16-rec          ``make signoff-l16`` from a clean checkout of    +37.9        SIGNOFF PASS, figures recorded; every
+                 12f1ebf                                          sign-off     own check passes.
+===============  ===============================================  ===========  ========================================
+
+Floorplan
+=========
+
+The floorplan report of the first synthesis (``outline.rpt``,
+``density_planned.rpt``) gave the figures below. The least core height
+(snapshot memory, front-end band and replica memory, 220.6 um) binds, as
+finding DR-L1 of the review says, so the core is 220.86 um high and
+108.648 um wide. The west gap between SNAP1 and REP1 is 12.26 um.
+
+::
+
+  standard cells with scan flops           7061.9 um2
+  memories                                11396.0 um2
+  least core height                       220.600 um
+  core                                    108.648 x 220.860 um
+  die                                     110.808 x 223.020 um
+  utilization reached                      0.5605
+
+  region (planned)   box um                      free um2  cells um2  of free
+  snapshot_channel   21.4 1.1 32.4 167.7           1832.6     541.8    29.6%
+  north_west         1.1 167.7 52.7 221.9          1398.0     655.3    46.9%
+  lanes_spine        52.7 1.1 88.2 221.9           7429.3    4726.6    63.6%
+  east               88.2 1.1 109.7 221.9          1939.5    1252.5    64.6%
+  limit 65% of free area: met
+
+The placed-target check (``make l16-check-placed``) passed on l16-trial and
+on l16-guide2: 0.560 at the start against 0.560, every region within 65%,
+memory orientations and keep-outs, pin sides and layers, the supply mesh on
+M1 to M3 and M5 to M9, signals on M2 to M7 and clocks on M4 to M7, and 8.7%
+SLVT.
+
+Placed trial by class
+=====================
+
+The worst setup slack of each class, placed at SS with ideal clocks, is
+given in the following table for the four placements. The full paths of
+l16-trial and l16-guide2 are in ``l16/classes_place_trial.rpt`` and
+``l16/classes_place.rpt``.
+
+==============  ==========  ==========  ==========  ==========
+Class           l16-trial   l16-guide   l16-guide2  l16-h40
+==============  ==========  ==========  ==========  ==========
+Lane loop       +100.2      +77.8       +23.7       +94.1
+Combiner        +33.5       +66.1       +89.2       +11.7
+Dump chain      +130.9      +54.6       +140.4      +148.9
+Coherent        +105.0      +57.4       +90.3       +50.5
+Noncoherent     +135.4      +45.7       +135.4      +108.7
+Peaks           +131.2      +98.2       +119.1      +77.8
+Code unit       +93.9       +76.5       +116.8      +6.3
+Sequencer       +116.5      +90.5       +127.1      +75.3
+Memory read     +385.7      +401.1      +369.9      +326.9
+Memory write    +219.5      +195.7      +262.5      +201.0
+``res_ready``   +133.5      +176.6      +200.6      +201.0
+==============  ==========  ==========  ==========  ==========
+
+In l16-trial the combiner's worst path, ``u_dump.comb_sums[336]`` to
+``u_combiner.prn1_part_i[3][10]``, ran through eleven full adders. Six of
+them lay at x = 53 to 55 um, east of SNAP1, and five at x = 27 to 31 um, in
+the snapshot channel west of it: the carry net between the sixth and the
+seventh adder loaded its FAx1 with 8.1 fF and took 133.9 ps, where the
+others took 40 to 80 ps. A third of the combiner's 418 registers lay in the
+snapshot channel. The architecture makes the lane and spine regions
+placement guides, and fences only where the first placement scatters, so the
+fix is a guide for the combiner: its cells, the dump unit's ``comb_*``
+registers and the coherent unit's cells (3,952 cells, 734 um2) are held to a
+box across the lanes and spine column, 54 um high around the coherent
+memories (about 50% of its free area), in a first global placement.
+
+Held that way alone (l16-guide), the box is a blockage to every other cell,
+and a noncoherent register, ``u_noncoherent.abs_i[0][9]``, was placed in the
+snapshot channel 62 um from its loads (17 fF, 141 ps of clock to output). A
+second, incremental global placement with the box removed (l16-guide2) lets
+those cells back. The combiner rose to +89.2 ps. The lane loop fell to +23.7
+ps: lane 1's group decode drove 28.7 fF and its buffer 19.4 fF, because lanes
+0 to 3, whose group lies nearest the combiner, had been pushed out of the
+box at mid-height. That path is an electrical one that the repair after the
+clock tree mends, and it was routed at +51.4 ps (flow extraction), so
+l16-guide2 was taken. A box of 40 um (l16-h40) left the combiner at +11.7
+ps and the code unit at +6.3 ps and was not taken. The class figures of one
+placement differ by tens of ps from the next with any change, so these
+four are single draws, not a trend.
+
+Result
+======
+
+l16-pass1 (``make signoff-l16`` at commit d0e4830 with ``SIGNOFF_RECORD=``)
+ended with 28 checks passing and two failing: ``rebuilt``, because the
+views were not committed yet, and ``record``, because ``runs/signoff.csv``
+had no row for the derivative. The views of that layout were committed,
+and the outline was fixed. l16-rec built from a clean checkout the same
+final DEF file (``build/dawson_acq_l16/finish/finish.def``, MD5
+4b03b9a3...) and ended::
+
+  PASS  rebuilt      6 of 6 items passed, 2 s
+  PASS  slack        36 of 36 items passed, 510 s
+  PASS  ir           2 of 2 items passed, 1466 s
+  PASS  mutants      2 of 2 items passed, 1510 s
+  PASS  goals        4 of 4 items passed, 0 s
+  N/A   record       17 figures were written to runs/signoff.csv, not compared
+  SIGNOFF PASS dawson_acq_l16: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+The figures of the two runs are the same, but for the bench's time (49 s
+in l16-rec, 47 s in l16-pass1). They are given in the following table, with
+the flow's own figures of the same layout. ``l16/summary.txt`` holds every
+check line of l16-rec, ``l16/ir.txt`` and ``l16/ir.png`` the drop,
+``l16/ports.rpt`` the port margins and ``l16/classes_final.rpt`` the worst
+path of each class.
+
+========================================  =====================================
+Figure                                    l16-pass1 and l16-rec
+========================================  =====================================
+Setup at SS, ``func``                     +37.9 ps, ``u_regs.access_data[24]``
+                                          to ``u_replay.test_word[38]``
+Setup at SS, ``shift``                    +728.2 ps
+Hold at FF                                +11.7 ps, ``u_noncoherent.abs_lane[1]``
+                                          to ``u_peaks.res_data[41]/SI``
+Flow's classes at SS, routed              sequencer +24.4, coherent +31.3,
+                                          combiner +33.2, lane loop +51.4 ps
+``res_ready`` setup at SS, hold at FF     +72.9 ps, +30.8 ps (port report)
+``clk_core`` insertion at SS and FF       313.1 ps (39.8 ps skew), 193.4 ps
+``clk_core`` less ``clk_cfg``             -4.7 ps SS, +6.5 ps FF
+Static IR drop, VDD and VSS               1.24% and 1.46%, both at COH3
+Power, workload at TT                     72.2 mW (memories 64.0 mW)
+Routed cells and utilization              47,370, 63.24%
+SLVT share                                7.46%
+Global-route overflow, router DRC         0 and 0
+Mutants                                   28 of 30, 20 of 20 control
+Coverage                                  99.8% lines, 99.6% branches
+Pass                                      17,408 cycles, 17,408 ns, 16 lanes
+========================================  =====================================
+
+The own checks passed on both runs: scan shift through all 34 chains,
+the routed netlist proved equal to the synthesized one, three four-state
+reset scenarios, and no banned cell (0.00%).
+
+The global-route congestion map (``l16/congestion.png``) is densest over
+SNAP1, which the nets between the snapshot channel and the lanes column
+cross on M5 to M7, and in the south half of the lanes column. Global routing
+ended with no overflow and detailed routing with no violation.
+
+The same clean checkout of 12f1ebf, after the last commit that changed a
+layout stage (5dd1118), also rebuilt the final DEF files of release 1.0's
+frozen and ECO databases (``make finish eco``, MD5 44b5cd99... and
+97376e4d...) and of the 1.1 GHz grade (``make g11-finish``, MD5
+e683b69b...) byte for byte, as a clean checkout of d0e4830, the commit that
+changed the placement script, had before.
+
+The two surviving mutants are stuck-at faults on bits of the code unit's
+live window register, ``u_code.window`` (mutants 28 and 32 of the draw);
+the bench is locked, so no test was added for them, and they are listed as
+open.
+
+Not done or not checked
+=======================
+
+* The clock tree was left as release 1.0 builds it; no useful skew.
+* DRC is sampled: the deck ran on 56 of the die's 276 windows, and 86,277
+  markers of 13 rules that stock blocks also break were not judged.
+* The proof against the RTL is not complete: 16 of 38,986 compare points
+  rest on 64 random runs of 20,000 cycles.
+* Power and IR drop are estimates, for the memories' typical-only views and
+  activity without cell delays.
+* The bench's ten runs took 47 to 49 s against the 40 s that the bench
+  check names.
+* The class figures at placement were not brought to within 5% of the
+  period in every class: the lane loop of l16-guide2 stayed at +23.7 ps and
+  was left to the repair after the clock tree.

@@ -1,8 +1,8 @@
 # Dawson-ACQ
 
 Dawson-ACQ is the GNSS acquisition correlator bank of a satellite navigation
-receiver, implemented as one flat ASAP7 block (`dawson_acq`) at 1.0 GHz and,
-as a faster grade, at 1.1 GHz. It
+receiver, implemented as one flat ASAP7 block (`dawson_acq`) at 1.0 GHz,
+as a faster grade at 1.1 GHz, and as a smaller derivative with 16 lanes. It
 captures a 16,384-sample snapshot of 2-bit I/Q from the RF front end into two
 ping-pong snapshot memories and replays it at core speed against a window of
 code phases and Doppler bins, for four PRNs at once. Twenty lanes each add
@@ -69,6 +69,36 @@ The grade's targets, from `signoff/dawson_acq_g11.limits.toml` and the specifica
 
 Release 1.0 stays buildable: `make release` from a clean checkout of commit 7537de7 (release 1.1) rebuilt both final DEF files byte for byte (MD5 44b5cd99... and 97376e4d...) and signed both databases off again (runs rel11-frozen and rel11-eco); so did `make finish eco` from a clean checkout of commit 6b800c1, the last commit that changed a layout stage. The grade leaves open what release 1.0 leaves open for its bench (mutant 21, the bench's run time) and for the checks (the sampled DRC, the 34 compare points of the RTL proof, power and IR as estimates).
 
+## Derivative with 16 lanes
+
+The derivative `dawson_acq_l16` is the cost-down build of the block: release 1.0's function at 16 lanes and 34 scan chains, with every unit and all ten memories at full size, at release 1.0's clocks and constraints, built from synthesis on the updated kit (`make l16`, `flow/dawson_acq/l16.tcl`, `design_l16.json`) in the smallest outline that the specification's 56% starting utilization gives. The defines `ACQ_LANES=16` and `ACQ_SCAN_CHAINS=34` select it; without them the RTL is release 1.0's. Its outline, fixed at the derivative's freeze in commit 5dd1118, is a die of 110.808 x 223.020 um (24,712.4 um2), 7.6% below release 1.0's. Releases 1.0 and 1.1 are unchanged: a clean checkout of commit 12f1ebf, after the last commit that changed a layout stage, rebuilt the final DEF files of the frozen (MD5 44b5cd99...), ECO (97376e4d...) and grade (e683b69b...) databases byte for byte.
+
+The figures below come from `make signoff-l16` from a clean checkout of commit 12f1ebf (run **l16-rec**, `signoff run signoff/dawson_acq_l16.toml --record` and the project's own checks), which ended **SIGNOFF PASS** with nothing pending, and every own check passed: scan shift through all 34 chains, the routed netlist proved equal to the synthesized one, three four-state reset scenarios, and no banned cell. `runs/l16.rst` records the trial by class, the floorplan, the runs and the result. The derivative's targets, from `signoff/dawson_acq_l16.limits.toml` and the specification, are given with the measured figures in the following table.
+
+| Target | Specification | Derivative (l16-rec) | Measured by |
+|---|---|---|---|
+| Sign-off verdict | SIGNOFF PASS, nothing pending | SIGNOFF PASS, 29 checks pass; frozen, antenna, levels, faults and record not applicable (record wrote the figures); `signoff/pending` lists nothing | `signoff run signoff/dawson_acq_l16.toml --record` |
+| Lanes and pass | 16 lanes, 17,408 cycles in at most 17,408 ns | 16 lanes, 17,408 cycles, 17,408 ns | bench `test=workload`, sign-off `goals` |
+| Setup slack at SS | >= 0 at 1.0 ns, 30 ps uncertainty, 5% OCV | +37.9 ps in `func`, +728.2 ps in `shift` | sign-off `slack` |
+| Hold slack at FF | >= 0, 10 ps uncertainty | +11.7 ps | sign-off `slack` |
+| Port budgets | AXI4-Lite and `irq` 0.9 ns, result stream and scan 0.45 ns, samples 24 ns, shift 4 ns | all met; `res_ready` +72.9 ps setup at SS; AXI4-Lite input hold +17.8 ps at FF | sign-off `slack`; `finish.ports.rpt` |
+| Banned cells | 0 | 0 | `count_banned.py --budget 0` |
+| SLVT share | at most 25% of cells | 7.46% | `finish.threshold.rpt` |
+| Cells | at most 80,000 | 37,673 synthesized, 47,370 routed | sign-off `size` |
+| Starting utilization | 56% | 56.05% (routed 63.24%) | `floorplan.utilization.rpt`, `make l16-check-placed` |
+| Region density at start | at most 65% of free area | at most 64.6% (east) | `density_planned.rpt` |
+| Outline | near 2:1 at 56% | core 108.648 x 220.860 um, die 110.808 x 223.020 um (2.01:1) | `outline.rpt` |
+| Scan chains | at most 400 flops, one domain each | 12,652 flops in 34 chains, longest 383; all 34 pass the shift simulation | `scan_plan.rpt`, `finish.chains.rpt`, `tools/scan_shift.sh` |
+| `clk_core` and `clk_cfg` insertion | within 20 ps | -4.7 ps SS, +6.5 ps FF (`clk_core` 313.1 ps at SS, 39.8 ps skew) | `finish.clocks.rpt` |
+| Static IR drop | at most 3% per rail | 1.24% VDD, 1.46% VSS, an estimate | sign-off `ir` |
+| Power, workload | no limit | 72.2 mW, an estimate | sign-off `power` |
+| Equivalence | routed to synthesized netlist and to the RTL with the derivative's defines | routed to synthesized proved; to the RTL proved but for 16 of 38,986 points, which rest on 64 random runs | sign-off `equiv`, `rtl`; `tools/eqcheck_layout.sh` |
+| Mutants | 26 of 30, 14 of 20 control | 28 of 30, 20 of 20 | sign-off `mutants` |
+| Coverage | 90% lines and branches | 99.8% lines, 99.6% branches | sign-off `coverage` |
+| Hand-off views | committed and equal to rebuilt ones | LEF, Liberty at SS, TT and FF, SDC of both modes in `views/l16/`; rebuilt 6 of 6 | sign-off `rebuilt` |
+
+Open for the derivative: mutants 28 and 32 of its draw (stuck bits of the code unit's window register) survive the locked bench; DRC is sampled (56 of 276 windows); 16 compare points of the RTL proof rest on random cycles; power and IR are estimates; the bench's runs take 47 s against 40 s.
+
 ## Release 1.0
 
 Release 1.0 is commit **a7adc1a**. It was released by `make release` (at that commit, `make signoff` with the release bars) run from a clean checkout of that commit, with `build/` a link to an empty folder and the locked limits beside the checkout: it builds both databases and their views and runs the sign-off with its release bars on each, `signoff run signoff/dawson_acq.toml --release` (run v1.0-frozen) and `signoff run signoff/dawson_acq_eco.toml --release` (run v1.0-eco), each followed by the project's own checks. The release bars allow no open item and compare each run's figures with `runs/signoff.csv`. `make release` ended with exit status 0: **SIGNOFF PASS** for `dawson_acq` (30 checks pass; frozen, antenna, levels and faults not applicable) and for `dawson_acq-eco` (31 pass; antenna, levels and faults not applicable), every recorded figure within 2% of `runs/signoff.csv`, and every own check passing. `runs/release.rst` records the release runs.
@@ -129,6 +159,8 @@ What each check did, where the table says less:
 
 Closed, by the runs named above:
 
+- The 16-lane derivative (`dawson_acq_l16`, die 110.808 x 223.020 um): SIGNOFF PASS with nothing pending in run l16-rec, every own check passing, built from synthesis on the updated kit with no banned cell (`runs/l16.rst`).
+
 - The 1.1 GHz grade (`dawson_acq_g11`, `clk_core` 0.908 ns): SIGNOFF PASS with nothing pending in run g11-rec and in the release run rel11-g11, every own check passing, built from synthesis on the updated kit in the released outline with no banned cell (`runs/g11.rst`).
 
 - The frozen database (RTL frozen at commit 5f2bfa3, `LANES` = 20, `SCAN_CHAINS` = 39, outline 115.992 x 230.580 um): every check of the sign-off passes. The static drop fell from 5.1% to 1.6% with a grid of their own for the coherent register files and the M8/M9 mesh on a 5.4 um pitch (`runs/c1.rst`); the scan enable is built as a tree of leaf buffers to a slew target and repaired on extracted wires by the routed repair stage (`runs/full4.rst`).
@@ -138,6 +170,8 @@ Closed, by the runs named above:
 - Continuous integration runs its steps side by side in 5 to 8 minutes (`runs/ci.rst`).
 
 Open, and weaknesses found:
+
+- The 16-lane derivative: mutants 28 and 32 of its draw, stuck-at faults on two bits of the code unit's live window register (`u_code.window`), survive the locked bench, and were not analysed further; the placement guide's first pass pushed lanes 0 to 3 out of the combiner's box, and the lane loop, at +23.7 ps placed, was left to the repair after the clock tree (+51.4 ps routed, flow extraction). The shared open points of the bench and the checks hold for it too.
 
 - The 1.1 GHz grade has the same open points as release 1.0 where they come from the shared bench and the checks: mutant 21 survives its draw too, the bench's ten runs take about 60 s against 40 s, DRC is sampled (58 of 288 windows, 92,479 stock-rule markers not judged), 34 compare points of its RTL proof rest on random cycles, and power and IR are estimates. Its thinnest margins are hold at FF, +7.3 ps at a replica memory's data input, and the combiner and coherent classes at about +20 ps of setup in the flow's own extraction (+31.7 ps in the sign-off's). The clock tree was not shortened: the one lever tried had no effect on the tree builder.
 
@@ -160,7 +194,7 @@ which is the project's sign-off: only its SIGNOFF PASS counts as signed off.
 
 | Command | What it does |
 |---|---|
-| `make check` | The checks that continuous integration runs (`.ci/run`), in parallel chains at pinned thread counts: the model's unit tests, the bench with coverage and mutants, the flow through placement with its floorplan and scan targets, the early sign-off check, equivalence of the placed netlist to the RTL, the lane-count check, the four-state reset checks, the banned-cell count of the synthesized netlist, the supply source points, the kit-update script's tests and the DRC window script's tests. It ends with a line `ci: N passed, M failed`. |
+| `make check` | The checks that continuous integration runs (`.ci/run`), in parallel chains at pinned thread counts: the model's unit tests, the bench with coverage and mutants, the flow through placement with its floorplan and scan targets, the early sign-off check, equivalence of the placed netlist to the RTL, the lane-count check, the four-state reset checks, the banned-cell count of the synthesized netlist, the supply source points of both dies, the kit-update script's tests and the DRC window script's tests, for release 1.0, the 1.1 GHz grade and the 16-lane derivative. It ends with a line `ci: N passed, M failed`. |
 | `make finish` | The frozen database: synthesis, floorplan, placement, scan, clock trees, routing, the routed repair (`make repair`), fill, netlist and GDS, each stage saved under `build/dawson_acq/`. |
 | `make kit` | The updated kit, a copy of the installed one under `build/kit/asap7_update` (`flow/scripts/kit_update.py`). |
 | `make eco` | The ECO database under `build/dawson_acq_eco/`, from the frozen final database with the updated kit (`flow/dawson_acq/eco.tcl`), with its changed-cell count. |
@@ -170,6 +204,8 @@ which is the project's sign-off: only its SIGNOFF PASS counts as signed off.
 | `make release` | Every configuration with the sign-off's release bars (`--release`) in place of `--record`: no open item is allowed, and each run's figures are compared with `runs/signoff.csv`. It runs `make release-1.0` (the steps of `make signoff` for release 1.0's two databases) and then `make release-g11` (the steps of `make signoff-g11`), and fails if either does. |
 | `make g11` | The 1.1 GHz grade under `build/dawson_acq_g11/`: synthesis on the updated kit, floorplan in the released outline, placement, scan, clock trees, routing, the routed repair, fill, netlist and GDS, with its scan plan, utilization, region density, port margin and path class reports; `make g11-TARGET` runs any target on the grade, such as `g11-views`, `g11-pictures` or `g11-check-placed`. |
 | `make signoff-g11` | The grade's database, views and pictures, its whole sign-off with `--record` and the own checks (scan shift, equivalence of the routed to the synthesized netlist, four-state reset, banned cells); `make release-g11` runs them with `--release`. |
+| `make l16` | The 16-lane derivative under `build/dawson_acq_l16/`: synthesis on the updated kit, floorplan in its own outline, placement, scan, clock trees, routing, the routed repair, fill, netlist and GDS, with its scan plan, utilization, region density, port margin and path class reports; `make l16-TARGET` runs any target on the derivative, such as `l16-views`, `l16-pictures` or `l16-check-placed`. |
+| `make signoff-l16` | The derivative's database, views and pictures, its whole sign-off with `--record` and the own checks (scan shift through all 34 chains, equivalence of the routed to the synthesized netlist, four-state reset, banned cells); `make release-l16` runs them with `--release`. |
 | `signoff run signoff/dawson_acq.toml` | The whole sign-off of the frozen database alone; `signoff/dawson_acq_eco.toml` judges the ECO database. |
 
 `build/` may be a link to a folder outside the checkout; every result
@@ -178,10 +214,10 @@ installed tools and its `README.rst` lists them.
 
 ## Documents
 
-- `doc/plan.rst`: the specification, with the floorplan, power grid, clocking, size, the kit update and the ECO, RTL freeze and the 1.1 GHz grade.
+- `doc/plan.rst`: the specification, with the floorplan, power grid, clocking, size, the kit update and the ECO, RTL freeze, the 1.1 GHz grade and the 16-lane derivative.
 - `doc/interface.rst`: ports, registers, windows, result records and concurrent requests.
-- `doc/integration.rst`: the hand-off views of both databases and of the 1.1 GHz grade, and what chip integration needs.
+- `doc/integration.rst`: the hand-off views of both databases, of the 1.1 GHz grade and of the 16-lane derivative, and what chip integration needs.
 - `doc/review.rst` and `doc/design_review.rst`: the design-review findings and their tests.
 - `model/`: the bit-exact reference model and the generator of `tests/cases/`.
-- `runs/`: run records, pictures and report excerpts; `runs/g11.rst` for the 1.1 GHz grade.
-- `views/frozen/`, `views/eco/` and `views/g11/`: the committed LEF, Liberty and SDC views, generated by `make views`, `make eco-views` and `make g11-views` and found equal to rebuilt ones at sign-off.
+- `runs/`: run records, pictures and report excerpts; `runs/g11.rst` for the 1.1 GHz grade and `runs/l16.rst` for the 16-lane derivative.
+- `views/frozen/`, `views/eco/`, `views/g11/` and `views/l16/`: the committed LEF, Liberty and SDC views, generated by `make views`, `make eco-views`, `make g11-views` and `make l16-views` and found equal to rebuilt ones at sign-off.
