@@ -1174,14 +1174,14 @@ boundary between the lanes column and the east column west until both start
 near 64%. The starting density of each region is given in the following
 table (``density_planned.rpt``).
 
-==================  ======================  ==========  ==========  ========
-Region              Box (um)                Free (um2)  Cells (um2) Density
-==================  ======================  ==========  ==========  ========
-Snapshot channel    21.4 1.1 32.4 167.7     1,832.6     541.8       29.6%
-North-west          1.1 167.7 52.7 221.9    1,398.0     655.3       46.9%
-Lanes and spine     52.7 1.1 88.2 221.9     7,429.3     4,726.6     63.6%
-East                88.2 1.1 109.7 221.9    1,939.5     1,252.5     64.6%
-==================  ======================  ==========  ==========  ========
+==================  ======================  ==========  ===========  ========
+Region              Box (um)                Free (um2)  Cells (um2)  Density
+==================  ======================  ==========  ===========  ========
+Snapshot channel    21.4 1.1 32.4 167.7     1,832.6     541.8        29.6%
+North-west          1.1 167.7 52.7 221.9    1,398.0     655.3        46.9%
+Lanes and spine     52.7 1.1 88.2 221.9     7,429.3     4,726.6      63.6%
+East                88.2 1.1 109.7 221.9    1,939.5     1,252.5      64.6%
+==================  ======================  ==========  ===========  ========
 
 The east region is the tightest, 0.4 points under the 65% limit. The pins
 lie in these ranges: the front end on the west edge at 167.95 to 179.68 um,
