@@ -81,3 +81,17 @@ A rehearsal on a clean clone of commit 7537de7 (release 1.1, whose only
 change to the flow is the ``make release`` target), on a machine with no
 earlier build and nothing else running, ended ``ci: 20 passed, 0 failed``
 after 784 s.
+
+The 16-lane derivative added eight steps: the check of its supply source
+points on its fixed core, in the RTL chain; its bench with coverage and
+mutants (after the grade's, in the same chain at seven jobs); its placement
+and placed targets (after the grade's, at four threads); its early sign-off
+(after the grade's, at six jobs); and the equivalence of its placed netlist
+to its RTL (with ``ACQ_LANES=16`` and ``ACQ_SCAN_CHAINS=34``), the
+four-state check of its netlist and its banned-cell count (budget 0) in the
+netlist chain. A rehearsal on a clean clone of commit 66e418b (``env -i``
+with the tools' variables, an empty HOME, CI set, the locked limits beside
+the clone), on a machine with nothing else running, ended ``ci: 28 passed,
+0 failed`` after 1,133 s. The function chain sets the total: release 1.0's
+bench took 329 s, the grade's 374 s and the derivative's 428 s, one after
+another.
