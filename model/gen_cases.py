@@ -69,10 +69,10 @@ def chip_phase(config, chips):
 # Cases
 # -----------------------------------------------------------------------------
 
-def workload(lanes):
+def workload(lanes, lane_spacing=HALF_CHIP):
     config = model.DwellConfig(
         coh_log2=2, dual=0, nc_shift=1, passes=2, code_steps=2, code_length=1023,
-        code_start=600 * CHIP, code_rate=0x0001_0000, lane_spacing=HALF_CHIP,
+        code_start=600 * CHIP, code_rate=0x0001_0000, lane_spacing=lane_spacing,
         doppler_start=0x0060_0000, doppler_step=0x0020_0000,
     )
     satellites = [
@@ -110,10 +110,10 @@ def dual(lanes):
                 "sweep across chip edges.")
 
 
-def coherent1(lanes):
+def coherent1(lanes, lane_spacing=HALF_CHIP):
     config = model.DwellConfig(
         coh_log2=0, dual=0, nc_shift=0, passes=2, code_steps=1, code_length=1023,
-        code_start=333 * CHIP, code_rate=0x0001_0000, lane_spacing=HALF_CHIP,
+        code_start=333 * CHIP, code_rate=0x0001_0000, lane_spacing=lane_spacing,
         doppler_start=0x0080_0000, doppler_step=0x0080_0000,
     )
     satellites = [
@@ -128,10 +128,10 @@ def coherent1(lanes):
                 "K = 1, 64 coherent blocks per pass, Doppler stepping in single mode.")
 
 
-def coherent64(lanes):
+def coherent64(lanes, lane_spacing=HALF_CHIP):
     config = model.DwellConfig(
         coh_log2=6, dual=0, nc_shift=0, passes=2, code_steps=1, code_length=1023,
-        code_start=512 * CHIP, code_rate=0x0001_0000, lane_spacing=HALF_CHIP,
+        code_start=512 * CHIP, code_rate=0x0001_0000, lane_spacing=lane_spacing,
         doppler_start=0x0001_8000, doppler_step=0x0000_0400,
     )
     satellites = [
@@ -215,6 +215,20 @@ def short2(lanes):
 
 
 CASES = (workload, dual, coherent1, coherent64, wrap, second, short, short2)
+
+# Wide lane spacing. In the cases above a lane trails lane 0 by at most
+# LANES / 2 chips in single mode (half a chip a lane) and by fewer in dual
+# mode, so the code unit's chip window is read only in its lower half. These
+# variants keep a case's name, signal and purpose and change LANE_SPACING
+# alone, so that the last lanes trail lane 0 by up to LANES - 1 chips and
+# read the far entries of the window. They are written to their own folder
+# (tests/cases/wide) for tests/wide_spacing.sh, which runs the bench's tests
+# "workload" and "coherent" on them.
+WIDE_CASES = (
+    (workload, 0x000F_FFFF, "one LSB below a chip: lane L trails lane 0 by L chips less L LSBs"),
+    (coherent1, 0x0010_0000, "one chip, the largest accepted: lane L trails lane 0 by exactly L chips"),
+    (coherent64, 0x000B_A5A5, "about 0.728 chips, with low fraction bits set"),
+)
 
 
 # -----------------------------------------------------------------------------
@@ -319,8 +333,12 @@ def describe(case, lanes, result):
     return "\n".join(lines) + "\n"
 
 
-def generate(case_function, lanes, root):
-    case = case_function(lanes)
+def generate(case_function, lanes, root, lane_spacing=None, spacing_note=""):
+    if lane_spacing is None:
+        case = case_function(lanes)
+    else:
+        case = case_function(lanes, lane_spacing)
+        case.purpose += f" Wide-spacing variant: LANE_SPACING 0x{lane_spacing:08x}, {spacing_note}."
     case.config.check(lanes)
     chip_bits = make_codes(case.seed)
     groups = model.chip_groups(chip_bits)
@@ -351,17 +369,30 @@ def generate(case_function, lanes, root):
 
 def main():
     parser = argparse.ArgumentParser(description="Write the dwell test cases.")
+    parser.add_argument("--set", choices=("standard", "wide"), default="standard",
+                        help="the bench's cases, or their wide-spacing variants")
     parser.add_argument("--output", type=Path,
-                        default=Path(__file__).resolve().parent.parent / "tests" / "cases")
+                        help="default tests/cases for the standard set, tests/cases/wide for the wide one")
     parser.add_argument("--lanes", type=int, nargs="+", default=list(model.LANE_CHOICES))
-    parser.add_argument("--cases", nargs="+", default=[function.__name__ for function in CASES])
+    parser.add_argument("--cases", nargs="+", help="names of cases of the set; default all")
     arguments = parser.parse_args()
 
-    selected = [function for function in CASES if function.__name__ in arguments.cases]
+    cases_root = Path(__file__).resolve().parent.parent / "tests" / "cases"
+    if arguments.set == "standard":
+        entries = [(function, None, "") for function in CASES]
+        output = arguments.output or cases_root
+    else:
+        entries = list(WIDE_CASES)
+        output = arguments.output or cases_root / "wide"
+    names = [entry[0].__name__ for entry in entries]
+    for name in arguments.cases or []:
+        if name not in names:
+            parser.error(f"case {name} is not in the {arguments.set} set ({', '.join(names)})")
+    selected = [entry for entry in entries if arguments.cases is None or entry[0].__name__ in arguments.cases]
     started = time.perf_counter()
     for lanes in arguments.lanes:
-        for case_function in selected:
-            case, result = generate(case_function, lanes, arguments.output)
+        for case_function, lane_spacing, spacing_note in selected:
+            case, result = generate(case_function, lanes, output, lane_spacing, spacing_note)
             value, cell = result.peaks[case.clear_prn][0]
             print(f"lanes{lanes:<3d} {case.name:<11s} PRN {case.clear_prn} peak cell {cell:4d} "
                   f"value {value:5d}   second {result.peaks[case.clear_prn][1]}")
