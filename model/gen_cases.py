@@ -44,6 +44,7 @@ class Case:
     clear_prn: int
     dwell_number: int
     purpose: str
+    verify: object = None    # a variant's own claim on its result: a function of the result, or None
 
 
 # -----------------------------------------------------------------------------
@@ -216,19 +217,78 @@ def short2(lanes):
 
 CASES = (workload, dual, coherent1, coherent64, wrap, second, short, short2)
 
-# Wide lane spacing. In the cases above a lane trails lane 0 by at most
+# Variants, written to their own folder (tests/cases/variants) for
+# tests/case_variants.sh, which runs the bench's tests "workload" and
+# "coherent" on them. Each keeps its case's name and purpose and changes one
+# thing, for behaviour that the cases above do not reach.
+#
+# Wide lane spacing: in the cases above a lane trails lane 0 by at most
 # LANES / 2 chips in single mode (half a chip a lane) and by fewer in dual
-# mode, so the code unit's chip window is read only in its lower half. These
-# variants keep a case's name, signal and purpose and change LANE_SPACING
-# alone, so that the last lanes trail lane 0 by up to LANES - 1 chips and
-# read the far entries of the window. They are written to their own folder
-# (tests/cases/wide) for tests/wide_spacing.sh, which runs the bench's tests
-# "workload" and "coherent" on them.
-WIDE_CASES = (
-    (workload, 0x000F_FFFF, "one LSB below a chip: lane L trails lane 0 by L chips less L LSBs"),
-    (coherent1, 0x0010_0000, "one chip, the largest accepted: lane L trails lane 0 by exactly L chips"),
-    (coherent64, 0x000B_A5A5, "about 0.728 chips, with low fraction bits set"),
-)
+# mode, so the code unit's chip window of the last LANES chips is read only
+# in its lower half. The variants of workload, coherent1 and coherent64
+# change LANE_SPACING alone, so that the last lanes trail lane 0 by up to
+# LANES - 1 chips.
+#
+# Offer order in every peak list: in short, PRN 0 alone has its three
+# largest cells of the pass at cells 1, 2 and 0, offered in the order 0, 1,
+# 2, so that later cells enter above entries filled in the cycles before.
+# The variants of short and short2 give PRNs 2 and 3 PRN 0's code phase,
+# carrier and amplitude (each with its own code and carrier phase), so that
+# three of the four lists see that order.
+
+# The case function takes the spacing, since it places satellites on lanes
+def widened(case, note):
+    case.purpose += f" Variant: LANE_SPACING 0x{case.config.lane_spacing:08x}, {note}."
+    return case
+
+
+def ordered(case):
+    satellites = {satellite.prn: satellite for satellite in case.satellites}
+    lead = satellites[0]
+    for prn in (2, 3):
+        satellites[prn].code_phase = lead.code_phase
+        satellites[prn].frequency = lead.frequency
+        satellites[prn].amplitude = lead.amplitude
+        satellites[prn].note = "as PRN 0, with its own code and carrier phase"
+    case.purpose += (" Variant: PRNs 2 and 3 take PRN 0's code phase, carrier and amplitude, so that "
+                     "three peak lists have their largest cells of pass 0 at cells 1, 2 and 0.")
+    return case
+
+
+def first_cells(result, prns, cells):
+    found = {prn: [cell for _, cell in result.peaks[prn][:len(cells)]] for prn in prns}
+    wrong = {prn: found[prn] for prn in prns if found[prn] != list(cells)}
+    if wrong:
+        raise ValueError(f"peak cells {wrong}, expected {list(cells)} for PRNs {list(prns)}")
+
+
+def workload_wide(lanes):
+    return widened(workload(lanes, 0x000F_FFFF),
+                   "one LSB below a chip: lane L trails lane 0 by L chips less L LSBs")
+
+
+def coherent1_wide(lanes):
+    return widened(coherent1(lanes, 0x0010_0000),
+                   "one chip, the largest accepted: lane L trails lane 0 by exactly L chips")
+
+
+def coherent64_wide(lanes):
+    return widened(coherent64(lanes, 0x000B_A5A5),
+                   "about 0.728 chips, with low fraction bits set")
+
+
+def short_ordered(lanes):
+    case = ordered(short(lanes))
+    case.verify = lambda result: first_cells(result, (0, 2, 3), (1, 2, 0))
+    return case
+
+
+def short2_ordered(lanes):
+    # The same signal as short_ordered with a second pass: pass 0 is alike
+    return ordered(short2(lanes))
+
+
+VARIANTS = (workload_wide, coherent1_wide, coherent64_wide, short_ordered, short2_ordered)
 
 
 # -----------------------------------------------------------------------------
@@ -333,12 +393,8 @@ def describe(case, lanes, result):
     return "\n".join(lines) + "\n"
 
 
-def generate(case_function, lanes, root, lane_spacing=None, spacing_note=""):
-    if lane_spacing is None:
-        case = case_function(lanes)
-    else:
-        case = case_function(lanes, lane_spacing)
-        case.purpose += f" Wide-spacing variant: LANE_SPACING 0x{lane_spacing:08x}, {spacing_note}."
+def generate(case_function, lanes, root):
+    case = case_function(lanes)
     case.config.check(lanes)
     chip_bits = make_codes(case.seed)
     groups = model.chip_groups(chip_bits)
@@ -348,6 +404,8 @@ def generate(case_function, lanes, root, lane_spacing=None, spacing_note=""):
     stored = model.secded_encode(data)
 
     result = model.run_dwell(case.config, lanes, stored, replica, dwell_number=case.dwell_number)
+    if case.verify is not None:
+        case.verify(result)
 
     directory = root / f"lanes{lanes}" / case.name
     directory.mkdir(parents=True, exist_ok=True)
@@ -369,30 +427,30 @@ def generate(case_function, lanes, root, lane_spacing=None, spacing_note=""):
 
 def main():
     parser = argparse.ArgumentParser(description="Write the dwell test cases.")
-    parser.add_argument("--set", choices=("standard", "wide"), default="standard",
-                        help="the bench's cases, or their wide-spacing variants")
+    parser.add_argument("--set", choices=("standard", "variants"), default="standard",
+                        help="the bench's cases, or their variants")
     parser.add_argument("--output", type=Path,
-                        help="default tests/cases for the standard set, tests/cases/wide for the wide one")
+                        help="default tests/cases for the standard set, tests/cases/variants for the variants")
     parser.add_argument("--lanes", type=int, nargs="+", default=list(model.LANE_CHOICES))
-    parser.add_argument("--cases", nargs="+", help="names of cases of the set; default all")
+    parser.add_argument("--cases", nargs="+", help="names of functions of the set; default all")
     arguments = parser.parse_args()
 
     cases_root = Path(__file__).resolve().parent.parent / "tests" / "cases"
     if arguments.set == "standard":
-        entries = [(function, None, "") for function in CASES]
+        functions = CASES
         output = arguments.output or cases_root
     else:
-        entries = list(WIDE_CASES)
-        output = arguments.output or cases_root / "wide"
-    names = [entry[0].__name__ for entry in entries]
+        functions = VARIANTS
+        output = arguments.output or cases_root / "variants"
+    names = [function.__name__ for function in functions]
     for name in arguments.cases or []:
         if name not in names:
-            parser.error(f"case {name} is not in the {arguments.set} set ({', '.join(names)})")
-    selected = [entry for entry in entries if arguments.cases is None or entry[0].__name__ in arguments.cases]
+            parser.error(f"{name} is not in the {arguments.set} set ({', '.join(names)})")
+    selected = [function for function in functions if arguments.cases is None or function.__name__ in arguments.cases]
     started = time.perf_counter()
     for lanes in arguments.lanes:
-        for case_function, lane_spacing, spacing_note in selected:
-            case, result = generate(case_function, lanes, output, lane_spacing, spacing_note)
+        for case_function in selected:
+            case, result = generate(case_function, lanes, output)
             value, cell = result.peaks[case.clear_prn][0]
             print(f"lanes{lanes:<3d} {case.name:<11s} PRN {case.clear_prn} peak cell {cell:4d} "
                   f"value {value:5d}   second {result.peaks[case.clear_prn][1]}")

@@ -1,21 +1,26 @@
 #!/usr/bin/env bash
 # =============================================================================
-# wide_spacing.sh - the bench's dwell tests with lanes spread over the window
+# case_variants.sh - the bench's dwell tests on variants of its cases
 # =============================================================================
 #
-# Usage: tests/wide_spacing.sh [--design FILE] [--out DIR] [--bench BINARY]
-#                              [--plusargs "ARGS"]
+# Usage: tests/case_variants.sh [--design FILE] [--out DIR] [--bench BINARY]
+#                               [--plusargs "ARGS"]
 #
-# The bench's cases space the lanes half a chip apart in single mode, and
-# closer in dual mode, so a lane trails lane 0 by at most LANES / 2 chips and
-# the code unit's window of the last LANES chips (acq_code.sv) is read only
-# in its lower half. This check runs the bench's tests "workload" and
-# "coherent" on variants of their cases that differ in LANE_SPACING alone
-# (model/gen_cases.py --set wide, committed under tests/cases/wide), where
-# the last lanes trail lane 0 by up to LANES - 1 chips. The bench is built
-# from the design file's RTL, defines and bench files, and runs in a folder
-# of its own whose tests/cases/lanesN holds the wide variants beside links
-# to the other cases; the expected records and cells are the model's.
+# Variants of five of the bench's cases, written by model/gen_cases.py --set
+# variants and committed under tests/cases/variants/lanesN, each change one
+# thing that the bench's cases leave out:
+#   workload, coherent1, coherent64   LANE_SPACING up to one chip, so that the
+#       last lanes trail lane 0 by up to LANES - 1 chips and read the upper
+#       half of the code unit's chip window (acq_code.sv), which the bench's
+#       cases, at half a chip a lane or in dual mode, never read
+#   short, short2   PRNs 2 and 3 placed as PRN 0, so that three of the four
+#       peak lists get their largest cells of pass 0 out of value order
+# This check runs the bench's tests "workload" (cases workload, short and
+# short2) and "coherent" (coherent1 and coherent64) on them. The bench is
+# built from the design file's RTL, defines and bench files, and runs in a
+# folder of its own whose tests/cases/lanesN links each case with a variant
+# to the variant and every other to the bench's case; the expected records
+# and cells are the model's.
 #
 # Items, each PASS or FAIL:
 #   generated   the committed variants equal a fresh run of the generator
@@ -42,7 +47,7 @@ while [[ $# -gt 0 ]]; do
         --out)      out=$2; shift 2 ;;
         --bench)    bench_binary=$2; shift 2 ;;
         --plusargs) extra_plusargs=$2; shift 2 ;;
-        *) echo "wide_spacing: unknown argument $1"; exit 2 ;;
+        *) echo "case_variants: unknown argument $1"; exit 2 ;;
     esac
 done
 
@@ -51,7 +56,7 @@ done
 # -----------------------------------------------------------------------------
 tests=(workload coherent)
 core_period_ns=1
-threads=${WIDE_SPACING_THREADS:-3}
+threads=${CASE_VARIANTS_THREADS:-3}
 build_limit=1200
 run_limit=300
 cell_models=$FLOW_HOME/platforms/asap7/verilog/stdcell
@@ -71,7 +76,7 @@ report() {
 }
 
 finish() {
-    echo "wide_spacing: $passed passed, $failed failed"
+    echo "case_variants: $passed passed, $failed failed"
     [[ $failed -eq 0 && $passed -gt 0 ]]
     exit $?
 }
@@ -136,25 +141,25 @@ while read -r kind value; do
     esac
 done <<< "$description"
 
-out=${out:-$root/build/checks/wide_spacing/lanes$lanes}
+out=${out:-$root/build/checks/case_variants/lanes$lanes}
 mkdir -p "$out" && out=$(cd "$out" && pwd)
 locked_cases=$root/tests/cases/lanes$lanes
-wide_cases=$root/tests/cases/wide/lanes$lanes
-echo "wide_spacing: $design, $lanes lanes, cases $wide_cases, output $out"
+variant_cases=$root/tests/cases/variants/lanes$lanes
+echo "case_variants: $design, $lanes lanes, cases $variant_cases, output $out"
 
 # -----------------------------------------------------------------------------
 # Generated cases
 # -----------------------------------------------------------------------------
 rm -rf "$out/generated"
-if ! python3 "$root/model/gen_cases.py" --set wide --lanes "$lanes" --output "$out/generated" \
+if ! python3 "$root/model/gen_cases.py" --set variants --lanes "$lanes" --output "$out/generated" \
         > "$out/generate.log" 2>&1; then
     report fail "generated" "the generator failed: $(tail -n 1 "$out/generate.log")"
-elif [[ ! -d $wide_cases ]]; then
-    report fail "generated" "no committed variants in $wide_cases"
-elif ! diff -r "$out/generated/lanes$lanes" "$wide_cases" > "$out/generated.diff" 2>&1; then
-    report fail "generated" "$wide_cases differs from a fresh run ($out/generated.diff)"
+elif [[ ! -d $variant_cases ]]; then
+    report fail "generated" "no committed variants in $variant_cases"
+elif ! diff -r "$out/generated/lanes$lanes" "$variant_cases" > "$out/generated.diff" 2>&1; then
+    report fail "generated" "$variant_cases differs from a fresh run ($out/generated.diff)"
 else
-    report pass "generated" "$(ls "$wide_cases" | tr '\n' ' ')equal a fresh run of model/gen_cases.py --set wide"
+    report pass "generated" "$(ls "$variant_cases" | tr '\n' ' ')equal a fresh run of model/gen_cases.py --set variants"
 fi
 
 # -----------------------------------------------------------------------------
@@ -194,15 +199,15 @@ fi
 # Runs
 # -----------------------------------------------------------------------------
 # The bench reads tests/cases/lanesN/NAME from its working folder: there each
-# case with a wide variant links to the variant, every other to the bench's
-# own case.
+# case with a variant links to the variant, every other to the bench's own
+# case.
 run_dir=$out/run
 rm -rf "$run_dir"
 mkdir -p "$run_dir/tests/cases/lanes$lanes"
 for case_dir in "$locked_cases"/*/; do
     name=$(basename "$case_dir")
-    if [[ -d $wide_cases/$name ]]; then
-        ln -s "$wide_cases/$name" "$run_dir/tests/cases/lanes$lanes/$name"
+    if [[ -d $variant_cases/$name ]]; then
+        ln -s "$variant_cases/$name" "$run_dir/tests/cases/lanes$lanes/$name"
     else
         ln -s "$locked_cases/$name" "$run_dir/tests/cases/lanes$lanes/$name"
     fi
@@ -210,7 +215,7 @@ done
 # Every variant must stand in for one of the bench's cases
 variants=()
 orphans=()
-for case_dir in "$wide_cases"/*/; do
+for case_dir in "$variant_cases"/*/; do
     [[ -d $case_dir ]] || continue
     name=$(basename "$case_dir")
     if [[ -d $locked_cases/$name ]]; then
@@ -222,7 +227,7 @@ done
 if [[ ${#orphans[@]} -gt 0 ]]; then
     report fail "cases" "variants with no case of that name in $locked_cases: ${orphans[*]}"
 elif [[ ${#variants[@]} -eq 0 ]]; then
-    report fail "cases" "no wide variant in $wide_cases"
+    report fail "cases" "no variant in $variant_cases"
     finish
 else
     report pass "cases" "${variants[*]} stand in for the bench's cases of those names"
