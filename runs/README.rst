@@ -296,14 +296,18 @@ Each run names the commit whose committed files built its layout.
      - 7,969
 
 The second draw (``draws.rst``) judged the layouts of release1 again with
-``--only function`` and ``--only drc`` at other seeds; it made no new
-layout, so it has no row here.
+``--only function`` and ``--only drc`` at other seeds, and the derivative's
+further draws (``l16.rst``) judged l16-rec's; they made no new layout, so
+they have no row here.
 
 The records of the runs are these files:
 
 * ``l16.rst`` and ``l16/``: the 16-lane derivative, from its placed trial
   to the record run l16-rec, with its layout, congestion and IR pictures
-  and report excerpts.
+  and report excerpts; its surviving mutants and the check on variants of
+  the bench's cases that catches them (``l16/case_variants.txt``), and
+  further draws of mutants (seeds 2 and 3) and DRC windows (seeds 2 to 4)
+  on the l16-rec layout (``l16/draws/``).
 * ``full1.rst``: the first whole sign-off run, and the gate-level failure
   that it found in the bench.
 * ``full2.rst``: the sign-off run of the frozen RTL, with its two failing

@@ -193,16 +193,165 @@ e683b69b...) byte for byte, as a clean checkout of d0e4830, the commit that
 changed the placement script, had before.
 
 The two surviving mutants are stuck-at faults on bits of the code unit's
-live window register, ``u_code.window`` (mutants 28 and 32 of the draw);
-the bench is locked, so no test was added for them, and they are listed as
-open.
+live window register, ``u_code.window`` (mutants 28 and 32 of the draw).
+They are analysed in the next section.
+
+Surviving mutants and the case variants
+=======================================
+
+The sign-off names each mutant by a bit of the net ``u_code.window``, which
+Yosys packs with entry 0 in the top bits (read from the sign-off's
+``mutants/rtl.json``): mutant 28, bit 20 stuck at 0, is bit 0 of window
+entry 10, and mutant 32, bit 6 stuck at 0, is bit 2 of entry 14. Entry j
+holds the code group of the chip that lies j chips behind lane 0, and lane
+L reads entry floor(m x ``LANE_SPACING``) or the next one (``doc/plan.rst``).
+In every case of the bench the lanes are half a chip apart in single mode
+(0x0008_0000, or one LSB less in case ``dual``), and the one case with
+wider spacing, ``second`` (0x000F_C000), is in dual mode, where the two
+lanes of a pair share a code phase. At 16 lanes no lane of any case
+therefore trails lane 0 by more than 8 chips, entries 9 to 15 are never
+read, and no port can show a fault in them. The same holds at 20 lanes for
+entries 11 to 19.
+
+The bench and its cases are locked, so the answer is a check of the
+project's own, ``tests/case_variants.sh`` (commits 50c5c69 and c7e63da). It
+runs the bench's tests ``workload`` (cases ``workload``, ``short`` and
+``short2``) and ``coherent`` (``coherent1`` and ``coherent64``) on variants
+of those cases, written by ``model/gen_cases.py --set variants`` and
+committed under ``tests/cases/variants``, each changing one thing:
+
+* ``workload``, ``coherent1`` and ``coherent64``: ``LANE_SPACING`` 0x000F_FFFF,
+  0x0010_0000 (one chip, the largest that a start accepts) and 0x000B_A5A5,
+  so that the last lane trails lane 0 by up to 15 chips at 16 lanes;
+* ``short`` and ``short2``: PRNs 2 and 3 take PRN 0's code phase, carrier
+  and amplitude, so that three of the four peak lists, not PRN 0's alone,
+  get their largest cells of pass 0 at cells 1, 2 and 0, out of value
+  order. This came from mutant 94 of the second draw below.
+
+The bench runs in a folder of its own, whose ``tests/cases/lanes16`` links
+those five names to the variants and the others to the bench's cases; the
+expected records and cells are the model's. Continuous integration runs it
+at 20 lanes (``design.json``) and at 16 (``design_l16.json``).
+
+Second and third draws
+----------------------
+
+As for release 1.0 (``draws.rst``), the sign-off's function and DRC checks
+were run again on other draws, on the RTL and bench of commit 72b70c9 and
+the layout of l16-rec (final DEF MD5 4b03b9a3...):
+
+::
+
+    signoff run signoff/dawson_acq_l16.toml --only function --seed 2 -j 4 --out build/signoff/l16_draw_function_s2
+    signoff run signoff/dawson_acq_l16.toml --only function --seed 3 -j 4 --out build/signoff/l16_draw_function_s3
+    signoff run signoff/dawson_acq_l16.toml --only drc --seed 2 -j 4 --out build/signoff/l16_draw_drc_s2
+    signoff run signoff/dawson_acq_l16.toml --only drc --seed 3 -j 4 --out build/signoff/l16_draw_drc_s3
+    signoff run signoff/dawson_acq_l16.toml --only drc --seed 4 -j 4 --out build/signoff/l16_draw_drc_s4
+
+Both function runs ended SIGNOFF PARTIAL with design, bench, coverage,
+gatesim and mutants passing (coverage 99.8% of lines and 99.6% of branches
+in each; the bench's runs took 46 and 50 s together).
+
+=========================  ==================  ======================  =======================
+Figure                     Seed 1 (l16-rec)    Seed 2                  Seed 3
+=========================  ==================  ======================  =======================
+Mutants caught, all        28 of 30            29 of 30                29 of 30 (1 set aside
+                                                                       and redrawn)
+Mutants caught, control    20 of 20            18 of 20                19 of 20
+Survivors                  28, 32 (all)        15 (all); 94, 100       4 (all); 106 (control)
+                                               (control)
+=========================  ==================  ======================  =======================
+
+Each survivor was run with the sign-off's build of its draw's mutated
+design (``mutants/bench0/obj/bench``, one mutant chosen by
+``+signoff_mutant=N``), under ``tests/case_variants.sh --bench``:
+
+=======  =======  ======================================  ==================================================
+Draw     Mutant   Change                                  Outcome
+=======  =======  ======================================  ==================================================
+seed 1   28, all  bit 0 of window entry 10 stuck at 0     Caught by the variants: both tests fail ("case
+                                                          workload record 4", "case coherent1 record 2").
+seed 1   32, all  bit 2 of window entry 14 stuck at 0     Caught: both tests fail ("case workload record
+                                                          10", "case coherent1 record 12").
+seed 2   15, all  ``acq_rf_32x46.sv:16``: write enable    Release 1.0's mutant 15 of seed 2: no port shows
+                  of coherent register file 1 stuck at 1  it (``draws.rst``). Open.
+seed 2   94,      ``acq_peaks.sv:98``: the reset value of  In the mutated netlist the change lands on PRN
+         control  a peak-list entry's valid bit inverted  3's entry 1 (``u_peaks.entry_valid[3][1]``),
+                                                          which then follows entry 0; release 1.0's
+                                                          mutant 94 landed on PRN 0's list, for which
+                                                          case ``short`` was made. Caught by the
+                                                          variants of ``short`` and ``short2``: "case
+                                                          short record 15: got ... cell 6, expected ...
+                                                          cell 0".
+seed 2   100,     ``acq_capture.sv:114``: the FLUSH       Release 1.0's mutant 100 of seed 2: a capture
+         control  quiet count steps 0, 1, 3               latency that the specification does not state.
+                                                          Open.
+seed 3   4, all   ``acq_code.sv:434``: bit 3 of fill      Caught by the variants: both tests fail ("case
+                  window entry 10 stuck at 1              workload record 13", "case coherent1 record
+                                                          15").
+seed 3   106,     ``acq_regs.sv:612``: bit 6 of the       Release 1.0's mutant 107 of seed 3: shows only
+         control  ``DWELL_COUNT`` increment stuck at 0    after 64 dwells, over the sign-off's time for a
+                                                          run. Open.
+=======  =======  ======================================  ==================================================
+
+Results of ``tests/case_variants.sh``, on the RTL and bench of commit
+c7e63da (summary lines in ``l16/case_variants.txt``):
+
+==============================================  =======================================
+Run                                             Result
+==============================================  =======================================
+20 lanes, own build                             5 passed: 348 and 397 checks, BENCH PASS
+16 lanes, own build                             5 passed: 308 and 365 checks, BENCH PASS
+16 lanes, the sign-off's mutant build of        4 passed (build left out)
+l16-rec, no mutant
+the same, mutant 28 or 32                       both tests fail
+seed 2's build, mutant 94                       ``+test=workload`` fails
+seed 3's build, mutant 4                        both tests fail
+a copy with one expected record of the          ``generated`` fails (the committed file
+``workload`` variant changed (commit 50c5c69)   differs from a fresh run), and
+                                                ``+test=workload`` fails on that record
+==============================================  =======================================
+
+The generator's own claim for the ordered variant (cells 1, 2 and 0 first
+for PRNs 0, 2 and 3) was seen to fail when PRN 1 was added to it. The RTL
+and the model agree on every record and cell of the variants at both lane
+counts, so the upper half of the code window and the offer order in PRN 2's
+and 3's lists, which no case of the bench reaches, work as specified. The
+sign-off's mutant check still runs the locked bench alone, so its figures
+for these draws stay as in the table; the four mutants are caught by the
+project's check, not by the bench.
+
+Every DRC run passed: no marker in a rule that the sign-off judges. The
+markers of the rules that stock blocks also break are counted and not
+judged (13 rules in seeds 1 to 3, 14 in seed 4, whose windows held one more
+of them).
+
+=====================  =======  =================  ==============
+Run                    Windows  Markers judged     Stock markers
+=====================  =======  =================  ==============
+l16-rec (seed 1)       56       0                  86,277
+l16_draw_drc_s2        56       0                  91,189
+l16_draw_drc_s3        56       0                  87,630
+l16_draw_drc_s4        56       0                  87,649
+=====================  =======  =================  ==============
+
+The die has 276 windows of about 10 um. ``flow/scripts/drc_windows.py``
+found each run's windows from its window files and counted 136 distinct
+windows of 276 (49.3%) over the four draws (``l16/draws/windows.txt``). Of
+the 140 left out, 106 lie more than half over the memories, where the
+layout holds only the power grid, the memories' pins and the wires across
+them. The printed summaries of the draws are in ``l16/draws/``
+(``function_seed2.txt``, ``function_seed3.txt``, ``drc_seed2.txt`` to
+``drc_seed4.txt``), with the function runs' ``mutants/mutants.csv`` as
+``mutants_seed2.csv`` and ``mutants_seed3.csv``.
 
 Not done or not checked
 =======================
 
 * The clock tree was left as release 1.0 builds it; no useful skew.
-* DRC is sampled: the deck ran on 56 of the die's 276 windows, and 86,277
-  markers of 13 rules that stock blocks also break were not judged.
+* DRC is sampled: the deck ran on 56 of the die's 276 windows in each run,
+  136 distinct windows over four draws, and 86,277 markers of 13 rules
+  that stock blocks also break were not judged in l16-rec.
 * The proof against the RTL is not complete: 16 of 38,986 compare points
   rest on 64 random runs of 20,000 cycles.
 * Power and IR drop are estimates, for the memories' typical-only views and

@@ -93,11 +93,11 @@ The figures below come from `make signoff-l16` from a clean checkout of commit 1
 | Static IR drop | at most 3% per rail | 1.24% VDD, 1.46% VSS, an estimate | sign-off `ir` |
 | Power, workload | no limit | 72.2 mW, an estimate | sign-off `power` |
 | Equivalence | routed to synthesized netlist and to the RTL with the derivative's defines | routed to synthesized proved; to the RTL proved but for 16 of 38,986 points, which rest on 64 random runs | sign-off `equiv`, `rtl`; `tools/eqcheck_layout.sh` |
-| Mutants | 26 of 30, 14 of 20 control | 28 of 30, 20 of 20 | sign-off `mutants` |
+| Mutants | 26 of 30, 14 of 20 control | 28 of 30, 20 of 20; survivors 28 and 32 caught by `tests/case_variants.sh` | sign-off `mutants`; `runs/l16.rst` |
 | Coverage | 90% lines and branches | 99.8% lines, 99.6% branches | sign-off `coverage` |
 | Hand-off views | committed and equal to rebuilt ones | LEF, Liberty at SS, TT and FF, SDC of both modes in `views/l16/`; rebuilt 6 of 6 | sign-off `rebuilt` |
 
-Open for the derivative: mutants 28 and 32 of its draw (stuck bits of the code unit's window register) survive the locked bench; DRC is sampled (56 of 276 windows); 16 compare points of the RTL proof rest on random cycles; power and IR are estimates; the bench's runs take 47 s against 40 s.
+Open for the derivative: mutants 28 and 32 of its draw (stuck bits of the upper half of the code unit's chip window, which no case of the locked bench reads) survive the locked bench, and are caught by the project's check on variants of the bench's cases (`tests/case_variants.sh`, in `make check`); so are mutants 94 of seed 2 and 4 of seed 3, while 15 and 100 of seed 2 and 106 of seed 3 stay open for the reasons given for release 1.0's draws (`runs/l16.rst`, "Surviving mutants and the case variants"); DRC is sampled (56 of 276 windows a run, 136 over four draws, no marker judged); 16 compare points of the RTL proof rest on random cycles; power and IR are estimates; the bench's runs take 46 to 50 s against 40 s.
 
 ## Release 1.0
 
@@ -171,7 +171,7 @@ Closed, by the runs named above:
 
 Open, and weaknesses found:
 
-- The 16-lane derivative: mutants 28 and 32 of its draw, stuck-at faults on two bits of the code unit's live window register (`u_code.window`), survive the locked bench, and were not analysed further; the placement guide's first pass pushed lanes 0 to 3 out of the combiner's box, and the lane loop, at +23.7 ps placed, was left to the repair after the clock tree (+51.4 ps routed, flow extraction). The shared open points of the bench and the checks hold for it too.
+- The 16-lane derivative: mutants 28 and 32 of its draw, stuck-at faults on two bits of the code unit's live window register (`u_code.window`), survive the locked bench: no case of the bench spaces its lanes wider than half a chip in single mode, so the upper half of the window (entries 9 to 15 at 16 lanes, 11 to 19 at 20) is never read. The project's check `tests/case_variants.sh` runs the bench's dwell tests on variants of its cases with lanes up to one chip apart, and with three peak lists given their largest cells out of value order; it catches both, and mutants 94 of seed 2 and 4 of seed 3 of the derivative's later draws, and passes at 20 and 16 lanes (`runs/l16.rst`). The placement guide's first pass pushed lanes 0 to 3 out of the combiner's box, and the lane loop, at +23.7 ps placed, was left to the repair after the clock tree (+51.4 ps routed, flow extraction). The shared open points of the bench and the checks hold for it too.
 
 - The 1.1 GHz grade has the same open points as release 1.0 where they come from the shared bench and the checks: mutant 21 survives its draw too, the bench's ten runs take about 60 s against 40 s, DRC is sampled (58 of 288 windows, 92,479 stock-rule markers not judged), 34 compare points of its RTL proof rest on random cycles, and power and IR are estimates. Its thinnest margins are hold at FF, +7.3 ps at a replica memory's data input, and the combiner and coherent classes at about +20 ps of setup in the flow's own extraction (+31.7 ps in the sign-off's). The clock tree was not shortened: the one lever tried had no effect on the tree builder.
 
@@ -194,7 +194,7 @@ which is the project's sign-off: only its SIGNOFF PASS counts as signed off.
 
 | Command | What it does |
 |---|---|
-| `make check` | The checks that continuous integration runs (`.ci/run`), in parallel chains at pinned thread counts: the model's unit tests, the bench with coverage and mutants, the flow through placement with its floorplan and scan targets, the early sign-off check, equivalence of the placed netlist to the RTL, the lane-count check, the four-state reset checks, the banned-cell count of the synthesized netlist, the supply source points of both dies, the kit-update script's tests and the DRC window script's tests, for release 1.0, the 1.1 GHz grade and the 16-lane derivative. It ends with a line `ci: N passed, M failed`. |
+| `make check` | The checks that continuous integration runs (`.ci/run`), in parallel chains at pinned thread counts: the model's unit tests, the bench with coverage and mutants, the flow through placement with its floorplan and scan targets, the early sign-off check, equivalence of the placed netlist to the RTL, the lane-count check, the four-state reset checks, the banned-cell count of the synthesized netlist, the supply source points of both dies, the kit-update script's tests and the DRC window script's tests, for release 1.0, the 1.1 GHz grade and the 16-lane derivative, and the bench's dwell tests on the wide-spacing cases at 20 and 16 lanes (`tests/wide_spacing.sh`). It ends with a line `ci: N passed, M failed`. |
 | `make finish` | The frozen database: synthesis, floorplan, placement, scan, clock trees, routing, the routed repair (`make repair`), fill, netlist and GDS, each stage saved under `build/dawson_acq/`. |
 | `make kit` | The updated kit, a copy of the installed one under `build/kit/asap7_update` (`flow/scripts/kit_update.py`). |
 | `make eco` | The ECO database under `build/dawson_acq_eco/`, from the frozen final database with the updated kit (`flow/dawson_acq/eco.tcl`), with its changed-cell count. |
