@@ -275,14 +275,14 @@ seed 1   32, all  bit 2 of window entry 14 stuck at 0     Caught: both tests fai
                                                           10", "case coherent1 record 12").
 seed 2   15, all  ``acq_rf_32x46.sv:16``: write enable    Release 1.0's mutant 15 of seed 2: no port shows
                   of coherent register file 1 stuck at 1  it (``draws.rst``). Open.
-seed 2   94,      ``acq_peaks.sv:98``: the reset value of  In the mutated netlist the change lands on PRN
-         control  a peak-list entry's valid bit inverted  3's entry 1 (``u_peaks.entry_valid[3][1]``),
-                                                          which then follows entry 0; release 1.0's
-                                                          mutant 94 landed on PRN 0's list, for which
-                                                          case ``short`` was made. Caught by the
-                                                          variants of ``short`` and ``short2``: "case
-                                                          short record 15: got ... cell 6, expected ...
-                                                          cell 0".
+seed 2   94,      ``acq_peaks.sv:98``: the value loaded   In the mutated netlist the change lands on PRN
+         control  into a peak-list entry's valid bit at   3's entry 1 (``u_peaks.entry_valid[3][1]``),
+                  reset and dwell start inverted          whose valid bit then copies entry 0's; release
+                                                          1.0's mutant 94 of seed 2 showed in PRN 0's
+                                                          list, for which case ``short`` was made.
+                                                          Caught by the variants of ``short`` and
+                                                          ``short2``: "case short record 15: got ...
+                                                          cell 6, expected ... cell 0".
 seed 2   100,     ``acq_capture.sv:114``: the FLUSH       Release 1.0's mutant 100 of seed 2: a capture
          control  quiet count steps 0, 1, 3               latency that the specification does not state.
                                                           Open.
