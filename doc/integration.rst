@@ -623,3 +623,12 @@ The power and IR figures are estimates, for the reasons of section 10. The
 port margins rest on the same external delays as section 9: the AXI4-Lite
 inputs must not change before the mean arrival of ``clk_cfg`` at the
 block's registers.
+
+The bench's cases space the lanes at most half a chip apart in single mode,
+so on their own they leave the upper half of the code unit's chip window
+unread. The project's check ``tests/case_variants.sh``, part of ``make
+check``, runs the bench's dwell tests on variants of its cases with
+``LANE_SPACING`` up to 0x0010_0000 (one chip, the largest that a start
+accepts) at 16 and at 20 lanes, against the model's records and cells; it
+passes on the RTL of both builds (``runs/l16.rst``, "Surviving mutants and
+the case variants").
