@@ -95,3 +95,13 @@ the clone), on a machine with nothing else running, ended ``ci: 28 passed,
 0 failed`` after 1,133 s. The function chain sets the total: release 1.0's
 bench took 329 s, the grade's 374 s and the derivative's 428 s, one after
 another.
+
+Two steps were added for the check on variants of the bench's cases
+(``tests/case_variants.sh``), at 20 lanes and at 16, in the netlist chain
+at two threads, which ends well before the early sign-off chain beside it.
+A rehearsal on a clean clone of commit c7e63da (``env -i`` with the tools'
+variables, an empty HOME, CI set, the locked limits beside the clone), on a
+machine with nothing else running, ended ``ci: 30 passed, 0 failed`` after
+1,057 s; the two new steps took 101 s and 81 s. The function chain again
+set the total: release 1.0's bench took 318 s, the grade's 359 s and the
+derivative's 379 s.
