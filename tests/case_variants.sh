@@ -55,7 +55,7 @@ done
 # Settings
 # -----------------------------------------------------------------------------
 tests=(workload coherent)
-core_period_ns=1
+core_period_ns=""
 threads=${CASE_VARIANTS_THREADS:-3}
 build_limit=1200
 run_limit=300
@@ -88,8 +88,10 @@ first_error() {
 # -----------------------------------------------------------------------------
 # Design: sources, defines and the lane count
 # -----------------------------------------------------------------------------
-# Lines: rtl FILE, bench FILE, define NAME=VALUE, top NAME, timescale T,
-# lanes N (ACQ_LANES if defined, else the literal default of LANES in the top)
+# Lines: rtl FILE, bench FILE, define NAME=VALUE, top NAME, period P (of the
+# first clock, which the runs take as +period_ns, as the sign-off does),
+# timescale T, lanes N (ACQ_LANES if defined, else the literal default of
+# LANES in the top)
 read_design() {
     python3 - "$root" "$design" <<'END'
 import json
@@ -108,6 +110,7 @@ defines = design.get("defines", {})
 for name, value in defines.items():
     print("define", f"{name}={value}")
 print("top", design["bench"]["top"])
+print("period", design["clocks"][0]["period_ns"])
 print("timescale", design["bench"].get("timescale", "1ns/1ps"))
 if "ACQ_LANES" in defines:
     print("lanes", defines["ACQ_LANES"])
@@ -136,16 +139,21 @@ while read -r kind value; do
         bench)     bench_files+=("$value") ;;
         define)    define_options+=("-D$value") ;;
         top)       bench_top=$value ;;
+        period)    core_period_ns=$value ;;
         timescale) timescale=$value ;;
         lanes)     lanes=$value ;;
     esac
 done <<< "$description"
 
-out=${out:-$root/build/checks/case_variants/lanes$lanes}
+if [[ -z $core_period_ns ]]; then
+    report fail "design" "$design gives no clock period"
+    finish
+fi
+out=${out:-$root/build/checks/case_variants/$(basename "$design" .json)}
 mkdir -p "$out" && out=$(cd "$out" && pwd)
 locked_cases=$root/tests/cases/lanes$lanes
 variant_cases=$root/tests/cases/variants/lanes$lanes
-echo "case_variants: $design, $lanes lanes, cases $variant_cases, output $out"
+echo "case_variants: $design, $lanes lanes, core period $core_period_ns ns, cases $variant_cases, output $out"
 
 # -----------------------------------------------------------------------------
 # Generated cases

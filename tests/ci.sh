@@ -19,8 +19,8 @@
 #                       layouts
 #             netlist:  equivalence, four-state simulation, banned cells, of
 #                       the three; the kit-update script's tests; the bench's
-#                       dwell tests on the variants of its cases at 20 and 16
-#                       lanes (tests/case_variants.sh)
+#                       dwell tests on the variants of its cases for release
+#                       1.0, the grade and the derivative (tests/case_variants.sh)
 #
 # Phase 2 starts when the flow and own chains of phase 1 have ended. Thread
 # and job counts are pinned so that the steps running at one time use at
@@ -48,7 +48,7 @@ steps=(model function place placed_targets lanes four_state_rtl supply_sources e
        function_g11 place_g11 placed_targets_g11 early_g11 equivalence_g11 four_state_netlist_g11
        banned_cells_g11
        supply_sources_l16 function_l16 place_l16 placed_targets_l16 early_l16 equivalence_l16
-       four_state_netlist_l16 banned_cells_l16 case_variants case_variants_l16)
+       four_state_netlist_l16 banned_cells_l16 case_variants case_variants_g11 case_variants_l16)
 
 # -----------------------------------------------------------------------------
 # Steps
@@ -168,6 +168,8 @@ netlist_chain() {
         || status=1
     step case_variants env CASE_VARIANTS_THREADS="$netlist_threads" tests/case_variants.sh \
         --out "$out/case_variants" || status=1
+    step case_variants_g11 env CASE_VARIANTS_THREADS="$netlist_threads" tests/case_variants.sh \
+        --design design_g11.json --out "$out/case_variants_g11" || status=1
     step case_variants_l16 env CASE_VARIANTS_THREADS="$netlist_threads" tests/case_variants.sh \
         --design design_l16.json --out "$out/case_variants_l16" || status=1
     return $status
