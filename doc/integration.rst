@@ -630,5 +630,5 @@ unread. The project's check ``tests/case_variants.sh``, part of ``make
 check``, runs the bench's dwell tests on variants of its cases with
 ``LANE_SPACING`` up to 0x0010_0000 (one chip, the largest that a start
 accepts) at 16 and at 20 lanes, against the model's records and cells; it
-passes on the RTL of both builds (``runs/l16.rst``, "Surviving mutants and
-the case variants").
+passes on the RTL of the derivative, of release 1.0 and of the 1.1 GHz
+grade (``runs/l16.rst``, "Surviving mutants and the case variants").

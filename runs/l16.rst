@@ -231,7 +231,9 @@ committed under ``tests/cases/variants``, each changing one thing:
 The bench runs in a folder of its own, whose ``tests/cases/lanes16`` links
 those five names to the variants and the others to the bench's cases; the
 expected records and cells are the model's. Continuous integration runs it
-at 20 lanes (``design.json``) and at 16 (``design_l16.json``).
+for release 1.0 (``design.json``, 20 lanes), the 1.1 GHz grade
+(``design_g11.json``, 20 lanes at 0.908 ns, since 4dbe4ec) and
+the derivative (``design_l16.json``, 16 lanes).
 
 Second and third draws
 ----------------------
