@@ -105,3 +105,9 @@ machine with nothing else running, ended ``ci: 30 passed, 0 failed`` after
 1,057 s; the two new steps took 101 s and 81 s. The function chain again
 set the total: release 1.0's bench took 318 s, the grade's 359 s and the
 derivative's 379 s.
+
+A third step of that check, for the 1.1 GHz grade (``design_g11.json``,
+20 lanes at 0.908 ns), was added in commit 4dbe4ec. A rehearsal on a clean
+clone of commit 369007b, on a machine with nothing else running, ended
+``ci: 31 passed, 0 failed`` after 1,031 s; the three steps took 97 s,
+89 s and 86 s.

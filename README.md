@@ -145,7 +145,7 @@ for byte those that runs full4 and eco1 judged.
 | Mutants | 26 of 30, 14 of 20 control | 29 of 30 and 20 of 20 caught (first draw); second draw with the checks it led to: 29 of 30 and 19 of 20 (seed 2), 30 of 30 and 19 of 20 (seed 3) | the same bench | release1; `runs/draws.rst` |
 | DRC | clean | 0 markers judged in the 58 of 288 windows of 10 um that the draw picks; 96,673 markers of 13 rules that stock blocks also break not judged; memories taken as their LEF pins; over four draws (seeds 1 to 4) 147 of the 288 windows checked, no marker judged in any | 0 judged in 58 windows; 96,913 not judged; over two draws (seeds 1 and 2) 103 of 288 windows, no marker judged | release1; `runs/draws.rst` |
 | LVS | clean | no device extracted: each cell held to its library layout, the GDS's metal and vias traced to every pin: 0 opens of 55,810 nets, 0 shorts, 270 port labels; memories black boxes | the same checks: 0 opens of 55,947 nets, 0 shorts | release1 |
-| CI time | about 20 minutes | 1,057 s on a clean clone of c7e63da (30 steps, with the check on variants of the bench's cases at 20 and 16 lanes); 1,133 s on one of 66e418b (28 steps, with the 16-lane derivative's); 784 s on one of 7537de7 and 722 s on one of 3fc7ba7 (20 steps, with the 1.1 GHz grade's); 327 s to 498 s before the grade (13 steps) | | `runs/ci.rst` |
+| CI time | about 20 minutes | 1,031 s on a clean clone of 369007b (31 steps, with the check on variants of the bench's cases for release 1.0, the grade and the derivative); 1,057 s on one of c7e63da (30 steps); 1,133 s on one of 66e418b (28 steps, with the 16-lane derivative's); 784 s on one of 7537de7 and 722 s on one of 3fc7ba7 (20 steps, with the 1.1 GHz grade's); 327 s to 498 s before the grade (13 steps) | | `runs/ci.rst` |
 
 What each check did, where the table says less:
 
