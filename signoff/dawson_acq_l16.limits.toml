@@ -112,3 +112,21 @@ max = 16
 figure = "pass_time_ns"
 value = "bench_pass_cycles * period_ns"
 max = 17408
+
+# Outline, fixed at the derivative's freeze: 110.808 x 223.020 um die, the 56%
+# starting utilization of its first synthesis at 16 lanes, whose least core
+# height (snapshot memory, front-end band and replica memory) binds.
+[[goal]]
+figure = "die_area_um2"
+min = 24707
+max = 24717
+
+[[goal]]
+figure = "die_width_um"
+min = 110.80
+max = 110.82
+
+[[goal]]
+figure = "die_height_um"
+min = 223.01
+max = 223.03
