@@ -349,3 +349,10 @@ The records of the runs are these files:
   worst paths, the drop and the layout pictures.
 * ``signoff.csv``: the figures that the last runs with ``--record``
   recorded.
+
+Files are named relative to the repository, or to ``build/`` for a run's
+outputs. The first line of each signoff summary excerpt names its log
+folder as ``build/signoff/NAME``, where the run printed the machine's path
+of the same folder; ``eco1/kit_changes.txt`` names the installed platform
+by ``$FLOW_HOME``. The own checks print their logs and reports relative to
+the repository.

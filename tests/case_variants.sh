@@ -153,7 +153,7 @@ out=${out:-$root/build/checks/case_variants/$(basename "$design" .json)}
 mkdir -p "$out" && out=$(cd "$out" && pwd)
 locked_cases=$root/tests/cases/lanes$lanes
 variant_cases=$root/tests/cases/variants/lanes$lanes
-echo "case_variants: $design, $lanes lanes, core period $core_period_ns ns, cases $variant_cases, output $out"
+echo "case_variants: $design, $lanes lanes, core period $core_period_ns ns, cases ${variant_cases#$root/}, output ${out#$root/}"
 
 # -----------------------------------------------------------------------------
 # Generated cases
@@ -163,9 +163,9 @@ if ! python3 "$root/model/gen_cases.py" --set variants --lanes "$lanes" --output
         > "$out/generate.log" 2>&1; then
     report fail "generated" "the generator failed: $(tail -n 1 "$out/generate.log")"
 elif [[ ! -d $variant_cases ]]; then
-    report fail "generated" "no committed variants in $variant_cases"
+    report fail "generated" "no committed variants in ${variant_cases#$root/}"
 elif ! diff -r "$out/generated/lanes$lanes" "$variant_cases" > "$out/generated.diff" 2>&1; then
-    report fail "generated" "$variant_cases differs from a fresh run ($out/generated.diff)"
+    report fail "generated" "${variant_cases#$root/} differs from a fresh run (${out#$root/}/generated.diff)"
 else
     report pass "generated" "$(ls "$variant_cases" | tr '\n' ' ')equal a fresh run of model/gen_cases.py --set variants"
 fi
@@ -233,9 +233,9 @@ for case_dir in "$variant_cases"/*/; do
     fi
 done
 if [[ ${#orphans[@]} -gt 0 ]]; then
-    report fail "cases" "variants with no case of that name in $locked_cases: ${orphans[*]}"
+    report fail "cases" "variants with no case of that name in ${locked_cases#$root/}: ${orphans[*]}"
 elif [[ ${#variants[@]} -eq 0 ]]; then
-    report fail "cases" "no variant in $variant_cases"
+    report fail "cases" "no variant in ${variant_cases#$root/}"
     finish
 else
     report pass "cases" "${variants[*]} stand in for the bench's cases of those names"

@@ -45,6 +45,7 @@ work_folder() {
     local name=$1
     mkdir -p build
     work=$(cd build && pwd -P)/eq/$name
+    work_shown=build/eq/$name
     rm -rf "$work"
     mkdir -p "$work/in"
 }
@@ -85,9 +86,9 @@ run_job() {
         status=5
     fi
     if [[ $status -eq 0 ]]; then
-        echo "$name: PASS, proved in $((SECONDS - start)) s; report $work/report.json"
+        echo "$name: PASS, proved in $((SECONDS - start)) s; report $work_shown/report.json"
     else
-        echo "$name: FAIL, exit $status after $((SECONDS - start)) s; log $work/run.log"
+        echo "$name: FAIL, exit $status after $((SECONDS - start)) s; log $work_shown/run.log"
     fi
     return $status
 }

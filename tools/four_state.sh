@@ -123,7 +123,7 @@ for scenario in "${scenarios[@]}"; do
     else
         failed=$((failed + 1))
         first_error=$(grep -m1 -E 'ERROR|FATAL|FOUR-STATE FAIL|[Ee]rror' "$log")
-        echo "FAIL  $form $name: exit $status; ${first_error:-no result line} ($log)"
+        echo "FAIL  $form $name: exit $status; ${first_error:-no result line} (${log#$root/})"
     fi
 done
 

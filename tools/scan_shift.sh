@@ -196,10 +196,10 @@ done <<< "$results"
 if [[ $clean -eq 0 ]]; then
     first_error=$(grep -m1 -E 'ERROR|FATAL|[Ee]rror' "$log")
     echo "scan_shift: run not clean, exit $status after $elapsed s, $lines chain lines;" \
-         "${first_error:-no error line} ($log)"
+         "${first_error:-no error line} (${log#$root/})"
     failed=$((chains - passed))
 else
-    echo "scan_shift: ${ending#SCAN-SHIFT END  } in $elapsed s, exit $status ($log)"
+    echo "scan_shift: ${ending#SCAN-SHIFT END  } in $elapsed s, exit $status (${log#$root/})"
 fi
 
 echo "scan_shift: $passed passed, $failed failed"

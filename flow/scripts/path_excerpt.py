@@ -2,6 +2,7 @@
 # =============================================================================
 # path_excerpt.py - worst path per mode and corner of a sign-off run
 # =============================================================================
+import os
 import re
 import sys
 from pathlib import Path
@@ -14,9 +15,14 @@ def main():
     if len(sys.argv) != 3:
         sys.exit("usage: path_excerpt.py SIGNOFF_OUT_DIR RUN_NAME")
     timing = Path(sys.argv[1]) / "timing"
+    # The folder is named relative to the current one (the repository) when it
+    # lies beneath it, as build/signoff/NAME does, without following links.
+    shown = os.path.relpath(os.path.abspath(timing))
+    if shown.startswith(".."):
+        shown = str(timing)
     lines = [
         f"# Worst setup and hold path per mode and corner, sign-off run {sys.argv[2]}",
-        f"# Written by flow/scripts/path_excerpt.py from {timing}/MODE/CORNER/{{setup,hold}}.rpt",
+        f"# Written by flow/scripts/path_excerpt.py from {shown}/MODE/CORNER/{{setup,hold}}.rpt",
         "",
     ]
     reports = sorted(timing.glob("*/*/setup.rpt")) + sorted(timing.glob("*/*/hold.rpt"))
