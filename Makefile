@@ -60,8 +60,8 @@ FINISH_INPUTS    := $(BUILD_DIR)/$(FINISH_FROM)/$(FINISH_FROM).odb $(SETUP_TCL) 
 # stamp file is rewritten, and its date moves, only when its content differs.
 define stamp
 	@mkdir -p $(@D)
-	@{ sha256sum $(1); printf '%s\n' $(2); } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.new.$$$$; { sha256sum $(1); printf '%s\n' $(2); } > $$new; \
+	  if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 endef
 
 TIMED           = /usr/bin/time -f '%e s elapsed, %M KB peak' -o $(@D)/$(1).time
@@ -216,18 +216,20 @@ check:
 # Both databases and their sign-offs: the frozen one, then the kit update's
 # ECO of it, each with its views and the project's own checks. Each step
 # runs even if one before it fails, and make fails if any did. The runs
-# record their figures in runs/signoff.csv (SIGNOFF_RECORD= leaves it).
+# record their figures in runs/signoff.csv (SIGNOFF_RECORD= leaves it). Each
+# sign-off uses SIGNOFF_JOBS cores, all of this machine's 15.
 SIGNOFF_RECORD  ?= --record
+SIGNOFF_JOBS    ?= 15
 ECO_FINISH       = $(ECO_BUILD_DIR)/finish
 
 signoff: finish pictures views eco eco-views
 	status=0; \
-	signoff run signoff/dawson_acq.toml $(SIGNOFF_RECORD) || status=1; \
+	signoff run signoff/dawson_acq.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) || status=1; \
 	tools/scan_shift.sh || status=1; \
 	tools/eqcheck_layout.sh || status=1; \
 	tools/four_state.sh --netlist $(BUILD_DIR)/finish/finish.v --out $(BUILD_DIR)/finish/four_state || status=1; \
 	$(PYTHON) flow/scripts/count_banned.py --report $(BUILD_DIR)/finish/finish.v || status=1; \
-	signoff run signoff/dawson_acq_eco.toml $(SIGNOFF_RECORD) || status=1; \
+	signoff run signoff/dawson_acq_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) || status=1; \
 	tools/scan_shift.sh --netlist $(ECO_FINISH)/finish.v --report $(ECO_FINISH)/finish.chains.rpt \
 	  --orders $(BUILD_DIR)/cts/chains --out build/scan_shift/eco || status=1; \
 	tools/eqcheck_layout.sh $(ECO_FINISH)/finish.v --golden $(BUILD_DIR)/finish/finish.v --work eco || status=1; \
@@ -238,15 +240,27 @@ signoff: finish pictures views eco eco-views
 # The release: every configuration with the sign-off's release bars in place
 # of --record, so that each sign-off run allows no open item and compares its
 # figures with runs/signoff.csv: release 1.0's two databases (release-1.0),
-# then the 1.1 GHz grade (release-g11, below), each with its own checks. The
-# grade runs even if release 1.0 fails, and make fails if either did.
-.PHONY: release-1.0
+# the 1.1 GHz grade (release-g11, below) and the 16-lane derivative
+# (release-l16, below), each with its own checks, in that order. The layouts,
+# pictures and views of all four are built first, RELEASE_LAYOUT_JOBS steps
+# at a time, each stage at THREADS threads; the sign-offs then run one at a
+# time, each on SIGNOFF_JOBS cores, since one takes most of the memory. Each
+# step runs even if one before it fails, and make fails if any did.
+.PHONY: release-1.0 release-layouts
+
+RELEASE_LAYOUT_JOBS ?= 2
+RELEASE_LAYOUTS      = finish pictures views eco eco-views g11 g11-pictures g11-views \
+                       l16 l16-pictures l16-views
 
 release:
 	status=0; \
+	$(MAKE) -j $(RELEASE_LAYOUT_JOBS) release-layouts || status=1; \
 	$(MAKE) release-1.0 || status=1; \
 	$(MAKE) release-g11 || status=1; \
+	$(MAKE) release-l16 || status=1; \
 	exit $$status
+
+release-layouts: $(RELEASE_LAYOUTS)
 
 release-1.0:
 	$(MAKE) signoff SIGNOFF_RECORD=--release
@@ -282,7 +296,7 @@ G11_FINISH       = $(G11_BUILD_DIR)/finish
 
 signoff-g11: g11 g11-pictures g11-views
 	status=0; \
-	signoff run signoff/dawson_acq_g11.toml $(SIGNOFF_RECORD) || status=1; \
+	signoff run signoff/dawson_acq_g11.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) || status=1; \
 	tools/scan_shift.sh --netlist $(G11_FINISH)/finish.v --report $(G11_FINISH)/finish.chains.rpt \
 	  --orders $(G11_BUILD_DIR)/cts/chains --out build/scan_shift/g11 || status=1; \
 	BUILD_DIR=$(G11_BUILD_DIR) tools/eqcheck_layout.sh --work g11 || status=1; \
@@ -323,7 +337,7 @@ L16_FINISH       = $(L16_BUILD_DIR)/finish
 
 signoff-l16: l16 l16-pictures l16-views
 	status=0; \
-	signoff run signoff/dawson_acq_l16.toml $(SIGNOFF_RECORD) || status=1; \
+	signoff run signoff/dawson_acq_l16.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) || status=1; \
 	SCAN_CHAINS=34 tools/scan_shift.sh --netlist $(L16_FINISH)/finish.v --report $(L16_FINISH)/finish.chains.rpt \
 	  --orders $(L16_BUILD_DIR)/cts/chains --out build/scan_shift/l16 || status=1; \
 	BUILD_DIR=$(L16_BUILD_DIR) LANES=16 SCAN_CHAINS=34 tools/eqcheck_layout.sh --work l16 || status=1; \

@@ -168,7 +168,7 @@ estimate_parasitics -placement
 
 stage::repair_limits
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+stage::repair_hold $hold_margin $hold_setup_margin
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

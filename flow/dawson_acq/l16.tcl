@@ -24,6 +24,17 @@ set rtl_defines {ACQ_LANES=16 ACQ_SCAN_CHAINS=34}
 # routed repair brings every end below 10 ps at FF up to 10 ps.
 set eco_hold_below 10.0
 
+# The hold repairs behind the tree and after global route pad a short path
+# where it ends. In l16-rec they padded u_sequencer.doppler_next[23] behind
+# the cell where the load of cfg_doppler_start[23] joins the sequencer's long
+# path, so that the long path carried three hold buffers (113 ps at SS) and
+# its class was the worst (+24.4 ps). With a setup margin of 100 ps they add
+# no delay where an end would keep less setup slack than that, so the short
+# path gets its buffers on its own branch, where some 700 ps are free; the
+# few ends that this leaves below the hold margin behind the tree are
+# brought up after global route and by the routed repair.
+set hold_setup_margin 100.0
+
 # --- Placement guide ----------------------------------------------------------
 
 # In the first placement a third of the combiner's cells went into the

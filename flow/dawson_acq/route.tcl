@@ -49,7 +49,7 @@ stage::report_file timing_global.rpt [report::scene_slacks]
 
 stage::repair_limits
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+stage::repair_hold $hold_margin $hold_setup_margin
 detailed_placement
 check_placement -verbose
 

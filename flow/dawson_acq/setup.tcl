@@ -166,6 +166,10 @@ set delay_buffer      BUFx4
 set hold_margin       10.0
 set routed_hold_margin 5.0
 
+# Setup slack, in ps, that the hold repairs behind the tree and after global
+# route leave at each end they pad (stage::repair_hold); 0 spends it all.
+set hold_setup_margin  0.0
+
 # The routed repair (eco.tcl) repairs hold where an end's slack lies below
 # this, in ps, up to the larger of it and routed_hold_margin.
 set eco_hold_below    0.0

@@ -80,6 +80,19 @@ proc stage::repair_limits {{slew_margin 0} {cap_margin 0}} {
   }
 }
 
+# Hold repair to a hold margin, in ps. With a setup margin above 0 it adds no
+# delay where that would leave an end less setup slack than the margin, so
+# that a short path is padded on its own branch rather than on the part that
+# it shares with a long one; 0 leaves the option out and lets a hold buffer
+# spend an end's setup slack down to zero.
+proc stage::repair_hold {hold_margin setup_margin} {
+  if {$setup_margin > 0} {
+    repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+  } else {
+    repair_timing -hold -hold_margin $hold_margin
+  }
+}
+
 # Slew, load and fanout violators of every scene, written to a file.
 proc stage::report_limits {file} {
   set channel [open $file w]
