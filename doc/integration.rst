@@ -595,26 +595,26 @@ database in the following:
 
 The clocks, port budgets, drivers and loads are release 1.0's (sections 2
 and 3). The derivative's figures and its thinnest margins at the ports are
-given in the following table, from the whole sign-off run l16-rec (``make
-signoff-l16`` from a clean checkout of commit 12f1ebf) and from the build's
+given in the following table, from the whole sign-off run l16-rec2 (``make
+signoff-l16`` from a clean checkout of commit cb62c56) and from the build's
 port report (``finish.ports.rpt``, flow extraction, one corner a session).
 
 =========================================  ======================================
-Figure                                     Derivative (l16-rec)
+Figure                                     Derivative (l16-rec2)
 =========================================  ======================================
 Verdict                                    SIGNOFF PASS
-Standard cells, routed                     47,370
+Standard cells, routed                     47,356
 Cells that the update bans                 0
 Scan flops                                 12,652 in 34 chains, longest 383
-Mean latency of ``clk_core``               313.1 ps SS, 193.4 ps FF
-Mean latency of ``clk_cfg``                317.8 ps SS, 186.9 ps FF
-Worst setup slack, ``func`` SS             +37.9 ps
+Mean latency of ``clk_core``               313.2 ps SS, 193.6 ps FF
+Mean latency of ``clk_cfg``                318.5 ps SS, 187.2 ps FF
+Worst setup slack, ``func`` SS             +85.7 ps
 Worst hold slack, ``func`` FF              +11.7 ps, ``u_noncoherent.abs_lane[1]``
                                            to a scan input of ``u_peaks``
-``res_ready`` setup at SS                  +72.9 ps
-Input hold, AXI4-Lite at FF                +17.8 ps (``s_axi_wdata[1]``)
-Output hold, result stream at FF           +23.1 ps (``res_data[53]``)
-Output setup, scan at SS                   +71.1 ps (``scan_out[27]``)
+``res_ready`` setup at SS                  +116.7 ps
+Input hold, AXI4-Lite at FF                +17.4 ps (``s_axi_wdata[1]``)
+Output hold, result stream at FF           +23.4 ps (``res_data[53]``)
+Output setup, scan at SS                   +85.8 ps (``scan_out[17]``)
 Static IR drop, VDD and VSS                1.24% and 1.46%
 Block power, workload at TT                72.2 mW
 =========================================  ======================================

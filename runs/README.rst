@@ -294,6 +294,33 @@ Each run names the commit whose committed files built its layout.
      - 0
      - 0
      - 7,969
+   * - l16-hsm60
+     - cb62c56 with ``hold_setup_margin`` 60, ``make l16`` (4 threads)
+     - routed derivative, flow extraction
+     - +34.2
+     - 0
+     - +12.0
+     - 0
+     - 0
+     - not recorded
+   * - l16-hsm
+     - cb62c56, ``make l16``
+     - routed derivative, flow extraction
+     - +77.0
+     - 0
+     - +12.0
+     - 0
+     - 0
+     - 7,979
+   * - l16-rec2
+     - cb62c56, ``make signoff-l16`` from a clean checkout
+     - whole sign-off of the derivative, SIGNOFF PASS
+     - +85.7
+     - 0
+     - +11.7
+     - 0
+     - 0
+     - 7,979
 
 The second draw (``draws.rst``) judged the layouts of release1 again with
 ``--only function`` and ``--only drc`` at other seeds, and the derivative's
@@ -304,7 +331,9 @@ The records of the runs are these files:
 
 * ``l16.rst`` and ``l16/``: the 16-lane derivative, from its placed trial
   to the record run l16-rec, with its layout, congestion and IR pictures
-  and report excerpts; its surviving mutants and the check on variants of
+  and report excerpts; the sequencer's hold buffers and the change of the
+  derivative's hold repairs (``l16/sequencer_hold.txt``), and the record
+  run l16-rec2 with its excerpts and pictures (``l16/rec2/``); its surviving mutants and the check on variants of
   the bench's cases that catches them (``l16/case_variants.txt``), and
   further draws of mutants (seeds 2 and 3) and DRC windows (seeds 2 to 4)
   on the l16-rec layout (``l16/draws/``).

@@ -111,3 +111,9 @@ A third step of that check, for the 1.1 GHz grade (``design_g11.json``,
 clone of commit 369007b, on a machine with nothing else running, ended
 ``ci: 31 passed, 0 failed`` after 1,031 s; the three steps took 97 s,
 89 s and 86 s.
+
+A rehearsal on a clean clone of commit cb62c56 (the derivative's change of
+its hold repairs, ``make release`` on four configurations and the printed
+paths relative to the repository), in the same way but beside the sign-off
+of run l16-rec2, which took most of the machine, ended ``ci: 31 passed, 0
+failed`` after 1,518 s.

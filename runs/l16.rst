@@ -13,8 +13,14 @@ the routed layout (l16-pass1) passed every check but the two that needed
 committed files, the hand-off views and the recorded figures. The outline was
 then fixed, and the rebuild with the fixed core repeated the final DEF file
 byte for byte. The record run ``l16-rec`` (``make signoff-l16`` from a
-clean checkout of commit 12f1ebf) ended SIGNOFF PASS. Excerpts are under
-``runs/l16/``.
+clean checkout of commit 12f1ebf) ended SIGNOFF PASS. Its worst class, the
+sequencer, carried hold buffers that the repairs had put on the part of a
+register's input that a short and a long path share; the derivative's hold
+repairs now keep 100 ps of setup slack at the ends they pad, and the record
+run ``l16-rec2`` (``make signoff-l16`` from a clean checkout of commit
+cb62c56) ended SIGNOFF PASS with +85.7 ps of setup at SS, against +37.9 ps.
+Excerpts are under ``runs/l16/`` (l16-rec) and ``runs/l16/rec2/``
+(l16-rec2).
 
 Runs
 ====
@@ -43,6 +49,15 @@ l16-frozen       Core fixed in ``l16.tcl`` at the first           not timed    F
                  synthesis's, rebuilt from synthesis (5dd1118)                 l16-pass1 (MD5 4b03b9a3...).
 l16-rec          ``make signoff-l16`` from a clean checkout of    +37.9        SIGNOFF PASS, figures recorded; every
                  12f1ebf                                          sign-off     own check passes.
+l16-hsm60        Hold repairs behind the tree and after global    +34.2        The sequencer's short path padded on
+                 route keep 60 ps of setup slack, from synthesis  routed,      its own branch. Not taken.
+                 (4 threads)                                      flow
+l16-hsm          The same with 100 ps (``make l16`` at cb62c56)   +77.0        Every class at +77.0 ps or more; final
+                                                                  routed,      DEF MD5 9584a8d3.... Taken.
+                                                                  flow
+l16-rec2         ``make signoff-l16`` from a clean checkout of    +85.7        SIGNOFF PASS, figures recorded; every
+                 cb62c56                                          sign-off     own check passes; same final DEF as
+                                                                               l16-hsm.
 ===============  ===============================================  ===========  ========================================
 
 Floorplan
@@ -195,6 +210,153 @@ changed the placement script, had before.
 The two surviving mutants are stuck-at faults on bits of the code unit's
 live window register, ``u_code.window`` (mutants 28 and 32 of the draw).
 They are analysed in the next section.
+
+Sequencer class and the hold repair
+===================================
+
+In l16-rec the class report (``l16/classes_final.rpt``, flow extraction at
+SS) gave the sequencer as the worst class, +24.4 ps, from
+``u_sequencer.shadow_dual`` to ``u_sequencer.doppler_next[23]``. The last
+113.5 ps of that path were three hold buffers in series at the register's
+data pin: ``hold13883`` (BUFx2, 46.3 ps), ``hold13884`` (BUFx4, 33.6 ps)
+and ``hold14489`` (BUFx4, 33.6 ps). The stage databases show where they
+came from. ``hold13883`` and ``hold13884`` are in ``cts.def``, from the
+hold repair behind the clock tree (``repair_timing -hold -hold_margin 10``
+on estimated wires: 1,439 buffers at 760 ends); ``hold14489`` first appears
+in ``route.def``, from the hold repair after global route (617 buffers).
+The routed repair of ``eco.tcl`` (``eco_hold_below`` 10 ps) added 566
+buffers, none of them on this path.
+
+``flow/scripts/hold_branch.tcl`` follows a register's data pin back through
+any buffers to the first other cell, where the paths into the register
+join, and reports the worst path through each input of that cell, one
+corner a session. It was run on l16-rec's databases: behind the tree with
+the two buffers taken out (``REMOVE=1``), which is what the repair saw, and
+routed. ``l16/sequencer_hold.txt`` holds its tables and paths. The cell
+where the paths join is ``_58368_`` (OAI322xp33); the slacks of the three
+inputs that matter, in ps, are these:
+
+=====  =====================================  ============  ============  ============
+Input  Worst start point                      Behind the    l16-rec,      With the
+                                              tree, no      routed        change,
+                                              buffers                     routed
+=====  =====================================  ============  ============  ============
+A2     ``u_regs.cfg_doppler_start[23]``       hold -5.1     hold +38.7    hold +38.7
+                                              setup +775.8  setup +658.1  setup +649.9
+A3     ``u_regs.cfg_doppler_start[23]``       hold -4.5     hold +39.3    hold +39.0
+C2     ``u_sequencer.shadow_dual``, setup     setup +122.7  setup +24.4   setup +131.3
+=====  =====================================  ============  ============  ============
+
+Hold is at FF and setup at SS. The short path that called for the buffers
+is the load of the start Doppler value: ``u_regs.cfg_doppler_start[23]``,
+clocked by ``clk_cfg``, drives inputs A2 and A3 of ``_58368_`` directly, and
+missed the 10 ps hold margin by 15.1 ps at FF (-5.1 ps), since ``clk_core``
+reached ``doppler_next[23]`` 29.5 ps after ``clk_cfg`` reached the register
+file's flop (188.7 against 159.2 ps of network delay). The long path joins
+at input C2. The two paths share only the wire from ``_58368_`` to the
+register, and that is where the repairs put the buffers, so the long path
+carried their 113.5 ps as well. The short path's own branch
+has over 600 ps of setup slack at SS, so delay there costs nothing that a
+class needs.
+
+The change is made in the derivative's settings alone. The hold repairs of
+``cts.tcl`` and ``route.tcl`` now run through ``stage::repair_hold``, which
+passes ``repair_timing -hold`` a setup margin when ``hold_setup_margin`` is
+above 0. ``setup.tcl`` sets it to 0, for which the option is left out and
+the repairs of releases 1.0 and 1.1 run the same command as before;
+``l16.tcl`` sets it to 100 ps. The repair then adds no delay where an end
+would keep less setup slack than that, and so pads the short path on its
+own branch. Two values were tried from synthesis: 60 ps, which also moved
+this path's buffers onto the A2 and A3 branch but left the routed worst
+setup at +34.2 ps (flow extraction), and 100 ps, which gave +77.0 ps and was
+taken. With 100 ps the repair behind the tree leaves a few ends short of the
+hold margin (RSZ-0064; worst hold 7.6 ps at FF on estimated wires, against
+10.1 before), which the repair after global route (614 buffers) and the
+routed repair (535 instances) bring up: the routed database has 12.0 ps of
+hold at FF in flow extraction, as l16-rec had.
+
+The three buffers now stand between ``cfg_doppler_start[23]`` and inputs A2
+and A3 (``hold13893``, ``hold14681``, ``hold13894``), and the path through
+C2 has +131.3 ps. The same cause, hold buffers on the part of an end that
+its long paths share, had cost the other classes too. The worst path of
+each class, routed, at SS in flow extraction (``make l16-classes``):
+
+==============  ==========  ==============
+Class           l16-rec     With the change
+==============  ==========  ==============
+Lane loop       +51.4       +101.7
+Combiner        +33.2       +108.5
+Dump            +107.6      +98.3
+Coherent        +31.3       +77.0
+Noncoherent     +54.0       +88.2
+Peaks           +64.2       +99.9
+Code            +95.2       +101.6
+Sequencer       +24.4       +91.7
+Memory read     +333.7      +311.7
+Memory write    +154.3      +158.0
+``res_ready``   +72.9       +116.7
+==============  ==========  ==============
+
+The sequencer's worst path is now ``u_sequencer.code_start_next[0]`` to
+``code_start_next[31]``, a 32-bit add. The build runs of the change were
+made at commit cb62c56 with 8 threads (the 60 ps trial with 4; the 100 ps
+trial at 4 threads gave the same figures as at 8). The final DEF file of
+the derivative changed (MD5 9584a8d3..., against 4b03b9a3... of l16-rec),
+so the derivative was recorded again (run l16-rec2, below).
+
+Record run l16-rec2
+===================
+
+l16-rec2 (``make signoff-l16`` from a clean checkout of commit cb62c56,
+``build/`` a link to an empty folder) built the same final DEF file as
+l16-hsm (MD5 9584a8d3e06bd16f65c6bb5289b03194), wrote the derivative's rows
+of ``runs/signoff.csv`` and ended, after 2,716 s with exit status 0::
+
+  PASS  slack        36 of 36 items passed, 422 s
+  PASS  ir           2 of 2 items passed, 1649 s
+  PASS  mutants      2 of 2 items passed, 1714 s
+  PASS  goals        10 of 10 items passed, 0 s
+  N/A   record       17 figures were written to runs/signoff.csv, not compared
+  SIGNOFF PASS dawson_acq_l16: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+The goals check now judges the outline goals of the derivative's limits as
+well (10 items: the die's area, width and height, each between its bounds,
+besides the pass and lane goals). The own checks passed: scan shift through
+all 34 chains, the routed netlist proved equal to the synthesized one,
+three four-state reset scenarios, and no banned cell. A CI rehearsal of
+cb62c56 (clean clone, empty HOME) ended ``ci: 31 passed, 0 failed`` after
+1,518 s, run beside l16-rec2's sign-off. The figures are given in the
+following table, against l16-rec's. ``l16/rec2/`` holds the check lines
+(``summary.txt``), the drop (``ir.txt``, ``ir.png``), the port margins
+(``ports.rpt``), the class paths (``classes_final.rpt``) and the layout and
+congestion pictures.
+
+========================================  ==============================  ==========================
+Figure                                    l16-rec                         l16-rec2
+========================================  ==============================  ==========================
+Setup at SS, ``func``                     +37.9 ps                        +85.7 ps, ``u_combiner.result_i[1][0]``
+                                                                          to ``u_coherent.add_i[1][21]``
+Setup at SS, ``shift``                    +728.2 ps                       +733.5 ps
+Hold at FF                                +11.7 ps                        +11.7 ps, the same path
+Flow's worst class, routed                sequencer +24.4 ps              coherent +77.0 ps
+``res_ready`` setup at SS, hold at FF     +72.9 ps, +30.8 ps              +116.7 ps, +40.4 ps
+Thinnest port hold at FF                  +17.8 ps ``s_axi_wdata[1]``     +17.4 ps ``s_axi_wdata[1]``
+``clk_core`` insertion at SS and FF       313.1 ps, 193.4 ps              313.2 ps (37.1 ps skew), 193.6 ps
+``clk_core`` less ``clk_cfg``             -4.7 ps SS, +6.5 ps FF          -5.3 ps SS, +6.4 ps FF
+Static IR drop, VDD and VSS               1.24% and 1.46%                 1.24% and 1.46%
+Power, workload at TT                     72.2 mW                         72.2 mW
+Routed cells and utilization              47,370, 63.24%                  47,356, 63.32%
+SLVT share                                7.46%                           8.14%
+Global-route overflow, router DRC         0 and 0                         0 and 0
+Mutants                                   28 of 30, 20 of 20              28 of 30, 20 of 20
+Coverage                                  99.8%, 99.6%                    99.8%, 99.6%
+Bench                                     49 s                            48.7 s
+========================================  ==============================  ==========================
+
+The surviving mutants are the same two, 28 and 32, since the function
+checks judge the RTL and the bench, which did not change. The further draws
+of the next section judged l16-rec's layout and were not repeated on
+l16-rec2's.
 
 Surviving mutants and the case variants
 =======================================

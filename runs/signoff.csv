@@ -50,18 +50,18 @@ dawson_acq_g11,timed_endpoints,61482
 dawson_acq_g11,wire_length_um,585252
 dawson_acq_l16,bench_lanes,16
 dawson_acq_l16,bench_pass_cycles,17408
-dawson_acq_l16,cell_area_um2,7968.77
+dawson_acq_l16,cell_area_um2,7978.7
 dawson_acq_l16,core_area_um2,23996
 dawson_acq_l16,die_area_um2,24712.4
 dawson_acq_l16,excepted_endpoints,72
 dawson_acq_l16,exceptions,26
-dawson_acq_l16,hold_slack_ns,0.011658
+dawson_acq_l16,hold_slack_ns,0.011665
 dawson_acq_l16,max_delays_ns,1
 dawson_acq_l16,pass_cycles_over_plan,0
 dawson_acq_l16,pass_time_ns,17408
 dawson_acq_l16,period_ns,1
-dawson_acq_l16,power_mw,72.1577
-dawson_acq_l16,setup_slack_ns,0.037897
+dawson_acq_l16,power_mw,72.1746
+dawson_acq_l16,setup_slack_ns,0.085749
 dawson_acq_l16,synth_cells,37673
 dawson_acq_l16,timed_endpoints,52938
-dawson_acq_l16,wire_length_um,547019
+dawson_acq_l16,wire_length_um,546752

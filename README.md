@@ -73,23 +73,23 @@ Release 1.0 stays buildable: `make release` from a clean checkout of commit 7537
 
 The derivative `dawson_acq_l16` is the cost-down build of the block: release 1.0's function at 16 lanes and 34 scan chains, with every unit and all ten memories at full size, at release 1.0's clocks and constraints, built from synthesis on the updated kit (`make l16`, `flow/dawson_acq/l16.tcl`, `design_l16.json`) in the smallest outline that the specification's 56% starting utilization gives. The defines `ACQ_LANES=16` and `ACQ_SCAN_CHAINS=34` select it; without them the RTL is release 1.0's. Its outline, fixed at the derivative's freeze in commit 5dd1118, is a die of 110.808 x 223.020 um (24,712.4 um2), 7.6% below release 1.0's. Releases 1.0 and 1.1 are unchanged: a clean checkout of commit 12f1ebf, after the last commit that changed a layout stage, rebuilt the final DEF files of the frozen (MD5 44b5cd99...), ECO (97376e4d...) and grade (e683b69b...) databases byte for byte.
 
-The figures below come from `make signoff-l16` from a clean checkout of commit 12f1ebf (run **l16-rec**, `signoff run signoff/dawson_acq_l16.toml --record` and the project's own checks), which ended **SIGNOFF PASS** with nothing pending, and every own check passed: scan shift through all 34 chains, the routed netlist proved equal to the synthesized one, three four-state reset scenarios, and no banned cell. `runs/l16.rst` records the trial by class, the floorplan, the runs and the result. The derivative's targets, from `signoff/dawson_acq_l16.limits.toml` and the specification, are given with the measured figures in the following table.
+The figures below come from `make signoff-l16` from a clean checkout of commit cb62c56 (run **l16-rec2**, `signoff run signoff/dawson_acq_l16.toml -j 15 --record` and the project's own checks), which ended **SIGNOFF PASS** with nothing pending, and every own check passed: scan shift through all 34 chains, the routed netlist proved equal to the synthesized one, three four-state reset scenarios, and no banned cell. It follows the first record run, l16-rec (commit 12f1ebf, setup +37.9 ps at SS), after the derivative's hold repairs were kept from padding short paths on the part that they share with long ones (`hold_setup_margin`, 100 ps, in `flow/dawson_acq/l16.tcl`): the sequencer class, the worst of l16-rec, carried three hold buffers behind the cell where the load of `cfg_doppler_start[23]` joins its long path. `runs/l16.rst` records the trial by class, the floorplan, the runs, the sequencer's paths and the results. The derivative's targets, from `signoff/dawson_acq_l16.limits.toml` and the specification, are given with the measured figures in the following table.
 
-| Target | Specification | Derivative (l16-rec) | Measured by |
+| Target | Specification | Derivative (l16-rec2) | Measured by |
 |---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS, nothing pending | SIGNOFF PASS, 29 checks pass; frozen, antenna, levels, faults and record not applicable (record wrote the figures); `signoff/pending` lists nothing | `signoff run signoff/dawson_acq_l16.toml --record` |
+| Sign-off verdict | SIGNOFF PASS, nothing pending | SIGNOFF PASS, 29 checks pass; frozen, antenna, levels, faults and record not applicable (record wrote the figures); `signoff/pending` lists nothing; goals judged the outline (10 of 10) | `signoff run signoff/dawson_acq_l16.toml --record` |
 | Lanes and pass | 16 lanes, 17,408 cycles in at most 17,408 ns | 16 lanes, 17,408 cycles, 17,408 ns | bench `test=workload`, sign-off `goals` |
-| Setup slack at SS | >= 0 at 1.0 ns, 30 ps uncertainty, 5% OCV | +37.9 ps in `func`, +728.2 ps in `shift` | sign-off `slack` |
+| Setup slack at SS | >= 0 at 1.0 ns, 30 ps uncertainty, 5% OCV | +85.7 ps in `func` (coherent adder), +733.5 ps in `shift` | sign-off `slack` |
 | Hold slack at FF | >= 0, 10 ps uncertainty | +11.7 ps | sign-off `slack` |
-| Port budgets | AXI4-Lite and `irq` 0.9 ns, result stream and scan 0.45 ns, samples 24 ns, shift 4 ns | all met; `res_ready` +72.9 ps setup at SS; AXI4-Lite input hold +17.8 ps at FF | sign-off `slack`; `finish.ports.rpt` |
+| Port budgets | AXI4-Lite and `irq` 0.9 ns, result stream and scan 0.45 ns, samples 24 ns, shift 4 ns | all met; `res_ready` +116.7 ps setup at SS; AXI4-Lite input hold +17.4 ps at FF | sign-off `slack`; `finish.ports.rpt` |
 | Banned cells | 0 | 0 | `count_banned.py --budget 0` |
-| SLVT share | at most 25% of cells | 7.46% | `finish.threshold.rpt` |
-| Cells | at most 80,000 | 37,673 synthesized, 47,370 routed | sign-off `size` |
-| Starting utilization | 56% | 56.05% (routed 63.24%) | `floorplan.utilization.rpt`, `make l16-check-placed` |
+| SLVT share | at most 25% of cells | 8.14% | `finish.threshold.rpt` |
+| Cells | at most 80,000 | 37,673 synthesized, 47,356 routed | sign-off `size` |
+| Starting utilization | 56% | 56.05% (routed 63.32%) | `floorplan.utilization.rpt`, `make l16-check-placed` |
 | Region density at start | at most 65% of free area | at most 64.6% (east) | `density_planned.rpt` |
 | Outline | near 2:1 at 56% | core 108.648 x 220.860 um, die 110.808 x 223.020 um (2.01:1) | `outline.rpt` |
 | Scan chains | at most 400 flops, one domain each | 12,652 flops in 34 chains, longest 383; all 34 pass the shift simulation | `scan_plan.rpt`, `finish.chains.rpt`, `tools/scan_shift.sh` |
-| `clk_core` and `clk_cfg` insertion | within 20 ps | -4.7 ps SS, +6.5 ps FF (`clk_core` 313.1 ps at SS, 39.8 ps skew) | `finish.clocks.rpt` |
+| `clk_core` and `clk_cfg` insertion | within 20 ps | -5.3 ps SS, +6.4 ps FF (`clk_core` 313.2 ps at SS, 37.1 ps skew) | `finish.clocks.rpt` |
 | Static IR drop | at most 3% per rail | 1.24% VDD, 1.46% VSS, an estimate | sign-off `ir` |
 | Power, workload | no limit | 72.2 mW, an estimate | sign-off `power` |
 | Equivalence | routed to synthesized netlist and to the RTL with the derivative's defines | routed to synthesized proved; to the RTL proved but for 16 of 38,986 points, which rest on 64 random runs | sign-off `equiv`, `rtl`; `tools/eqcheck_layout.sh` |
@@ -159,7 +159,7 @@ What each check did, where the table says less:
 
 Closed, by the runs named above:
 
-- The 16-lane derivative (`dawson_acq_l16`, die 110.808 x 223.020 um): SIGNOFF PASS with nothing pending in run l16-rec, every own check passing, built from synthesis on the updated kit with no banned cell (`runs/l16.rst`).
+- The 16-lane derivative (`dawson_acq_l16`, die 110.808 x 223.020 um): SIGNOFF PASS with nothing pending in runs l16-rec and l16-rec2, every own check passing, built from synthesis on the updated kit with no banned cell; its hold repairs pad short paths on their own branches, which took setup at SS from +37.9 to +85.7 ps (`runs/l16.rst`).
 
 - The 1.1 GHz grade (`dawson_acq_g11`, `clk_core` 0.908 ns): SIGNOFF PASS with nothing pending in run g11-rec and in the release run rel11-g11, every own check passing, built from synthesis on the updated kit in the released outline with no banned cell (`runs/g11.rst`).
 
@@ -171,7 +171,7 @@ Closed, by the runs named above:
 
 Open, and weaknesses found:
 
-- The 16-lane derivative: mutants 28 and 32 of its draw, stuck-at faults on two bits of the code unit's live window register (`u_code.window`), survive the locked bench: no case of the bench spaces its lanes wider than half a chip in single mode, so the upper half of the window (entries 9 to 15 at 16 lanes, 11 to 19 at 20) is never read. The project's check `tests/case_variants.sh` runs the bench's dwell tests on variants of its cases with lanes up to one chip apart, and with three peak lists given their largest cells out of value order; it catches both, and mutants 94 of seed 2 and 4 of seed 3 of the derivative's later draws, and passes at 20 and 16 lanes (`runs/l16.rst`). The placement guide's first pass pushed lanes 0 to 3 out of the combiner's box, and the lane loop, at +23.7 ps placed, was left to the repair after the clock tree (+51.4 ps routed, flow extraction). The shared open points of the bench and the checks hold for it too.
+- The 16-lane derivative: mutants 28 and 32 of its draw, stuck-at faults on two bits of the code unit's live window register (`u_code.window`), survive the locked bench: no case of the bench spaces its lanes wider than half a chip in single mode, so the upper half of the window (entries 9 to 15 at 16 lanes, 11 to 19 at 20) is never read. The project's check `tests/case_variants.sh` runs the bench's dwell tests on variants of its cases with lanes up to one chip apart, and with three peak lists given their largest cells out of value order; it catches both, and mutants 94 of seed 2 and 4 of seed 3 of the derivative's later draws, and passes at 20 and 16 lanes (`runs/l16.rst`). The placement guide's first pass pushed lanes 0 to 3 out of the combiner's box, and the lane loop, at +23.7 ps placed, was left to the repair after the clock tree (+101.7 ps routed in l16-rec2, flow extraction). Its hold repair behind the tree leaves a few ends short of the 10 ps margin (worst 7.6 ps on estimated wires), which the later repairs bring up (+11.7 ps at sign-off). The shared open points of the bench and the checks hold for it too.
 
 - The 1.1 GHz grade has the same open points as release 1.0 where they come from the shared bench and the checks: mutant 21 survives its draw too, the bench's ten runs take about 60 s against 40 s, DRC is sampled (58 of 288 windows, 92,479 stock-rule markers not judged), 34 compare points of its RTL proof rest on random cycles, and power and IR are estimates. Its thinnest margins are hold at FF, +7.3 ps at a replica memory's data input, and the combiner and coherent classes at about +20 ps of setup in the flow's own extraction (+31.7 ps in the sign-off's). The clock tree was not shortened: the one lever tried had no effect on the tree builder.
 
@@ -201,7 +201,7 @@ which is the project's sign-off: only its SIGNOFF PASS counts as signed off.
 | `make views`, `make eco-views` | The hand-off views of each database (`doc/integration.rst`). |
 | `make pictures` | Layout, placement and congestion pictures of the frozen database. |
 | `make signoff` | Both databases and their views, then for each the whole sign-off with `--record` and the project's own checks: scan shift through all 39 chains, equivalence (routed to synthesized netlist; ECO to frozen netlist), the four-state reset check and the banned-cell count. |
-| `make release` | Every configuration with the sign-off's release bars (`--release`) in place of `--record`: no open item is allowed, and each run's figures are compared with `runs/signoff.csv`. It runs `make release-1.0` (the steps of `make signoff` for release 1.0's two databases) and then `make release-g11` (the steps of `make signoff-g11`), and fails if either does. |
+| `make release` | Every configuration with the sign-off's release bars (`--release`) in place of `--record`: no open item is allowed, and each run's figures are compared with `runs/signoff.csv`. It first builds the layouts, pictures and views of all four configurations, two steps at a time (`RELEASE_LAYOUT_JOBS`, each layout stage at 8 threads), then runs `make release-1.0` (the steps of `make signoff` for release 1.0's two databases), `make release-g11` (those of `make signoff-g11`) and `make release-l16` (those of `make signoff-l16`) one after another, each sign-off on 15 cores (`SIGNOFF_JOBS`), and fails if any does. |
 | `make g11` | The 1.1 GHz grade under `build/dawson_acq_g11/`: synthesis on the updated kit, floorplan in the released outline, placement, scan, clock trees, routing, the routed repair, fill, netlist and GDS, with its scan plan, utilization, region density, port margin and path class reports; `make g11-TARGET` runs any target on the grade, such as `g11-views`, `g11-pictures` or `g11-check-placed`. |
 | `make signoff-g11` | The grade's database, views and pictures, its whole sign-off with `--record` and the own checks (scan shift, equivalence of the routed to the synthesized netlist, four-state reset, banned cells); `make release-g11` runs them with `--release`. |
 | `make l16` | The 16-lane derivative under `build/dawson_acq_l16/`: synthesis on the updated kit, floorplan in its own outline, placement, scan, clock trees, routing, the routed repair, fill, netlist and GDS, with its scan plan, utilization, region density, port margin and path class reports; `make l16-TARGET` runs any target on the derivative, such as `l16-views`, `l16-pictures` or `l16-check-placed`. |
