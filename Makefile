@@ -242,25 +242,37 @@ signoff: finish pictures views eco eco-views
 # figures with runs/signoff.csv: release 1.0's two databases (release-1.0),
 # the 1.1 GHz grade (release-g11, below) and the 16-lane derivative
 # (release-l16, below), each with its own checks, in that order. The layouts,
-# pictures and views of all four are built first, RELEASE_LAYOUT_JOBS steps
-# at a time, each stage at THREADS threads; the sign-offs then run one at a
-# time, each on SIGNOFF_JOBS cores, since one takes most of the memory. Each
-# step runs even if one before it fails, and make fails if any did.
+# pictures and views are built first (release-layouts), in two streams side
+# by side, each stage at THREADS threads: release 1.0's frozen and ECO
+# databases in one, the grade and then the derivative in the other, after
+# the kit copy that both read. Each stream is one make without -j, since a
+# configuration's stages share its build folder; its log goes to
+# build/release/. The sign-offs then run one at a time, each on SIGNOFF_JOBS
+# cores, since one takes most of the memory. Each step runs even if one
+# before it fails, and make fails if any did.
 .PHONY: release-1.0 release-layouts
 
-RELEASE_LAYOUT_JOBS ?= 2
-RELEASE_LAYOUTS      = finish pictures views eco eco-views g11 g11-pictures g11-views \
-                       l16 l16-pictures l16-views
+RELEASE_LOGS = build/release
 
 release:
 	status=0; \
-	$(MAKE) -j $(RELEASE_LAYOUT_JOBS) release-layouts || status=1; \
+	$(MAKE) release-layouts || status=1; \
 	$(MAKE) release-1.0 || status=1; \
 	$(MAKE) release-g11 || status=1; \
 	$(MAKE) release-l16 || status=1; \
 	exit $$status
 
-release-layouts: $(RELEASE_LAYOUTS)
+release-layouts: kit
+	@mkdir -p $(RELEASE_LOGS)
+	status=0; \
+	{ $(MAKE) finish pictures views eco eco-views > $(RELEASE_LOGS)/layouts_1.0.log 2>&1 \
+	    || { tail -30 $(RELEASE_LOGS)/layouts_1.0.log; exit 1; }; } & first=$$!; \
+	{ $(MAKE) g11 g11-pictures g11-views l16 l16-pictures l16-views > $(RELEASE_LOGS)/layouts_g11_l16.log 2>&1 \
+	    || { tail -30 $(RELEASE_LOGS)/layouts_g11_l16.log; exit 1; }; } & second=$$!; \
+	wait $$first || status=1; \
+	wait $$second || status=1; \
+	echo "release-layouts: exit $$status; logs in $(RELEASE_LOGS)"; \
+	exit $$status
 
 release-1.0:
 	$(MAKE) signoff SIGNOFF_RECORD=--release

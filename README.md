@@ -201,7 +201,7 @@ which is the project's sign-off: only its SIGNOFF PASS counts as signed off.
 | `make views`, `make eco-views` | The hand-off views of each database (`doc/integration.rst`). |
 | `make pictures` | Layout, placement and congestion pictures of the frozen database. |
 | `make signoff` | Both databases and their views, then for each the whole sign-off with `--record` and the project's own checks: scan shift through all 39 chains, equivalence (routed to synthesized netlist; ECO to frozen netlist), the four-state reset check and the banned-cell count. |
-| `make release` | Every configuration with the sign-off's release bars (`--release`) in place of `--record`: no open item is allowed, and each run's figures are compared with `runs/signoff.csv`. It first builds the layouts, pictures and views of all four configurations, two steps at a time (`RELEASE_LAYOUT_JOBS`, each layout stage at 8 threads), then runs `make release-1.0` (the steps of `make signoff` for release 1.0's two databases), `make release-g11` (those of `make signoff-g11`) and `make release-l16` (those of `make signoff-l16`) one after another, each sign-off on 15 cores (`SIGNOFF_JOBS`), and fails if any does. |
+| `make release` | Every configuration with the sign-off's release bars (`--release`) in place of `--record`: no open item is allowed, and each run's figures are compared with `runs/signoff.csv`. It first builds the layouts, pictures and views of all four configurations in two streams side by side (`make release-layouts`: release 1.0's two databases in one, the grade and then the derivative in the other, each stage at 8 threads, logs in `build/release/`), then runs `make release-1.0` (the steps of `make signoff` for release 1.0's two databases), `make release-g11` (those of `make signoff-g11`) and `make release-l16` (those of `make signoff-l16`) one after another, each sign-off on 15 cores (`SIGNOFF_JOBS`), and fails if any does. |
 | `make g11` | The 1.1 GHz grade under `build/dawson_acq_g11/`: synthesis on the updated kit, floorplan in the released outline, placement, scan, clock trees, routing, the routed repair, fill, netlist and GDS, with its scan plan, utilization, region density, port margin and path class reports; `make g11-TARGET` runs any target on the grade, such as `g11-views`, `g11-pictures` or `g11-check-placed`. |
 | `make signoff-g11` | The grade's database, views and pictures, its whole sign-off with `--record` and the own checks (scan shift, equivalence of the routed to the synthesized netlist, four-state reset, banned cells); `make release-g11` runs them with `--release`. |
 | `make l16` | The 16-lane derivative under `build/dawson_acq_l16/`: synthesis on the updated kit, floorplan in its own outline, placement, scan, clock trees, routing, the routed repair, fill, netlist and GDS, with its scan plan, utilization, region density, port margin and path class reports; `make l16-TARGET` runs any target on the derivative, such as `l16-views`, `l16-pictures` or `l16-check-placed`. |
