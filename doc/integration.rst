@@ -551,9 +551,18 @@ Block power, workload at TT                80.2 mW
 =========================================  ======================================
 
 The power and IR figures are estimates, for the reasons of section 10. The
-port margins rest on the same external delays as section 9: the AXI4-Lite
-inputs must not change before the mean arrival of ``clk_cfg`` at the
-block's registers.
+port margins rest on the same external delays as section 9. What chip
+integration must keep for the derivative:
+
+* the AXI4-Lite inputs must not change before the mean arrival of
+  ``clk_cfg`` at the block's registers (hold at FF +17.4 ps at
+  ``s_axi_wdata[1]``, the thinnest port margin of the block),
+* the result stream's receiver must ask no more hold than the budget's
+  minimum output delay of 0 ns at the mean arrival of ``clk_core`` (+23.4
+  ps in hand at ``res_data[53]`` at FF), and must drive ``res_ready``
+  within its budget of 0.45 ns (+116.7 ps of setup in hand at SS),
+* the port budgets of section 2, the clock relations of section 3 and the
+  bump rule of section 6, as for release 1.0.
 
 Derivative with 16 lanes
 ========================
@@ -568,6 +577,17 @@ kit, and the committed copies of the LEF, Liberty and SDC views stand in
 ``views/l16/``. The derivative's sign-off finds them equal to rebuilt ones.
 The specification's "Derivative with 16 lanes" section gives its selection,
 outline and floorplan.
+
+Release 1.2 is commit a2a8c64. Chip integration takes the derivative's views
+of that commit: the committed LEF, Liberty and SDC views under
+``views/l16/``, and the GDS, netlists and SPEF that ``make l16-views``
+builds from it. They belong to the layout of run l16-rec2, whose final DEF
+file (``build/dawson_acq_l16/finish/finish.def``, MD5
+9584a8d3e06bd16f65c6bb5289b03194) the release build of a2a8c64 repeated byte
+for byte, and ran the sign-off with its release bars on it (run
+rel12-l16), which ended SIGNOFF PASS; ``runs/release.rst`` records it. The
+views of ``views/l16/`` committed before cb62c56 belong to the earlier
+layout of run l16-rec and are replaced.
 
 For chip integration the derivative differs from release 1.0's ECO
 database in the following:
@@ -620,9 +640,18 @@ Block power, workload at TT                72.2 mW
 =========================================  ======================================
 
 The power and IR figures are estimates, for the reasons of section 10. The
-port margins rest on the same external delays as section 9: the AXI4-Lite
-inputs must not change before the mean arrival of ``clk_cfg`` at the
-block's registers.
+port margins rest on the same external delays as section 9. What chip
+integration must keep for the derivative:
+
+* the AXI4-Lite inputs must not change before the mean arrival of
+  ``clk_cfg`` at the block's registers (hold at FF +17.4 ps at
+  ``s_axi_wdata[1]``, the thinnest port margin of the block),
+* the result stream's receiver must ask no more hold than the budget's
+  minimum output delay of 0 ns at the mean arrival of ``clk_core`` (+23.4
+  ps in hand at ``res_data[53]`` at FF), and must drive ``res_ready``
+  within its budget of 0.45 ns (+116.7 ps of setup in hand at SS),
+* the port budgets of section 2, the clock relations of section 3 and the
+  bump rule of section 6, as for release 1.0.
 
 The bench's cases space the lanes at most half a chip apart in single mode,
 so on their own they leave the upper half of the code unit's chip window

@@ -117,3 +117,8 @@ its hold repairs, ``make release`` on four configurations and the printed
 paths relative to the repository), in the same way but beside the sign-off
 of run l16-rec2, which took most of the machine, ended ``ci: 31 passed, 0
 failed`` after 1,518 s.
+
+Release 1.2 is commit a2a8c64. A rehearsal on a clean clone of that commit
+(``env -i`` with the tools' variables, an empty HOME, CI set, the locked
+limits beside the clone), beside the layouts of the release run, ended
+``ci: 31 passed, 0 failed`` after 1,100 s.

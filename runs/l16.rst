@@ -353,7 +353,10 @@ Coverage                                  99.8%, 99.6%                    99.8%,
 Bench                                     49 s                            48.7 s
 ========================================  ==============================  ==========================
 
-The surviving mutants are the same two, 28 and 32, since the function
+The release run rel12-l16 (``make release`` from a clean checkout of
+commit a2a8c64, ``release.rst``) built the same final DEF file and ended
+SIGNOFF PASS with the release bars, its figures equal to l16-rec2's
+records. The surviving mutants are the same two, 28 and 32, since the function
 checks judge the RTL and the bench, which did not change. The further draws
 of the next section judged l16-rec's layout and were not repeated on
 l16-rec2's.
@@ -525,3 +528,10 @@ Not done or not checked
 * The class figures at placement were not brought to within 5% of the
   period in every class: the lane loop of l16-guide2 stayed at +23.7 ps and
   was left to the repair after the clock tree.
+* The derivative's hold repair behind the clock tree no longer closes every
+  end to its 10 ps margin (RSZ-0064, worst 7.6 ps at FF on estimated wires);
+  the repairs after global route and on the routed database bring them up,
+  to +11.7 ps at sign-off. The setup margin of 100 ps was taken from two
+  trials, 60 and 100 ps; other values were not tried.
+* The mutant and DRC draws of seeds 2 to 4 were run on l16-rec's layout and
+  not repeated on l16-rec2's.

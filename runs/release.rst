@@ -5,6 +5,95 @@ Run records: the releases, from clean checkouts
 Releases are named by commit. A clean clone of the repository carries no
 tag, so none is named here.
 
+Release 1.2
+===========
+
+Release 1.2 is commit a2a8c64: release 1.0's two databases and the 1.1 GHz
+grade, unchanged, and the 16-lane derivative ``dawson_acq_l16`` at the
+layout of its record run l16-rec2, each with its views. The repository was
+cloned into a new folder at that commit (``git status`` showed no change),
+with ``build/`` a link to an empty folder and the locked limits beside the
+clone. There, ``make release`` ran: ``make release-layouts`` (the kit copy,
+then two streams side by side, each one make at 8 threads a stage: the
+frozen database, its pictures and views, the ECO database and its views in
+one; the grade and then the derivative, each with pictures and views, in
+the other; logs in ``build/release/``), then ``make release-1.0``, ``make
+release-g11`` and ``make release-l16``, each ``signoff run ... -j 15
+--release`` and the project's own checks. It ended with exit status
+0 after 7,955 s (133 minutes: 31 for the layouts and views, the
+rest for the four sign-offs and their own checks).
+
+The four release runs, each in its own output folder:
+
+* rel12-frozen: ``signoff run signoff/dawson_acq.toml -j 15 --release``,
+  output ``build/signoff/dawson_acq``,
+* rel12-eco: ``signoff run signoff/dawson_acq_eco.toml -j 15 --release``,
+  output ``build/signoff/dawson_acq-eco``,
+* rel12-g11: ``signoff run signoff/dawson_acq_g11.toml -j 15 --release``,
+  output ``build/signoff/dawson_acq_g11``,
+* rel12-l16: ``signoff run signoff/dawson_acq_l16.toml -j 15 --release``,
+  output ``build/signoff/dawson_acq_l16``.
+
+Their verdict lines::
+
+    SIGNOFF PASS dawson_acq: 30 passed; not applicable: frozen, antenna, levels, faults
+    SIGNOFF PASS dawson_acq-eco: 31 passed; not applicable: antenna, levels, faults
+    SIGNOFF PASS dawson_acq_g11: 30 passed; not applicable: frozen, antenna, levels, faults
+    SIGNOFF PASS dawson_acq_l16: 30 passed; not applicable: frozen, antenna, levels, faults
+
+The release bars that the reports show applied: each ``report.json`` has
+``"release": true``, an empty ``not_run`` list and nothing pending, and the
+``lock`` check found none of the 204 locked files missing or changed. The
+``record`` check compared each run's figures with ``runs/signoff.csv`` and
+passed in each run (18 of 18 items for the two release 1.0 databases, 19
+of 19 for the grade, 19 of 19 for the derivative): every figure that the
+file holds for the configuration was measured and lay within its
+tolerance, each equal to its record but the ECO run's power (73.582 mW
+against 73.583). The derivative's ``goals`` check judged its
+outline (10 of 10 items: the pass and lane goals, and the die area, width and height, each between its bounds). ``runs/signoff.csv`` was not written again.
+
+The final DEF files of this build, by MD5:
+
+=============  ================================  ===========================
+Database       MD5 of ``finish.def``             Same as
+=============  ================================  ===========================
+Frozen         44b5cd9937e4268a672676e47b904aae  release 1.0 (a7adc1a)
+ECO            97376e4d17e740a923d8f9d52c3cbfb3  release 1.0 (a7adc1a)
+Grade          e683b69b3b3b745518c813887ed0afb5  run g11-rec (7d44b25)
+Derivative     9584a8d3e06bd16f65c6bb5289b03194  run l16-rec2 (cb62c56)
+=============  ================================  ===========================
+
+So releases 1.0 and 1.1 rebuild byte for byte after the derivative's change
+of its hold repairs, which leaves their commands as they were, and the
+figures of runs release1, g11-rec and l16-rec2 are those of this release.
+The own checks after each run passed:
+
+===============================  ================  ==============  ==============  ==============
+Own check                        rel12-frozen      rel12-eco       rel12-g11       rel12-l16
+===============================  ================  ==============  ==============  ==============
+Scan shift, ``scan_shift.sh``    39 of 39          39 of 39        39 of 39        34 of 34
+                                 chains pass       chains pass     chains pass     chains pass
+Equivalence, ``eqcheck_layout``  proved in 7 s     proved in 3 s   proved in 4 s   proved in 6 s
+Four-state reset                 3 of 3            3 of 3          3 of 3          3 of 3
+Banned cells, ``count_banned``   3,425 of 53,632   0, budget 0     0, budget 0     0, budget 0
+                                 (6.39%),
+                                 reported
+===============================  ================  ==============  ==============  ==============
+
+In the runs of release 1.0 and of the grade, mutant 21 of the default draw
+survives (29 of 30 and 20 of 20 caught); in the derivative's, mutants 28
+and 32 (28 of 30 and 20 of 20 caught), which ``tests/case_variants.sh`` catches. The bench's
+ten runs took 55.0 s (frozen), 58.9 s (ECO), 62.3 s (grade) and 43.8 s
+(derivative) together, against the 40 s that the bench check names; DRC
+ran on a sample of windows, with 96,673, 96,913, 92,479 and 86,298
+markers of the rules that stock blocks also break not judged; and the
+compare points of the RTL proofs that rest on random cycles stay (34 for
+the 20-lane builds, 16 for the derivative). These are the open points of
+the README. Each run's printed summary is in
+``release/rel12_frozen_summary.txt``, ``release/rel12_eco_summary.txt``,
+``release/rel12_g11_summary.txt`` and ``release/rel12_l16_summary.txt``,
+with the log folder named relative to the repository.
+
 Release 1.1
 ===========
 

@@ -24,7 +24,27 @@ through the late kit update (banned xp33 four-input AOI/OAI cells, 10% more
 wire capacitance on M1 to M3 and 6% on M4 to M7) by a scripted ECO.
 Both are signed off: the whole sign-off of each ends **SIGNOFF PASS** with
 an empty `signoff/pending`, and every own check passes (runs release1-frozen
-and release1-eco below, and the release runs of releases 1.0 and 1.1).
+and release1-eco below, and the release runs of releases 1.0, 1.1 and 1.2).
+
+## Release 1.2
+
+Release 1.2 is commit **a2a8c64**: release 1.0's two databases and the 1.1 GHz grade, unchanged, and the 16-lane derivative `dawson_acq_l16` with its views (`views/l16/`), at the layout of its record run l16-rec2. `make release` ran on a clean checkout of that commit, with `build/` a link to an empty folder and the locked limits beside the checkout, and ended with exit status 0 after 7,955 s: `make release-layouts` (all four layouts, pictures and views, in two streams side by side), then `make release-1.0`, `make release-g11` and `make release-l16`, each `signoff run ... -j 15 --release` and the project's own checks.
+
+| Run | Configuration | Verdict | Record | Own checks |
+|---|---|---|---|---|
+| rel12-frozen | `signoff/dawson_acq.toml --release` | **SIGNOFF PASS**, 30 checks pass (frozen, antenna, levels, faults not applicable) | 18 of 18, each equal to `runs/signoff.csv` | scan shift 39 of 39, routed netlist proved equal to the synthesized one, four-state 3 of 3, banned 6.39% reported |
+| rel12-eco | `signoff/dawson_acq_eco.toml --release` | **SIGNOFF PASS**, 31 checks pass (antenna, levels, faults not applicable) | 18 of 18 | scan shift 39 of 39, proved equal to the frozen routed netlist, four-state 3 of 3, banned 0 |
+| rel12-g11 | `signoff/dawson_acq_g11.toml --release` | **SIGNOFF PASS**, 30 checks pass (frozen, antenna, levels, faults not applicable) | 19 of 19 | scan shift 39 of 39, routed netlist proved equal to the synthesized one, four-state 3 of 3, banned 0 |
+| rel12-l16 | `signoff/dawson_acq_l16.toml --release` | **SIGNOFF PASS**, 30 checks pass (frozen, antenna, levels, faults not applicable); goals 10 of 10 with the outline | 19 of 19, each equal to `runs/signoff.csv` | scan shift 34 of 34, routed netlist proved equal to the synthesized one, four-state 3 of 3, banned 0 |
+
+Each run's `report.json` has `release` true and nothing pending. The final DEF files are byte for byte those of release 1.0 (frozen MD5 44b5cd99..., ECO 97376e4d...), of run g11-rec (e683b69b...) and of run l16-rec2 (9584a8d3...), so the figures of run release1 (release 1.0's targets below), of run g11-rec (the grade's) and of run l16-rec2 (the derivative's) are the release's. `runs/release.rst` records the four runs and keeps each run's printed summary under `runs/release/`.
+
+- Closed in release 1.2: the derivative, signed off with nothing pending in runs l16-rec2 and rel12-l16, its outline judged by the locked goals (die 110.808 x 223.020 um, 24,712.4 um2), setup +85.7 ps at SS and hold +11.7 ps at FF, 17,408 cycles a pass at 16 lanes, no banned cell, IR 1.24% and 1.46%; its hold repairs pad short paths on their own branches, which moved the sequencer class from +24.4 to +91.7 ps and every class to +77.0 ps or more in flow extraction (`runs/l16.rst`, "Sequencer class and the hold repair"); its views under `views/l16/` found equal to rebuilt ones; releases 1.0 and 1.1 rebuilt byte for byte and signed off again; the records name files relative to the repository or `build/`.
+- Open in release 1.2, by configuration:
+  - Release 1.0's two databases: what release 1.0 lists (mutant 21 of the first draw; 15 and 100 of seed 2 and 107 of seed 3 of the second; the sampled DRC; 34 compare points of the RTL proof on random cycles; hold at FF of +3.3 ps frozen and +0.9 ps ECO; the bench's 55 to 67 s against 40 s; power and IR as estimates).
+  - The grade: what release 1.1 lists (mutant 21; the bench's time; the sampled DRC; 34 compare points on random cycles; hold +7.3 ps at FF; power and IR as estimates).
+  - The derivative: mutants 28 and 32 of its draw survive the locked bench and are caught by `tests/case_variants.sh`; mutants 15 and 100 of seed 2 and 106 of seed 3 of its later draws stay open (no port, an unspecified latency, 64 dwells); DRC is sampled, 136 of 276 windows over four draws on l16-rec's layout; 16 compare points of the RTL proof rest on random cycles; power and IR are estimates; the bench's ten runs take 43.8 to 50 s against 40 s (43.8 s in rel12-l16).
+- Figures and their runs: release 1.0's targets below come from run release1 (commit 6af3698), the grade's from run g11-rec (7d44b25) and the derivative's from run l16-rec2 (cb62c56); the release runs of a2a8c64 compared each with `runs/signoff.csv`. Other figures name their run or command.
 
 ## Release 1.1
 
@@ -71,7 +91,7 @@ Release 1.0 stays buildable: `make release` from a clean checkout of commit 7537
 
 ## Derivative with 16 lanes
 
-The derivative `dawson_acq_l16` is the cost-down build of the block: release 1.0's function at 16 lanes and 34 scan chains, with every unit and all ten memories at full size, at release 1.0's clocks and constraints, built from synthesis on the updated kit (`make l16`, `flow/dawson_acq/l16.tcl`, `design_l16.json`) in the smallest outline that the specification's 56% starting utilization gives. The defines `ACQ_LANES=16` and `ACQ_SCAN_CHAINS=34` select it; without them the RTL is release 1.0's. Its outline, fixed at the derivative's freeze in commit 5dd1118, is a die of 110.808 x 223.020 um (24,712.4 um2), 7.6% below release 1.0's. Releases 1.0 and 1.1 are unchanged: a clean checkout of commit 12f1ebf, after the last commit that changed a layout stage, rebuilt the final DEF files of the frozen (MD5 44b5cd99...), ECO (97376e4d...) and grade (e683b69b...) databases byte for byte.
+The derivative `dawson_acq_l16` is the cost-down build of the block: release 1.0's function at 16 lanes and 34 scan chains, with every unit and all ten memories at full size, at release 1.0's clocks and constraints, built from synthesis on the updated kit (`make l16`, `flow/dawson_acq/l16.tcl`, `design_l16.json`) in the smallest outline that the specification's 56% starting utilization gives. The defines `ACQ_LANES=16` and `ACQ_SCAN_CHAINS=34` select it; without them the RTL is release 1.0's. Its outline, fixed at the derivative's freeze in commit 5dd1118, is a die of 110.808 x 223.020 um (24,712.4 um2), 7.6% below release 1.0's. Releases 1.0 and 1.1 are unchanged: a clean checkout of commit 12f1ebf rebuilt the final DEF files of the frozen (MD5 44b5cd99...), ECO (97376e4d...) and grade (e683b69b...) databases byte for byte, and so did the release build of commit a2a8c64, after the derivative's change of its hold repairs (cb62c56, the last commit that changed a layout stage). The derivative is part of release 1.2 (above, run **rel12-l16**).
 
 The figures below come from `make signoff-l16` from a clean checkout of commit cb62c56 (run **l16-rec2**, `signoff run signoff/dawson_acq_l16.toml -j 15 --record` and the project's own checks), which ended **SIGNOFF PASS** with nothing pending, and every own check passed: scan shift through all 34 chains, the routed netlist proved equal to the synthesized one, three four-state reset scenarios, and no banned cell. It follows the first record run, l16-rec (commit 12f1ebf, setup +37.9 ps at SS), after the derivative's hold repairs were kept from padding short paths on the part that they share with long ones (`hold_setup_margin`, 100 ps, in `flow/dawson_acq/l16.tcl`): the sequencer class, the worst of l16-rec, carried three hold buffers behind the cell where the load of `cfg_doppler_start[23]` joins its long path. `runs/l16.rst` records the trial by class, the floorplan, the runs, the sequencer's paths and the results. The derivative's targets, from `signoff/dawson_acq_l16.limits.toml` and the specification, are given with the measured figures in the following table.
 
