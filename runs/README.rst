@@ -295,7 +295,8 @@ Each run names the commit whose committed files built its layout.
      - 0
      - 7,969
    * - l16-hsm60
-     - cb62c56 with ``hold_setup_margin`` 60, ``make l16`` (4 threads)
+     - cb62c56 but a comment, with ``hold_setup_margin`` 60, ``make l16``
+       (4 threads)
      - routed derivative, flow extraction
      - +34.2
      - 0
@@ -304,7 +305,7 @@ Each run names the commit whose committed files built its layout.
      - 0
      - not recorded
    * - l16-hsm
-     - cb62c56, ``make l16``
+     - cb62c56 but a comment, ``make l16``
      - routed derivative, flow extraction
      - +77.0
      - 0

@@ -298,9 +298,11 @@ Memory write    +154.3      +158.0
 ==============  ==========  ==============
 
 The sequencer's worst path is now ``u_sequencer.code_start_next[0]`` to
-``code_start_next[31]``, a 32-bit add. The build runs of the change were
-made at commit cb62c56 with 8 threads (the 60 ps trial with 4; the 100 ps
-trial at 4 threads gave the same figures as at 8). The final DEF file of
+``code_start_next[31]``, a 32-bit add. The 100 ps build (l16-hsm) ran at 8
+threads on the files that were then committed as cb62c56, which differ
+from them only in a comment of ``l16.tcl``; the two trials ran at 4 threads
+in a scratch checkout, and the 100 ps trial gave the same figures as
+l16-hsm. The final DEF file of
 the derivative changed (MD5 9584a8d3..., against 4b03b9a3... of l16-rec),
 so the derivative was recorded again (run l16-rec2, below).
 
