@@ -122,3 +122,7 @@ Release 1.2 is commit a2a8c64. A rehearsal on a clean clone of that commit
 (``env -i`` with the tools' variables, an empty HOME, CI set, the locked
 limits beside the clone), beside the layouts of the release run, ended
 ``ci: 31 passed, 0 failed`` after 1,100 s.
+
+A rehearsal on a clean clone of commit 052bc6b, which adds the release's
+records to a2a8c64, on a machine with nothing else running, ended ``ci: 31
+passed, 0 failed`` after 1,020 s.
