@@ -81,7 +81,7 @@ measures         = $(addprefix $(BUILD_DIR)/$(1)/$(1).,utilization.rpt threshold
 
 # --- Stages -------------------------------------------------------------------
 
-.PHONY: all synth floorplan place scan cts route finish ports classes pictures check check-placed signoff release eco-views clean FORCE
+.PHONY: all synth floorplan place scan cts route finish ports classes memory-pins pictures check check-placed signoff release eco-views clean FORCE
 
 all: finish
 
@@ -173,6 +173,20 @@ $(BUILD_DIR)/%.ports.rpt: $(BUILD_DIR)/%.odb flow/scripts/port_report.tcl $(MODE
 	  STAGE=$(notdir $*) CORNER=$$corner $(LAYOUT_RUN) flow/scripts/port_report.tcl > $@.$$corner.log 2>&1 \
 	    || { tail -30 $@.$$corner.log; exit 1; }; \
 	  sed -n '/^group /,$$p' $@.$$corner.log >> $@.new; \
+	done
+	@mv $@.new $@
+	@cat $@
+
+# Slew and arrival at each memory clock pin at the slow and typical corners,
+# each corner in a session of its own, behind the tree and on the final layout.
+memory-pins: $(BUILD_DIR)/cts/cts.memory_pins.rpt $(BUILD_DIR)/finish/finish.memory_pins.rpt
+
+$(BUILD_DIR)/%.memory_pins.rpt: $(BUILD_DIR)/%.odb flow/scripts/memory_clocks.tcl flow/lib/clocks.tcl $(MODE_INPUTS)
+	@rm -f $@ $@.new
+	for corner in $(call setting,setup_corner) TT; do \
+	  STAGE=$(notdir $*) CORNER=$$corner $(LAYOUT_RUN) flow/scripts/memory_clocks.tcl > $@.$$corner.log 2>&1 \
+	    || { tail -30 $@.$$corner.log; exit 1; }; \
+	  sed -n '/^memory clocks /,$$p' $@.$$corner.log >> $@.new; \
 	done
 	@mv $@.new $@
 	@cat $@
@@ -360,5 +374,44 @@ signoff-l16: l16 l16-pictures l16-views
 # The derivative's release: the same steps with the release bars.
 release-l16:
 	$(MAKE) signoff-l16 SIGNOFF_RECORD=--release
+
+# --- Low-power revision ---------------------------------------------------------
+
+# The low-power revision is release 1.0's block at 20 lanes and 39 scan chains
+# with each memory clock pin behind a clock gate of its own, chosen by the
+# define of flow/dawson_acq/lp.tcl and design_lp.json, built from synthesis on
+# the updated kit in a folder of its own, at release 1.0's clocks and
+# constraints in release 1.0's outline. make lp builds it to the final
+# database and GDS with its reports; make lp-TARGET runs any target above on
+# it, such as lp-place, lp-views or lp-pictures.
+LP_BUILD_DIR    := build/dawson_acq_lp
+LP_SETTINGS      = BUILD_DIR=$(LP_BUILD_DIR) GRADE=lp PLATFORM_DIR=$(abspath $(KIT_UPDATE_DIR))
+
+.PHONY: lp signoff-lp release-lp
+
+lp: lp-floorplan lp-finish lp-ports lp-classes lp-memory-pins
+
+lp-%: kit
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) $(LP_SETTINGS) $*
+
+# The revision's database, pictures and views, then its whole sign-off and
+# the project's own checks, as for the grade: scan shift through all 39
+# chains, equivalence of the routed to the synthesized netlist, the
+# four-state reset check and the banned-cell count.
+LP_FINISH        = $(LP_BUILD_DIR)/finish
+
+signoff-lp: lp lp-pictures lp-views
+	status=0; \
+	signoff run signoff/dawson_acq_lp.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) || status=1; \
+	tools/scan_shift.sh --netlist $(LP_FINISH)/finish.v --report $(LP_FINISH)/finish.chains.rpt \
+	  --orders $(LP_BUILD_DIR)/cts/chains --out build/scan_shift/lp || status=1; \
+	BUILD_DIR=$(LP_BUILD_DIR) tools/eqcheck_layout.sh --work lp || status=1; \
+	tools/four_state.sh --netlist $(LP_FINISH)/finish.v --out $(LP_FINISH)/four_state || status=1; \
+	$(PYTHON) flow/scripts/count_banned.py --budget 0 $(LP_FINISH)/finish.v || status=1; \
+	exit $$status
+
+# The revision's release: the same steps with the release bars.
+release-lp:
+	$(MAKE) signoff-lp SIGNOFF_RECORD=--release
 
 FORCE:

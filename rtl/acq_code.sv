@@ -9,6 +9,9 @@ module acq_code
 ) (
   input  logic               clk,
   input  logic               rst,
+`ifdef ACQ_LP
+  input  logic               test_enable,
+`endif
 
   // Dwell
   input  logic               dwell_start,
@@ -293,6 +296,10 @@ module acq_code
 
     acq_sram_256x64 u_sram (
       .clk   (clk),
+`ifdef ACQ_LP
+      .clock_enable (ce),
+      .test_enable  (test_enable),
+`endif
       .ce    (ce),
       .we    (write_hit),
       .addr  (addr),

@@ -88,6 +88,11 @@ module acq_coherent #(
   for (genvar p = 0; p < 4; p++) begin : g_memory
     acq_rf_32x46 u_memory (
       .clk   (clk),
+`ifdef ACQ_LP
+      .read_clock_enable  (read_enable),
+      .write_clock_enable (write_enable),
+      .test_enable        (test_enable),
+`endif
       .ren   (read_enable),
       .raddr (read_address),
       .rdata (macro_data[p]),

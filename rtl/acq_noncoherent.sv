@@ -252,6 +252,10 @@ module acq_noncoherent #(
   for (genvar n = 0; n < 2; n++) begin : g_memory
     acq_sram_256x128 u_memory (
       .clk   (clk),
+`ifdef ACQ_LP
+      .clock_enable (memory_access || (test_read && (test_bank == 1'(n)))),
+      .test_enable  (test_enable),
+`endif
       .ce    (memory_access || (test_read && (test_bank == 1'(n)))),
       .we    (sweep_write),
       .addr  (memory_address),

@@ -7,6 +7,9 @@ module acq_replay
 (
   input  logic              clk,
   input  logic              rst,
+`ifdef ACQ_LP
+  input  logic              test_enable,
+`endif
 
   // Dwell
   input  logic              dwell_start,
@@ -106,6 +109,10 @@ module acq_replay
 
     acq_sram_2048x39 u_sram (
       .clk   (clk),
+`ifdef ACQ_LP
+      .clock_enable (ce),
+      .test_enable  (test_enable),
+`endif
       .ce    (ce),
       .we    (we),
       .addr  (addr),

@@ -2,8 +2,9 @@
 // dawson_acq.sv - GNSS acquisition correlator bank, top level
 // =============================================================================
 
-// A derivative sets its lane and scan chain counts by define; without the
-// defines the block is release 1.0's.
+// A derivative sets its lane and scan chain counts by define, and the
+// low-power revision sets ACQ_LP, which puts each memory clock pin behind a
+// clock gate of its own; without the defines the block is release 1.0's.
 module dawson_acq #(
 `ifdef ACQ_LANES
   parameter int LANES       = `ACQ_LANES,
@@ -364,6 +365,9 @@ module dawson_acq #(
   acq_replay u_replay (
     .clk              (clk_core),
     .rst              (rst_core),
+`ifdef ACQ_LP
+    .test_enable      (scan_en),
+`endif
     .dwell_start      (dwell_start),
     .dwell_snap       (dwell_snap),
     .cfg_err_inject   (cfg_err_inject),
@@ -433,6 +437,9 @@ module dawson_acq #(
   ) u_code (
     .clk             (clk_core),
     .rst             (rst_core),
+`ifdef ACQ_LP
+    .test_enable     (scan_en),
+`endif
     .dwell_start     (dwell_start),
     .dwell_rep       (dwell_rep),
     .cfg_code_length (cfg_code_length),
