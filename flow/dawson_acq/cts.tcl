@@ -39,6 +39,33 @@ foreach inst [$block getInsts] {
   }
 }
 
+# A memory clock pin behind a clock gate of its own (the low-power revision)
+# sits on the gate's output. The tree builder would give that one-sink net no
+# tree and the gate no place on the register tree: the gate's clock pin
+# leaves the net now, and the gate joins the register tree once it is built.
+set gated_memory_clocks {}
+foreach inst [$block getInsts] {
+  if {![report::is_macro $inst]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$iterm getIoType] ne "INPUT"} {
+      continue
+    }
+    set gate [clocks::driver $net]
+    if {$gate eq "NULL" || ![regexp {^ICG} [[$gate getMaster] getName]]} {
+      continue
+    }
+    set gate_clock [$gate findITerm CLK]
+    set clock_net  [$gate_clock getNet]
+    if {$clock_net ne "NULL" && [$clock_net getName] in $scan_clocks} {
+      lappend gated_memory_clocks [list $iterm $gate [$clock_net getName]]
+      $gate_clock disconnect
+    }
+  }
+}
+
 # --- clk_core trunk -----------------------------------------------------------
 
 lassign [query::box [lindex [[$block findRegion lanes_spine] getBoundaries] 0]] spine_x0 spine_y0 spine_x1
@@ -103,15 +130,7 @@ set memory_pins [dict create]
 foreach entry $memory_clocks {
   lassign $entry iterm clock
   lassign [query::box [$iterm getBBox]] x0 y0 x1 y1
-  set best ""
-  foreach leaf [dict get $leaves $clock] {
-    lassign $leaf driver bx0 by0 bx1 by1
-    set distance [expr {abs(($bx0 + $bx1 - $x0 - $x1) / 2) + abs(($by0 + $by1 - $y0 - $y1) / 2)}]
-    if {$best eq "" || $distance < $best} {
-      set best   $distance
-      set chosen $driver
-    }
-  }
+  set chosen [clocks::nearest_leaf [dict get $leaves $clock] $x0 $y0 $x1 $y1]
   set parent [[$chosen findITerm A] getNet]
   $iterm connect $parent
   dict lappend memory_pins [[$iterm getInst] getName] \
@@ -124,6 +143,27 @@ dict for {memory pins} $memory_pins {
   set buffer [insert_buffer -net [$parent getName] -load_pins [lmap pin $pins {lindex $pin 0}] \
     -buffer_cell $memory_master -location [list $x $y] -buffer_name memory_clock -net_name memory_clock]
   puts [format "%-48s on %s behind %s" [string map {\\ ""} $memory] [$buffer getName] [$parent getName]]
+}
+
+# A gated memory pin: its gate hangs on the parent net of the register leaf
+# nearest the pin, one level above the register leaves, as an ungated
+# memory's leaf buffer does, and stands beside the pin with a strong leaf
+# buffer of its own between it and the pin's 25 fF. Gate and buffer then
+# add the gate's delay to the registers' arrival.
+foreach entry $gated_memory_clocks {
+  lassign $entry iterm gate clock
+  lassign [query::box [$iterm getBBox]] x0 y0 x1 y1
+  set x      [expr {($x0 + $x1) / 2}]
+  set y      [expr {($y0 + $y1) / 2}]
+  set chosen [clocks::nearest_leaf [dict get $leaves $clock] $x0 $y0 $x1 $y1]
+  set parent [[$chosen findITerm A] getNet]
+  [$gate findITerm CLK] connect $parent
+  $gate setLocation [expr {round($x * [query::dbu])}] [expr {round($y * [query::dbu])}]
+  set pin    "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  set buffer [insert_buffer -net [[$iterm getNet] getName] -load_pins [list $pin] \
+    -buffer_cell $memory_master -location [list $x $y] -buffer_name memory_clock -net_name memory_clock]
+  puts [format "%-48s on %s behind %s on %s" [string map {\\ ""} $pin] [$buffer getName] \
+    [string map {\\ ""} [$gate getName]] [$parent getName]]
 }
 detailed_placement
 

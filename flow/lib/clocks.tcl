@@ -45,6 +45,25 @@ proc clocks::driver {net} {
   return NULL
 }
 
+# The driver among {driver x0 y0 x1 y1} leaves whose box centre lies nearest,
+# by Manhattan distance, to the centre of the box x0 y0 x1 y1; the first of
+# equals.
+proc clocks::nearest_leaf {leaves x0 y0 x1 y1} {
+  set best ""
+  foreach leaf $leaves {
+    lassign $leaf driver bx0 by0 bx1 by1
+    set distance [expr {abs(($bx0 + $bx1 - $x0 - $x1) / 2) + abs(($by0 + $by1 - $y0 - $y1) / 2)}]
+    if {$best eq "" || $distance < $best} {
+      set best   $distance
+      set chosen $driver
+    }
+  }
+  if {$best eq ""} {
+    error "no register leaf to hang a memory clock on"
+  }
+  return $chosen
+}
+
 # --- Latency ------------------------------------------------------------------
 
 # Rising arrival of a clock at a pin in one scene, midway between early and

@@ -92,6 +92,13 @@ lappend queries memory_read  [list -from $memories]
 lappend queries memory_write [list -to $memories]
 lappend queries res_ready    [list -from [get_ports res_ready]]
 
+# The enables of the memories' own clock gates, where the design has them
+# (the low-power revision): the gate in each memory wrapper.
+set gate_enables [get_pins -quiet -of_objects [get_cells -quiet *clock_gate.u_cell] -filter "name == ENA"]
+if {[llength $gate_enables] > 0} {
+  lappend queries memory_gate [list -to $gate_enables]
+}
+
 # --- Report -------------------------------------------------------------------
 
 set failures {}
