@@ -145,23 +145,30 @@ dict for {memory pins} $memory_pins {
   puts [format "%-48s on %s behind %s" [string map {\\ ""} $memory] [$buffer getName] [$parent getName]]
 }
 
-# A gated memory pin: its gate hangs on the parent net of the register leaf
-# nearest the pin, one level above the register leaves, as an ungated
-# memory's leaf buffer does, and stands beside the pin with a strong leaf
-# buffer of its own between it and the pin's 25 fF. Gate and buffer then
-# add the gate's delay to the registers' arrival.
+# A gated memory pin: its gate stands one level above the register leaves,
+# on the input net of the buffer that drives the parent net of the register
+# leaf nearest the pin, and its strong leaf buffer stands at the leaves'
+# level, between the gate and the pin's 25 fF, so that gate and leaf land at
+# the registers' arrival. Both stand beside the pin.
 foreach entry $gated_memory_clocks {
   lassign $entry iterm gate clock
   lassign [query::box [$iterm getBBox]] x0 y0 x1 y1
   set x      [expr {($x0 + $x1) / 2}]
   set y      [expr {($y0 + $y1) / 2}]
   set chosen [clocks::nearest_leaf [dict get $leaves $clock] $x0 $y0 $x1 $y1]
-  set parent [[$chosen findITerm A] getNet]
+  set above  [clocks::driver [[$chosen findITerm A] getNet]]
+  if {$above eq "NULL" || ![regexp {^BUF} [[$above getMaster] getName]]} {
+    error "the register leaf [$chosen getName] has no tree buffer above it for a memory clock gate"
+  }
+  set parent [[$above findITerm A] getNet]
   [$gate findITerm CLK] connect $parent
   $gate setLocation [expr {round($x * [query::dbu])}] [expr {round($y * [query::dbu])}]
   set pin    "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
   set buffer [insert_buffer -net [[$iterm getNet] getName] -load_pins [list $pin] \
     -buffer_cell $memory_master -location [list $x $y] -buffer_name memory_clock -net_name memory_clock]
+  # The gate's output is a clock net: the repairs that follow would buffer it
+  # as a signal.
+  [[$gate findITerm GCLK] getNet] setSigType CLOCK
   puts [format "%-48s on %s behind %s on %s" [string map {\\ ""} $pin] [$buffer getName] \
     [string map {\\ ""} [$gate getName]] [$parent getName]]
 }

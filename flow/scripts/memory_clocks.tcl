@@ -51,9 +51,21 @@ if {[design_is_routed]} {
 
 # --- Registers around each memory ---------------------------------------------
 
+# Rising arrival of any clock at a pin in one scene, midway between early and
+# late, in ps: the registers around a memory are on clk_core, and those of
+# test access on clk_cfg, whose edges coincide with every other one of
+# clk_core.
+proc any_arrival {pin scene} {
+  with_output_to_variable text [list report_arrival -scene $scene -digits 3 $pin]
+  if {![regexp {\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    error "no rising clock arrival at [get_full_name $pin] in $scene"
+  }
+  return [expr {($early + $late) / 2.0}]
+}
+
 # Mean rising arrival, in ps, of the clock pins of the flops among the given
 # timing points.
-proc register_mean {points clock scene} {
+proc register_mean {points scene} {
   set values {}
   foreach point $points {
     if {[get_property $point is_port]} {
@@ -63,7 +75,7 @@ proc register_mean {points clock scene} {
     if {![regexp {^(SDF|DFF)} [get_property $cell ref_name]]} {
       continue
     }
-    lappend values [clocks::arrival [get_pins -of_objects $cell -filter "name == CLK"] $clock $scene]
+    lappend values [any_arrival [get_pins -of_objects $cell -filter "name == CLK"] $scene]
   }
   if {[llength $values] == 0} {
     return ""
@@ -101,8 +113,8 @@ foreach memory [lsort -dictionary [lmap cell [get_cells -filter "ref_name =~ fak
       lappend data_inputs $pin
     }
   }
-  set launch  [register_mean [all_fanin -to $data_inputs -flat -startpoints_only] $clock $scene]
-  set capture [register_mean [all_fanout -from $outputs -flat -endpoints_only] $clock $scene]
+  set launch  [register_mean [get_fanin -to $data_inputs -flat -startpoints_only] $scene]
+  set capture [register_mean [get_fanout -from $outputs -flat -endpoints_only] $scene]
   if {$launch eq "" || $capture eq ""} {
     lappend failures "$memory has no launching or no capturing register"
     continue
