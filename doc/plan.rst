@@ -1247,3 +1247,148 @@ Routed repair             Hold at FF repaired up to 10 ps wherever it lies
 
 The run record ``runs/l16.rst`` gives the trial by path class, the runs and
 the result.
+
+Low-power revision
+==================
+
+The low-power revision ``dawson_acq_lp`` is release 1.0's block at 20 lanes
+and 39 scan chains with each memory clock pin behind a clock gate of its
+own, on the updated kit at 1.0 GHz, in release 1.0's outline. The function,
+the registers, the ports, the two fixed latencies and every bench result are
+release 1.0's; the revision's point is the block's power on the workload,
+which its locked limits hold to at most 42.0 mW. Releases 1.0 to 1.2 build
+unchanged beside it.
+
+Power analysis
+--------------
+
+The sign-off's power check of release 1.0's ECO database (run rel12-eco,
+``flow/scripts/power_split.py`` on its per-instance power, kept in
+``runs/lp/power_release1.txt``) gives 73.58 mW on the workload run, split
+as in the following table.
+
+=========================================  ========  =========================
+Part                                       mW        Notes
+=========================================  ========  =========================
+Memory loads of the specification          25.00     4, 2.5, 4 and 1 mW per
+                                                     memory, added whatever
+                                                     the memory does
+Memory clock pins, internal                37.66     14 pins x 2.69 mW
+Memory leakage and other memory power      1.30
+Clock tree cells                           4.02      1,992 cells, 336 gates
+Sequential cells                           4.49      14,752 flops
+Combinational cells                        1.12
+Total                                      73.58
+=========================================  ========  =========================
+
+Each memory clock pin, ``clk`` of SNAP0, SNAP1, REP0, REP1, NC0 and NC1
+and both ``rclk`` and ``wclk`` of COH0 to COH3, is charged 1.345 pJ on each
+rising and each falling edge by the memories' Liberty, with no condition
+on the enable: 2.69 mW per pin at 1 GHz, whether the memory is accessed or
+not. The memories are accessed in few cycles. ``tools/memory_access.sh``
+counts the cycles in which each port is accessed in the bench's workload
+run, the run that the power check simulates, over its whole length of
+135,377 cycles (``runs/lp/memory_access.txt``):
+
+========================  ===============  ======  ==============================
+Pin                       Cycles accessed  Share   Clock-pin power once gated
+========================  ===============  ======  ==============================
+SNAP0, SNAP1 ``clk``      6,144 and 8,192  4.5%,   0.122 and 0.163 mW
+                                           6.1%
+REP0, REP1 ``clk``        392 and 461      0.3%    0.008 and 0.009 mW
+NC0, NC1 ``clk``          875 each         0.6%    0.017 mW each
+COH0 to COH3 ``rclk``     6,400 each       4.7%    0.127 mW each
+COH0 to COH3 ``wclk``     6,400 each       4.7%    0.127 mW each
+All 14 pins               68,139 of        3.6%    1.354 mW, against 37.66 mW
+                          1,895,278
+========================  ===============  ======  ==============================
+
+A gate enabled exactly on each access therefore leaves 1.35 mW of the
+37.66 mW, and the revision's estimate is 25.0 mW of loads, 1.3 mW of memory
+leakage, about 9.6 mW of cells and 1.4 mW at the memory clock pins, about
+37 mW. Each accessed cycle is charged two edges, a rising and a falling
+one, so the 68,139 accessed cycles give 136,278 charged edges and 1.35 mW;
+the architecture plan's 0.7 to 1.2 mW counted about 68,000 edges. Cell
+leakage, 0.1 mW, is too small for a threshold change to be worth making.
+
+Memory clock gates
+------------------
+
+With the define ``ACQ_LP`` each memory wrapper instantiates one
+``acq_clock_gate`` for each clock pin of its memory, with ``scan_en`` on
+its test enable, and clocks the macro from the gate's output: 14 gates in
+all. A memory whose enable is low keeps its contents and its read data, so
+an edge that the gate holds back changes nothing. Each gate is enabled in
+exactly the cycles in which its port is accessed, by the same signal that
+drives the port's enable, as listed in the following table. No enable is
+late in its cycle: each is a registered request and a few gates, and the
+gates' enable paths keep more than 250 ps of setup slack at placement, so
+no superset is needed.
+
+========================  =========================  ===================================
+Gate                      Enable                     Accesses covered
+========================  =========================  ===================================
+SNAP0, SNAP1 ``clk``      ``ce`` of the bank's       Capture writes, replay fetches
+                          memory in ``acq_replay``   (one word per eight samples) and
+                                                     test access through the register
+                                                     window, reads and writes
+REP0, REP1 ``clk``        ``ce`` of the bank's       Replica loads over AXI4-Lite into
+                          memory in ``acq_code``     the inactive bank and the walkers'
+                                                     reads of the active one, the
+                                                     clearing stall's included
+COH0 to COH3 ``rclk``     ``read_enable`` of         The dump's reads, one per lane per
+                          ``acq_coherent``           segment, and the noncoherent
+                                                     sweep's reads
+COH0 to COH3 ``wclk``     ``write_enable``           The coherent writes at the dump,
+                          (``add_valid``) of         one per lane per segment
+                          ``acq_coherent``
+NC0, NC1 ``clk``          the macro's ``ce`` in      The sweep's read and write of the
+                          ``acq_noncoherent``: a     read-modify-write, and test reads
+                          sweep read or write, or    through the register window
+                          a test read of the bank
+========================  =========================  ===================================
+
+Each wrapper asserts, at every rising edge of the ungated clock, that its
+port is not accessed while its gate is disabled (``a_access_gated``,
+``a_read_gated`` and ``a_write_gated``). ``tests/gate_assert.sh`` builds
+each wrapper alone and shows the gate passing an edge in every enabled
+cycle and none otherwise, data written and read back through it, and each
+assertion firing on an access with its gate disabled.
+
+``acq_replay`` and ``acq_code`` take ``scan_en`` as a test enable under the
+define. The gates add no flop; at the first synthesis on the updated kit
+the revision has 42,613 cells and release 1.0's RTL with the same settings
+42,807 (``make lp-synth`` and the same synthesis without the define): the
+same 14,752 flops, 350 clock gates against 336, and the rest within
+synthesis's own variation.
+
+Gate drive
+----------
+
+A memory clock pin takes 25 fF, fifty times a flop's. The kit's smallest
+clock gate, which ``acq_clock_gate`` uses, would give it about 200 ps of
+slew at TT, against the sign-off's 60 ps at clock pins. Each gate therefore
+drives its pin through a strong leaf buffer (``BUFx16f``) beside the pin, as
+each ungated memory of release 1.0 has one. The clock-tree script's memory
+step finds the pins behind their gates: before the tree is built it takes
+each memory's gate off the clock net, so that the tree builder gives it no
+tree of its own, and after the tree it connects the gate to the input net
+of the buffer above the register leaf nearest the pin, one level above the
+register leaves, places it beside the pin and puts the leaf buffer between
+it and the pin. Gate and leaf so stand where a tree buffer and a register
+leaf would, and the memory is clocked with its registers. The gate's output
+net is marked as a clock net, so that the repairs after the tree do not
+buffer it as a signal. On release 1.0's netlists the script finds no gated
+memory pin, and its path through the step is unchanged.
+
+Selection
+---------
+
+The define ``ACQ_LP`` is set only by ``design_lp.json`` and the revision's
+flow settings (``flow/dawson_acq/lp.tcl``). Without it the source
+preprocesses to release 1.0's text, names and scopes, and the grade's and
+the derivative's defines are not set. The revision's RTL is compared with
+release 1.0's by ``tests/lp_port_trace.sh``: the equivalence tool compares
+memories at their pins, and every memory's clock pin differs between the
+two, so the check runs every run of the locked bench on both and compares
+the block's port traces cycle by cycle.

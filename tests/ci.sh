@@ -8,17 +8,21 @@
 # its PASS or FAIL line when it ends and keeps its log in build/ci/NAME.log.
 #
 #   phase 1   function: bench, coverage and mutants on the RTL, release 1.0,
-#                       the 1.1 GHz grade and the 16-lane derivative (to the
-#                       end)
+#                       the 1.1 GHz grade, the 16-lane derivative and the
+#                       low-power revision (to the end)
 #             flow:     synthesis and placement, then the placed targets, of
-#                       release 1.0, the grade and the derivative
+#                       release 1.0, the grade, the derivative and the
+#                       low-power revision
 #             own:      lane counts, the four-state simulation of the RTL, the
-#                       supply source points of both dies and the DRC window
-#                       count's tests
-#   phase 2   early:    sign-off constraints and taps of the three placed
+#                       supply source points of both dies, the DRC window
+#                       count's tests, the memory wrappers' gate assertions
+#                       (tests/gate_assert.sh) and the comparison of the
+#                       low-power revision's RTL with release 1.0's by the
+#                       port traces of every bench run (tests/lp_port_trace.sh)
+#   phase 2   early:    sign-off constraints and taps of the four placed
 #                       layouts
 #             netlist:  equivalence, four-state simulation, banned cells, of
-#                       the three; the kit-update script's tests; the bench's
+#                       the four; the kit-update script's tests; the bench's
 #                       dwell tests on the variants of its cases for release
 #                       1.0, the grade and the derivative (tests/case_variants.sh)
 #
@@ -48,7 +52,9 @@ steps=(model function place placed_targets lanes four_state_rtl supply_sources e
        function_g11 place_g11 placed_targets_g11 early_g11 equivalence_g11 four_state_netlist_g11
        banned_cells_g11
        supply_sources_l16 function_l16 place_l16 placed_targets_l16 early_l16 equivalence_l16
-       four_state_netlist_l16 banned_cells_l16 case_variants case_variants_g11 case_variants_l16)
+       four_state_netlist_l16 banned_cells_l16 case_variants case_variants_g11 case_variants_l16
+       function_lp place_lp placed_targets_lp gate_assert lp_port_trace early_lp equivalence_lp
+       four_state_netlist_lp banned_cells_lp)
 
 # -----------------------------------------------------------------------------
 # Steps
@@ -99,6 +105,8 @@ function_chain() {
         --only lock,design,bench,coverage,mutants -j "$function_jobs" || status=1
     step function_l16 signoff_partial signoff/dawson_acq_l16.toml function_l16 \
         --only lock,design,bench,coverage,mutants -j "$function_jobs" || status=1
+    step function_lp signoff_partial signoff/dawson_acq_lp.toml function_lp \
+        --only lock,design,bench,coverage,mutants -j "$function_jobs" || status=1
     return $status
 }
 
@@ -112,6 +120,8 @@ flow_chain() {
     step placed_targets_g11 make THREADS="$flow_threads" g11-check-placed || status=1
     step place_l16 make THREADS="$flow_threads" l16-place || status=1
     step placed_targets_l16 make THREADS="$flow_threads" l16-check-placed || status=1
+    step place_lp make THREADS="$flow_threads" lp-place || status=1
+    step placed_targets_lp make THREADS="$flow_threads" lp-check-placed || status=1
     return $status
 }
 
@@ -125,6 +135,8 @@ own_chain() {
         --core $(GRADE=l16 tclsh flow/scripts/setting.tcl fixed_core) \
         --check signoff/dawson_acq_l16.supply.toml || status=1
     step drc_windows python3 tests/drc_windows_test.py || status=1
+    step gate_assert tests/gate_assert.sh --out "$out/gate_assert" || status=1
+    step lp_port_trace tests/lp_port_trace.sh --out "$out/lp_port_trace" || status=1
     return $status
 }
 
@@ -137,6 +149,8 @@ early_chain() {
         --early build/dawson_acq_g11/place/place.def -j "$early_jobs" || status=1
     step early_l16 signoff_partial signoff/dawson_acq_l16.toml early_l16 \
         --early build/dawson_acq_l16/place/place.def -j "$early_jobs" || status=1
+    step early_lp signoff_partial signoff/dawson_acq_lp.toml early_lp \
+        --early build/dawson_acq_lp/place/place.def -j "$early_jobs" || status=1
     return $status
 }
 
@@ -165,6 +179,14 @@ netlist_chain() {
         tools/four_state.sh --netlist build/dawson_acq_l16/synth/synth.v --out "$out/four_state_netlist_l16" \
         || status=1
     step banned_cells_l16 python3 flow/scripts/count_banned.py build/dawson_acq_l16/synth/synth.v --budget 0 \
+        || status=1
+    step equivalence_lp env EQCHECK_THREADS="$netlist_threads" BUILD_DIR=build/dawson_acq_lp \
+        RTL_DEFINES="$(GRADE=lp tclsh flow/scripts/setting.tcl rtl_defines | tr '\n' ' ')" EQCHECK_WORK=rtl_lp \
+        tools/eqcheck_rtl.sh || status=1
+    step four_state_netlist_lp env FOUR_STATE_THREADS="$netlist_threads" \
+        tools/four_state.sh --netlist build/dawson_acq_lp/synth/synth.v --out "$out/four_state_netlist_lp" \
+        || status=1
+    step banned_cells_lp python3 flow/scripts/count_banned.py build/dawson_acq_lp/synth/synth.v --budget 0 \
         || status=1
     step case_variants env CASE_VARIANTS_THREADS="$netlist_threads" tests/case_variants.sh \
         --out "$out/case_variants" || status=1
