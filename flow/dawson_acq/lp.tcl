@@ -39,3 +39,9 @@ set hold_setup_margin 100.0
 set fixed_core           {113.832 228.420}
 set utilization          0.57
 set utilization_bound    max
+
+# --- Views --------------------------------------------------------------------
+
+# The revision's point is its power, so each corner's timing model also
+# carries the block's leakage at that corner (cell_leakage_power).
+set views_leakage 1

@@ -110,6 +110,36 @@ proc views::stamp_liberty {file text} {
   close $channel
 }
 
+# Writes the block's leakage at the corner loaded, from the timer's power
+# report in watts, into the cell of a timing model as cell_leakage_power, in
+# the model's leakage unit of 1 pW, after the cell's area.
+proc views::add_leakage {file cell} {
+  with_output_to_variable text {report_power -digits 9}
+  if {![regexp {\nTotal\s+\S+\s+\S+\s+(\S+)\s+\S+} $text -> watts] || ![string is double -strict $watts]} {
+    error "no total leakage in the power report"
+  }
+  set channel [open $file r]
+  set content [read $channel]
+  close $channel
+  if {![regexp {leakage_power_unit : 1pW;} $content]} {
+    error "the leakage unit of $file is not 1 pW"
+  }
+  set value [format "%.1f" [expr {$watts * 1e12}]]
+  set head  [string first "cell (\"$cell\")" $content]
+  set area  [string first "area :" $content $head]
+  set end   [string first ";" $content $area]
+  if {$head < 0 || $area < 0 || $end < 0} {
+    error "no cell $cell with an area in $file"
+  }
+  set line_start [expr {[string last "\n" $content $area] + 1}]
+  set indent [string range $content $line_start [expr {$area - 1}]]
+  set content [string replace $content $end $end ";\n${indent}cell_leakage_power : $value;"]
+  set channel [open $file w]
+  puts -nonewline $channel $content
+  close $channel
+  return $value
+}
+
 # --- Parasitics ---------------------------------------------------------------
 
 # The kit's rules file is named on each call: set_wire_rc and setRC.tcl set

@@ -169,8 +169,11 @@ def read_instances(path, shown):
             values = [float(field) for field in fields[2:]]
         except ValueError:
             raise Bad(f"{path}:{number}: not numbers: '{line[:120]}'") from None
-        if not all(math.isfinite(value) and value >= 0 for value in values):
-            raise Bad(f"{path}:{number}: a power that is negative or not finite: '{line[:120]}'")
+        # Liberty's internal power tables may hold small negative values, so
+        # a cell's internal power may be below zero; the others may not.
+        if not all(math.isfinite(value) for value in values) or min(values[1:]) < 0:
+            raise Bad(f"{path}:{number}: a power that is not finite, or a negative switching, leakage or total "
+                      f"power: '{line[:120]}'")
         internal, switching, leakage, total = values
         # The timer sums in single precision: a few parts in 1e8
         if abs(internal + switching + leakage - total) > 1e-6 * total + 1e-15:
