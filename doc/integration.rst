@@ -16,7 +16,8 @@ and result records are given in "Dawson-ACQ design specification" and
 Release 1.0 hands over the views of both databases as built from commit
 a7adc1a (section 11); release 1.1, commit 7537de7, hands over the same
 two databases and the 1.1 GHz grade (section 12). The 16-lane derivative,
-a smaller build of the block, has its views in section 13.
+a smaller build of the block, has its views in section 13, and the
+low-power revision, with its memory clocks gated, in section 14.
 
 The block is handed over as two databases. The frozen database is closed
 and signed off on the installed ASAP7 kit. The ECO database is the frozen
@@ -661,3 +662,77 @@ check``, runs the bench's dwell tests on variants of its cases with
 accepts) at 16 and at 20 lanes, against the model's records and cells; it
 passes on the RTL of the derivative, of release 1.0 and of the 1.1 GHz
 grade (``runs/l16.rst``, "Surviving mutants and the case variants").
+
+Low-power revision
+==================
+
+The low-power revision ``dawson_acq_lp`` is a fourth build of the block for
+a chip that wants its power down: release 1.0's function, ports, clocks,
+port budgets, scan chains and outline, on the updated kit, with each memory
+clock pin behind a clock gate of its own. Its cell is also named
+``dawson_acq``, so a chip takes one build of the block. ``make lp-views``
+writes its views under ``build/dawson_acq_lp/views/`` in the form of
+section 1, from the revision's final database with the updated kit, and the
+committed copies of the LEF, Liberty and SDC views stand in ``views/lp/``.
+The revision's sign-off finds them equal to rebuilt ones. The
+specification's "Low-power revision" section gives its power analysis, its
+gates and their enables.
+
+For chip integration the revision differs from release 1.0's ECO database
+in the following:
+
+* The ten memories' 14 clock pins are gated inside the block, each by a
+  clock gate enabled in the cycles in which its port is accessed, with
+  ``scan_en`` on its test enable, so that scan shift clocks every memory as
+  before. Nothing outside the block changes: the gates sit behind the
+  block's ``clk_core`` tree, and the clock ports, their budgets and the
+  block's clock latencies are release 1.0's.
+* The block's power on the workload is about half of release 1.0's (the
+  table below). Each corner's Liberty model carries the block's leakage at
+  that corner as the cell's ``cell_leakage_power``, in pW, from the timer's
+  power report on the routed database; release 1.0's models carry none. The
+  dynamic power depends on the activity, so it stands in the table below,
+  not in the model.
+* The pins, their edges, layers and places, the outline (115.992 x 230.580
+  um), the 39 scan chains, the supply straps and the bump rule (section 6)
+  are release 1.0's, with the same 72 source points per rail
+  (``signoff/dawson_acq.supply.toml``).
+
+The memory power figures that the block's power and IR figures use are the
+specification's loads, 4 mW per 2048x39, 2.5 mW per 256x64, 4 mW per
+256x128 and 1 mW per 32x46, 25.0 mW in all, added by the sign-off to each
+memory whatever it does, and the memories' Liberty power on the workload's
+activity: 1.29 mW of leakage and the clock pins' internal power, which the
+gates bring from 37.66 mW to 1.35 mW (``runs/lp.rst``).
+
+The revision's figures and its thinnest margins at the ports are given in
+the following table, from the whole sign-off run lp-pass1 of its first
+routed layout and from the build's port report (``finish.ports.rpt``, flow
+extraction, one corner a session).
+
+=========================================  ======================================
+Figure                                     Low-power revision (lp-pass1)
+=========================================  ======================================
+Standard cells, routed                     53,940
+Cells that the update bans                 0
+Scan flops                                 14,752 in 39 chains, longest 388
+Worst setup slack, ``func`` SS             +114.7 ps
+Worst hold slack, ``func`` FF              +4.5 ps, ``u_coherent.add_q[1][22]``
+                                           to COH1's write data
+``res_ready`` setup at SS                  +130.2 ps
+Input hold, AXI4-Lite at FF                +13.8 ps (``s_axi_araddr[8]``)
+Output hold, result stream at FF           +31.0 ps (``res_data[58]``)
+Output hold, AXI4-Lite at FF               +48.1 ps (``s_axi_rdata[14]``)
+Static IR drop, VDD and VSS                0.67% and 0.96%
+Block power, workload at TT                36.97 mW (release 1.0's ECO
+                                           database: 73.58 mW)
+Leakage in the Liberty models              1.39 mW at TT
+=========================================  ======================================
+
+The power and IR figures are estimates, for the reasons of section 10. What
+chip integration must keep for the revision is what it keeps for release
+1.0: the port budgets of section 2, the clock relations of section 3 and
+the bump rule of section 6; the AXI4-Lite inputs must not change before the
+mean arrival of ``clk_cfg`` at the block's registers (+13.8 ps of hold at
+FF at ``s_axi_araddr[8]``), and the result stream's receiver must drive
+``res_ready`` within its budget of 0.45 ns (+130.2 ps of setup at SS).

@@ -149,3 +149,39 @@ section "Derivative with 16 lanes".
      - The derivative's floorplan report: core, die, west gap and the
        starting density of each region.
      - closed: core 108.648 x 220.860 um, die 110.808 x 223.020 um, west gap 12.26 um, regions at most 64.6% (east) at the start (``make l16``, run l16-pass1)
+
+Low-power revision findings
+===========================
+
+The finding of the review of the low-power revision's plan is tracked in the
+following table. The fix is specified in "Dawson-ACQ design specification",
+section "Low-power revision".
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 20 28 26 20
+
+   * - ID
+     - Failing case
+     - Fix as built
+     - Test or run
+     - Status
+   * - DR-P1
+     - The kit's smallest clock gate, which ``acq_clock_gate`` uses, cannot
+       drive a memory clock pin's 25 fF within the sign-off's 60 ps of
+       clock-pin slew at TT, and the clock-tree script found memory pins
+       only on the clock nets, so a pin behind a gate would get no leaf and
+       no place on the register tree.
+     - Each memory gate drives its pin through a ``BUFx16f`` leaf beside
+       the pin. The clock-tree script's memory step finds memory pins behind
+       their gates, takes each gate off the clock net before the tree is
+       built, then hangs it one level above the register leaves, beside its
+       pin, with the leaf at the leaves' level, and marks the gate's output
+       as a clock net; on release 1.0's netlists it finds no such pin.
+     - Each memory pin's slew at SS and TT and its arrival against the
+       registers that launch into and capture from it
+       (``flow/scripts/memory_clocks.tcl``, ``make lp-memory-pins``), behind
+       the tree and on the final database; the sign-off's ``clocks`` check.
+     - closed: memory pins at 22.0 to 25.2 ps of slew at SS and 15.8 to 19.0
+       ps at TT, -6.5 to +30.0 ps from their launching registers at SS on
+       the final database; ``clocks`` passes (run lp-pass1)

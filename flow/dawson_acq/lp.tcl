@@ -21,9 +21,12 @@ set rtl_defines {ACQ_LP=1}
 # --- Repair -------------------------------------------------------------------
 
 # On the updated kit, sign-off extraction read hold at a replica memory's data
-# input 6 ps below the flow's (the 1.1 GHz grade's run g11_try1), so the
-# routed repair brings every end below 10 ps at FF up to 10 ps.
-set eco_hold_below 10.0
+# input 6 ps below the flow's (the 1.1 GHz grade's run g11_try1), and in the
+# revision's first pass (run lp-pass1) at a coherent memory's write data 6.5
+# ps below (+4.5 ps against the flow's +11.0 ps at FF), where the memory's
+# gated clock arrives up to 30 ps after its registers. The routed repair
+# brings every end below 15 ps at FF up to 15 ps.
+set eco_hold_below 15.0
 
 # The hold repairs behind the tree and after global route keep 100 ps of
 # setup slack at each end they pad, as the derivative's do (its run l16-rec2

@@ -1,0 +1,210 @@
+=====================================================
+Run record: the low-power revision, trial to sign-off
+=====================================================
+
+The low-power revision ``dawson_acq_lp`` is release 1.0's block at 20 lanes
+with each of the 14 memory clock pins behind a clock gate of its own, built
+from synthesis on the updated kit at release 1.0's clocks in release 1.0's
+outline. The power analysis of release 1.0's ECO database put 37.66 mW of its
+73.58 mW on the memories' clock pins, and the access count of the workload
+run put what gating leaves at 1.354 mW. The placed trial met every class with
+43.6 ps or more at SS. The clock-tree script's memory step, which finds the
+memory pins behind their gates, was taken through three clock-tree runs: the
+gate on the input net of the register leaf nearest its pin clocked the
+memories 26 to 75 ps after their registers, one level higher it clocked them
+-4 to +33 ps from them, and with the gate's output marked as a clock net, so
+that no repair buffer stands between gate and leaf, -4 to +22 ps. The first
+whole sign-off of that layout (lp-pass1) passed every check but the record,
+with 36.97 mW on the workload, and every own check passed.
+
+Runs
+====
+
+The runs are given in the following table. Placed slacks are at SS with
+ideal clocks, from ``flow/scripts/class_paths.tcl``; clock-tree and routed
+slacks are the flow's own (estimated or flow-extracted wires); sign-off
+slacks are the sign-off's.
+
+=============  ================================================  ============  ========================================
+Run            What changed                                      Setup (ps)    Result
+=============  ================================================  ============  ========================================
+lp-trial       Release 1.0's RTL with ``ACQ_LP``, synthesis on   +43.6         Every class met; the gate enables
+               the updated kit, release 1.0's outline, placed    placed        +264.1. Taken.
+               (``make lp-place``, commit 4dd0fb7)
+lp-cts1        Clock tree: each memory gate on the input net of  +102.6 cts,   Memory pins 26 to 75 ps after their
+               the register leaf nearest its pin, with a         +51.9 routed  registers at SS; two router violations
+               BUFx16f leaf behind it (commit 89732d2)                         in lane 15 (M2 end-of-line). Not taken.
+lp-cts2        Each gate one level higher, on the input net of   +110.7 cts    Memory pins -4 to +33 ps from their
+               the buffer above that leaf                                      registers; a repair buffer between
+                                                                               COH1's read gate and its leaf. Not
+                                                                               taken.
+lp-pass1       As lp-cts2, the gate's output marked a clock      +98.6         No overflow, no router violation;
+               net (commit 06bdbbf), to the final database       routed,       memory pins -6.5 to +30.0 ps from
+                                                                 flow          their registers at SS on extracted
+                                                                               wires. Taken.
+lp-pass1       The same layout, ``signoff run`` whole, with its  +114.7        Every check passes but ``record``
+sign-off       views copied to ``views/lp/``                     sign-off      (no recorded row yet); 36.97 mW.
+=============  ================================================  ============  ========================================
+
+Power analysis
+==============
+
+The split of release 1.0's power is from the sign-off run rel12-eco
+(release 1.2's run of the ECO database), by ``flow/scripts/power_split.py``
+on its per-instance power (``lp/power_release1.txt``); the accesses are from
+``tools/memory_access.sh`` on release 1.0's RTL in the bench's workload run
+(``lp/memory_access.txt``), over the same 135,376.5 ns that the power check
+simulates. The specification's section "Low-power revision" gives both
+tables. In short: the memories took 63.96 mW (25.00 mW of loads, 37.66 mW
+on the 14 clock pins, 1.29 mW of leakage), the cells 9.62 mW (clock tree
+4.02, sequential 4.49, combinational 1.12); the 14 ports are accessed in
+68,139 of 1,895,278 pin-cycles (3.6%), which leaves 1.354 mW at the pins.
+Each accessed cycle is charged a rising and a falling edge, 2.69 pJ; the
+architecture plan's 0.7 to 1.2 mW had counted one edge each.
+
+Placed trial by class
+=====================
+
+The first synthesis (``make lp-synth``) gave 42,613 cells: 350 clock gates
+and 14,752 flops (14,332 ``clk_core``, 361 ``clk_cfg``, 59 ``clk_fe``, in
+37, 1 and 1 chains, the longest 388). Release 1.0's RTL synthesized with the
+same settings, without the define, gave 42,807 cells with 336 clock gates
+and the same flops: the 14 gates are the whole structural difference, and
+the other 208 cells are synthesis's variation between two netlists. At the
+floorplan the cells with scan flops take 8,146.7 um2, 55.78% of the core
+less the memories (at most 57%), and the regions start at 30.0% (snapshot
+channel), 43.3% (north-west), 63.1% (lanes and spine) and 63.6% (east), at
+most 65% (``lp/pass1/floorplan_*.rpt``). The placed-target check (``make
+lp-check-placed``) passed all eight of its items.
+
+The worst setup slack of each class at SS with ideal clocks, placed (scan
+flops, clock gates, OCV and uncertainty in), and on the final database of
+lp-pass1 (propagated clocks, flow extraction), is given in the following
+table (``lp/pass1/place_place.classes.rpt`` and
+``lp/pass1/finish_finish.classes.rpt``). The gate-enable paths are a class
+of their own: the paths into the ``ENA`` pins of the 14 memory gates.
+
+==============  ==========  ==========
+Class           Placed      Final
+==============  ==========  ==========
+Lane loop       +105.5      +99.4
+Combiner        +75.8       +113.7
+Dump chain      +158.9      +141.6
+Coherent        +43.6       +98.8
+Noncoherent     +95.4       +98.5
+Peaks           +64.6       +130.2
+Code unit       +133.0      +110.2
+Sequencer       +54.0       +104.5
+Memory read     +406.7      +351.6
+Memory write    +256.1      +162.7
+``res_ready``   +215.5      +130.2
+Gate enables    +264.1      +222.1
+==============  ==========  ==========
+
+The worst gate enable at placement runs from the register window's address
+register ``u_regs.access_address[11]`` to REP0's gate: a test access. On the
+final database it runs from the noncoherent sweep's ``sweep_word[0]`` to
+NC1's gate. Each enable is the signal that drives its port's own enable, so
+none needed a superset.
+
+Memory clock drive
+==================
+
+The review's finding DR-P1 gives the kit's smallest clock gate about 203 ps
+of slew into a memory pin at TT, from the cell's tables; that case was not
+built here. Every gate drives its pin through a ``BUFx16f`` leaf beside the
+pin. The slew at each memory pin and its clock arrival against the mean
+arrival of the registers that launch into the memory and of those that
+capture from it are given for the three clock-tree runs at SS in the
+following table (``flow/scripts/memory_clocks.tcl``; ``lp/cts1_memory_pins.rpt``,
+``lp/pass1/cts_cts.memory_pins.rpt`` and, on the routed and extracted final
+database, ``lp/pass1/finish_finish.memory_pins.rpt``, each with TT too).
+
+===================  ================  ======================  =========================
+Run                  Slew at SS (ps)   Pin less launch (ps)    Pin less capture (ps)
+===================  ================  ======================  =========================
+lp-cts1, tree        22.8 to 29.8      +25.9 to +75.5          +24.7 to +80.1
+lp-cts2, tree        22.8 to 27.8      -2.6 to +33.0           -3.9 to +21.6
+lp-pass1, tree       22.8 to 25.5      -2.9 to +21.3           -4.2 to +17.1
+lp-pass1, final      22.0 to 25.2      -6.5 to +30.0           -9.0 to +18.6
+===================  ================  ======================  =========================
+
+At TT on the final database the pins' slews are 15.8 to 19.0 ps, against
+the sign-off's 60 ps. In lp-cts1 the gate stood at the leaves' level and its
+leaf one level below, so the memories were clocked a gate delay after their
+registers: 60.6 ps for COH2's read gate, whose parent buffer drove six gates
+and took 63.4 ps itself. That cost hold buffers on the memory inputs: the
+worst hold path into COH2's read address carried three. Hanging each gate one
+level higher (lp-cts2) puts gate and leaf where a tree buffer and a register
+leaf would stand. In lp-cts2 the repair behind the tree still put a buffer
+(``wire8308``) on the net between COH1's read gate and its leaf, which it
+took for a signal net: that pin arrived 33 ps after its registers. Marking
+the gate's output as a clock net (lp-pass1) kept the repairs off it.
+
+Result
+======
+
+The whole sign-off of lp-pass1's layout ended with every check passing but
+``record``, which needs a recorded row; the own checks all passed. The
+figures are given in the following table (``lp/pass1/summary.txt``,
+``lp/pass1/ir.txt``, ``lp/pass1/paths.txt``).
+
+===========================  ==============================================
+Figure                       lp-pass1
+===========================  ==============================================
+Setup, ``func`` SS           +114.7 ps
+Setup, ``shift`` SS          +692.1 ps
+Hold, FF                     +4.5 ps (SS +35.2 ps)
+Power, workload              36.97 mW (memories 27.65, of which loads 25.00
+                             and clock pins 1.354; cells 9.32)
+Static IR drop               0.67% VDD, 0.96% VSS
+Cells, routed                53,940 (42,613 synthesized)
+Mutants                      29 of 30 (survivor 21, release 1.0's), control
+                             20 of 20
+Coverage                     99.8% lines, 99.6% branches
+Goals                        11 of 11
+Scan shift                   39 of 39 chains
+Layout equivalence           proved in 7 s
+Four-state reset             3 of 3
+Banned cells                 0
+===========================  ==============================================
+
+The early power figure, the sign-off's power check alone on the same layout
+(``signoff run signoff/dawson_acq_lp.toml --only power --out
+build/lp_power_early``), gave the same 36.97 mW; split by
+``power_split.py`` (``lp/power_early.txt``), the 14 memory clock pins took
+1.354 mW, the figure that the access count foretold, and the 14 gates with
+their leaves 0.017 mW.
+
+The power before and after, split by memory and by cell group from the
+per-instance power of rel12-eco and of lp-pass1, is given in the following
+table, in mW.
+
+=====================================  ==========  ==========
+Part                                   rel12-eco   lp-pass1
+=====================================  ==========  ==========
+SNAP0 and SNAP1 (loads 8.0)            13.64       8.55
+REP0 and REP1 (loads 5.0)              10.64       5.28
+COH0 to COH3 (loads 4.0)               26.04       5.54
+NC0 and NC1 (loads 8.0)                13.64       8.29
+Memories                               63.96       27.65
+Clock tree cells                       4.02        3.63
+Sequential cells                       4.49        4.55
+Combinational cells                    1.12        1.14
+Total                                  73.58       36.97
+=====================================  ==========  ==========
+
+Not done or not checked
+=======================
+
+* The gate drive of DR-P1's failing case, the kit's smallest gate on a
+  memory pin without a leaf, was not built; its slew is the review's figure.
+* The equivalence tool cannot compare the revision's RTL with release
+  1.0's: with ``clock_gates: as_enables`` the proof of the revision's placed
+  netlist against release 1.0's RTL ended NOT-EQUIVALENT at SNAP0's clock
+  pin (``lp/eqcheck_as_enables.txt``). ``tests/lp_port_trace.sh`` compares
+  every port at every edge of every run of the locked bench instead, which
+  covers the bench's stimulus, not every input sequence.
+* Mutant 21 of the sign-off's draw survives the locked bench here too, as in
+  releases 1.0 and 1.1.
+* Hold at FF is +4.5 ps, the sign-off's thinnest margin of the revision.
