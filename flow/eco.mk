@@ -29,7 +29,10 @@ endif
 # --- Inputs -------------------------------------------------------------------
 
 ECO_LIB_TCL     := $(addprefix flow/lib/,stage.tcl kit.tcl report.tcl eco.tcl)
-ECO_MODE_INPUTS := $(SDC_FILE) $(SHIFT_SDC_FILE) $(FLOW_DIR)/timing.tcl $(FLOW_DIR)/setup.tcl $(ECO_LIB_TCL)
+# A configuration's settings (GRADE_TCL, empty for release 1.0) follow
+# setup.tcl in the ECO stages too, so a change of them redoes the stages.
+ECO_MODE_INPUTS := $(SDC_FILE) $(SHIFT_SDC_FILE) $(FLOW_DIR)/timing.tcl $(FLOW_DIR)/setup.tcl $(GRADE_TCL) \
+                   $(ECO_LIB_TCL)
 REPAIR_INPUTS   := $(BUILD_DIR)/route/route.odb $(ECO_MODE_INPUTS) $(FLOW_DIR)/eco.tcl
 ECO_KIT_FILES    = $(KIT_UPDATE_DIR)/setRC.tcl $(KIT_UPDATE_DIR)/rcx_patterns.rules \
                    $(sort $(wildcard $(KIT_UPDATE_DIR)/lib/NLDM/*.lib*))

@@ -358,6 +358,43 @@ Each run names the commit whose committed files built its layout.
      - 0
      - 0
      - 7,979
+   * - lp-trial
+     - 4dd0fb7, ``make lp-place``
+     - placement of the low-power revision, ideal clocks
+     - +43.6
+     - 0
+     - not timed
+     - not routed
+     - not run
+     - 8,591
+   * - lp-cts1
+     - 89732d2, ``make lp-finish``
+     - routed low-power revision, stopped at two router violations
+     - +51.9 (flow)
+     - 0
+     - +5.2 (flow)
+     - 0
+     - 2 (router)
+     - not recorded
+   * - lp-cts2
+     - 89732d2 with the gate one level higher, ``make lp-finish``
+     - clock trees of the low-power revision, stopped
+     - +110.7 (flow)
+     - 0
+     - +1.0 (flow)
+     - not routed
+     - not run
+     - not recorded
+   * - lp-pass1
+     - 06bdbbf, ``make lp-finish``, then ``signoff run`` with the views
+       copied to ``views/lp/``
+     - whole sign-off of the low-power revision, FAIL (no record)
+     - +114.7
+     - 0
+     - +4.5
+     - 0
+     - 0
+     - 9,309
 
 The second draw (``draws.rst``) judged the layouts of release1 again with
 ``--only function`` and ``--only drc`` at other seeds, and the derivative's
@@ -374,6 +411,11 @@ The records of the runs are these files:
   the bench's cases that catches them (``l16/case_variants.txt``), and
   further draws of mutants (seeds 2 and 3) and DRC windows (seeds 2 to 4)
   on the l16-rec layout (``l16/draws/``).
+* ``lp.rst`` and ``lp/``: the low-power revision, from the power analysis
+  of release 1.0 (``lp/power_release1.txt``, ``lp/memory_access.txt``) and
+  its placed trial to its sign-off, with the memory clock pins' slew and
+  arrival in each clock-tree run, the first pass's excerpts, pictures and
+  power split (``lp/pass1/``) and the record run's.
 * ``full1.rst``: the first whole sign-off run, and the gate-level failure
   that it found in the bench.
 * ``full2.rst``: the sign-off run of the frozen RTL, with its two failing

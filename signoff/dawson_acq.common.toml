@@ -3,8 +3,9 @@
 # dawson_acq shares: memories, inserted scan, crossings and supplies
 # ==============================================================================
 # Included by dawson_acq.toml (the frozen database), dawson_acq_eco.toml (the
-# kit update's ECO of it), dawson_acq_g11.toml (the 1.1 GHz grade) and
-# dawson_acq_l16.toml (the 16-lane derivative). The design file and the
+# kit update's ECO of it), dawson_acq_g11.toml (the 1.1 GHz grade),
+# dawson_acq_l16.toml (the 16-lane derivative) and dawson_acq_lp.toml (the
+# low-power revision). The design file and the
 # modes' constraints follow the clock, and the supply source points the die,
 # so each configuration names its own.
 

@@ -214,7 +214,7 @@ which is the project's sign-off: only its SIGNOFF PASS counts as signed off.
 
 | Command | What it does |
 |---|---|
-| `make check` | The checks that continuous integration runs (`.ci/run`), in parallel chains at pinned thread counts: the model's unit tests, the bench with coverage and mutants, the flow through placement with its floorplan and scan targets, the early sign-off check, equivalence of the placed netlist to the RTL, the lane-count check, the four-state reset checks, the banned-cell count of the synthesized netlist, the supply source points of both dies, the kit-update script's tests and the DRC window script's tests, for release 1.0, the 1.1 GHz grade and the 16-lane derivative, and the bench's dwell tests on variants of its cases for release 1.0, the grade and the derivative (`tests/case_variants.sh`). It ends with a line `ci: N passed, M failed`. |
+| `make check` | The checks that continuous integration runs (`.ci/run`), in parallel chains at pinned thread counts: the model's unit tests, the bench with coverage and mutants, the flow through placement with its floorplan and scan targets, the early sign-off check, equivalence of the placed netlist to the RTL, the lane-count check, the four-state reset checks, the banned-cell count of the synthesized netlist, the supply source points of both dies, the kit-update script's tests and the DRC window script's tests, for release 1.0, the 1.1 GHz grade, the 16-lane derivative and the low-power revision, the bench's dwell tests on variants of its cases for release 1.0, the grade and the derivative (`tests/case_variants.sh`), the memory wrappers' gate assertions (`tests/gate_assert.sh`) and the comparison of the low-power revision's RTL with release 1.0's by the port traces of every bench run (`tests/lp_port_trace.sh`). It ends with a line `ci: N passed, M failed`. |
 | `make finish` | The frozen database: synthesis, floorplan, placement, scan, clock trees, routing, the routed repair (`make repair`), fill, netlist and GDS, each stage saved under `build/dawson_acq/`. |
 | `make kit` | The updated kit, a copy of the installed one under `build/kit/asap7_update` (`flow/scripts/kit_update.py`). |
 | `make eco` | The ECO database under `build/dawson_acq_eco/`, from the frozen final database with the updated kit (`flow/dawson_acq/eco.tcl`), with its changed-cell count. |
@@ -226,6 +226,8 @@ which is the project's sign-off: only its SIGNOFF PASS counts as signed off.
 | `make signoff-g11` | The grade's database, views and pictures, its whole sign-off with `--record` and the own checks (scan shift, equivalence of the routed to the synthesized netlist, four-state reset, banned cells); `make release-g11` runs them with `--release`. |
 | `make l16` | The 16-lane derivative under `build/dawson_acq_l16/`: synthesis on the updated kit, floorplan in its own outline, placement, scan, clock trees, routing, the routed repair, fill, netlist and GDS, with its scan plan, utilization, region density, port margin and path class reports; `make l16-TARGET` runs any target on the derivative, such as `l16-views`, `l16-pictures` or `l16-check-placed`. |
 | `make signoff-l16` | The derivative's database, views and pictures, its whole sign-off with `--record` and the own checks (scan shift through all 34 chains, equivalence of the routed to the synthesized netlist, four-state reset, banned cells); `make release-l16` runs them with `--release`. |
+| `make lp` | The low-power revision under `build/dawson_acq_lp/`: synthesis on the updated kit with the define `ACQ_LP`, floorplan in the released outline, placement, scan, clock trees with the memory gates hung on the register tree, routing, the routed repair, fill, netlist and GDS, with its scan plan, utilization, region density, port margin, path class and memory clock pin reports (`make lp-memory-pins`); `make lp-TARGET` runs any target on the revision, such as `lp-views`, `lp-pictures` or `lp-check-placed`. |
+| `make signoff-lp` | The revision's database, views and pictures, its whole sign-off with `--record` and the own checks (scan shift through all 39 chains, equivalence of the routed to the synthesized netlist, four-state reset, banned cells); `make release-lp` runs them with `--release`. |
 | `signoff run signoff/dawson_acq.toml` | The whole sign-off of the frozen database alone; `signoff/dawson_acq_eco.toml` judges the ECO database. |
 
 `build/` may be a link to a folder outside the checkout; every result
@@ -234,10 +236,10 @@ installed tools and its `README.rst` lists them.
 
 ## Documents
 
-- `doc/plan.rst`: the specification, with the floorplan, power grid, clocking, size, the kit update and the ECO, RTL freeze, the 1.1 GHz grade and the 16-lane derivative.
+- `doc/plan.rst`: the specification, with the floorplan, power grid, clocking, size, the kit update and the ECO, RTL freeze, the 1.1 GHz grade, the 16-lane derivative and the low-power revision.
 - `doc/interface.rst`: ports, registers, windows, result records and concurrent requests.
-- `doc/integration.rst`: the hand-off views of both databases, of the 1.1 GHz grade and of the 16-lane derivative, and what chip integration needs.
+- `doc/integration.rst`: the hand-off views of both databases, of the 1.1 GHz grade, of the 16-lane derivative and of the low-power revision, and what chip integration needs.
 - `doc/review.rst` and `doc/design_review.rst`: the design-review findings and their tests.
 - `model/`: the bit-exact reference model and the generator of `tests/cases/`.
-- `runs/`: run records, pictures and report excerpts; `runs/g11.rst` for the 1.1 GHz grade and `runs/l16.rst` for the 16-lane derivative.
-- `views/frozen/`, `views/eco/`, `views/g11/` and `views/l16/`: the committed LEF, Liberty and SDC views, generated by `make views`, `make eco-views`, `make g11-views` and `make l16-views` and found equal to rebuilt ones at sign-off.
+- `runs/`: run records, pictures and report excerpts; `runs/g11.rst` for the 1.1 GHz grade, `runs/l16.rst` for the 16-lane derivative and `runs/lp.rst` for the low-power revision.
+- `views/frozen/`, `views/eco/`, `views/g11/`, `views/l16/` and `views/lp/`: the committed LEF, Liberty and SDC views, generated by `make views`, `make eco-views`, `make g11-views`, `make l16-views` and `make lp-views` and found equal to rebuilt ones at sign-off.
