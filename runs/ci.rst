@@ -126,3 +126,21 @@ limits beside the clone), beside the layouts of the release run, ended
 A rehearsal on a clean clone of commit 052bc6b, which adds the release's
 records to a2a8c64, on a machine with nothing else running, ended ``ci: 31
 passed, 0 failed`` after 1,020 s.
+
+The low-power revision added nine steps: its bench, coverage and mutants at
+the end of the function chain (``function_lp``, seven jobs); its synthesis,
+placement and placed targets at the end of the flow chain; the memory
+wrappers' gate assertions (``tests/gate_assert.sh``) and the comparison of
+its RTL with release 1.0's by the port traces of every bench run
+(``tests/lp_port_trace.sh``, three threads) in the own chain; its early
+sign-off at the end of the early chain; and the equivalence of its placed
+netlist to its RTL with ``ACQ_LP``, the four-state check of its netlist and
+its banned-cell count in the netlist chain. A rehearsal on a clean clone of
+commit 0350cae (``env -i`` with the tools' variables and an empty HOME),
+beside the revision's layout build at eight threads, ended ``ci: 40 passed,
+0 failed`` after 1,342 s. The function chain set the total: release 1.0's
+bench took 313 s, the grade's 342 s, the derivative's 370 s and the
+revision's 316 s, one after another; the trace comparison took 315 s in the
+own chain and the revision's early sign-off 215 s. The four function runs
+in one chain now hold the total over the 20 minutes aimed at, by about two
+minutes.
