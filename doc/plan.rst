@@ -1392,3 +1392,35 @@ release 1.0's by ``tests/lp_port_trace.sh``: the equivalence tool compares
 memories at their pins, and every memory's clock pin differs between the
 two, so the check runs every run of the locked bench on both and compares
 the block's port traces cycle by cycle.
+
+Implementation
+--------------
+
+``make lp`` builds the revision in ``build/dawson_acq_lp`` through the same
+flow scripts as release 1.0, with its settings in ``flow/dawson_acq/lp.tcl``
+after ``setup.tcl`` and the updated kit in ``PLATFORM_DIR``. The
+constraints are release 1.0's (``constraints/func.sdc`` and
+``constraints/shift.sdc``). The settings that differ from release 1.0 are
+given in the following table.
+
+========================  ====================================================
+Setting                   Low-power revision
+========================  ====================================================
+Kit                       The updated kit from synthesis on. The banned cells
+                          are on the dont-use list, with that reason.
+RTL defines               ``ACQ_LP=1``, for synthesis, the proofs and the
+                          sign-off.
+Outline                   The released core, 113.832 x 228.420 um, with
+                          starting utilization at most 57% and every region
+                          at most 65%.
+Hold repairs              Behind the tree and after global route, each keeps
+                          100 ps of setup slack at the ends it pads, as in the
+                          derivative; the routed repair brings every end
+                          below 15 ps at FF up to 15 ps.
+Views                     Each corner's timing model carries the block's
+                          leakage at that corner.
+========================  ====================================================
+
+The run record ``runs/lp.rst`` gives the power analysis, the trial by path
+class, the clock-tree runs with each memory pin's slew and arrival, the runs
+and the result.

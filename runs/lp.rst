@@ -43,7 +43,11 @@ lp-pass1       As lp-cts2, the gate's output marked a clock      +98.6         N
                                                                  flow          their registers at SS on extracted
                                                                                wires. Taken.
 lp-pass1       The same layout, ``signoff run`` whole, with its  +114.7        Every check passes but ``record``
-sign-off       views copied to ``views/lp/``                     sign-off      (no recorded row yet); 36.97 mW.
+sign-off       views copied to ``views/lp/``                     sign-off      (no recorded row yet); 36.97 mW;
+                                                                               hold +4.5 ps at FF.
+lp-hold15      The routed repair brings hold at FF up to 15 ps   +114.3        3,490 hold buffers; hold +11.1 ps at
+               where it lies below (``eco_hold_below``,          sign-off      FF (``--only slack``). Taken.
+               commit 59168ef), ``make lp``                      slack
 =============  ================================================  ============  ========================================
 
 Power analysis
@@ -70,7 +74,11 @@ and 14,752 flops (14,332 ``clk_core``, 361 ``clk_cfg``, 59 ``clk_fe``, in
 37, 1 and 1 chains, the longest 388). Release 1.0's RTL synthesized with the
 same settings, without the define, gave 42,807 cells with 336 clock gates
 and the same flops: the 14 gates are the whole structural difference, and
-the other 208 cells are synthesis's variation between two netlists. At the
+the other 208 cells are synthesis's variation between two netlists. The
+clock-tree stage adds a ``BUFx16f`` leaf behind each of the 14 gates, where
+release 1.0 gives each of its ten memories one leaf: the gates and their
+leaves add 18 cells to release 1.0's structure, within the 28 that the plan
+allows, and no flop. At the
 floorplan the cells with scan flops take 8,146.7 um2, 55.78% of the core
 less the memories (at most 57%), and the regions start at 30.0% (snapshot
 channel), 43.3% (north-west), 63.1% (lanes and spine) and 63.6% (east), at
@@ -194,6 +202,24 @@ Combinational cells                    1.12        1.14
 Total                                  73.58       36.97
 =====================================  ==========  ==========
 
+Hold at FF
+==========
+
+In lp-pass1 the flow's routed repair had brought every end at FF up to 10
+ps (+11.0 ps worst, flow extraction), and the sign-off read +4.5 ps at
+``u_coherent.add_q[1][22]`` into COH1's write data, 6.5 ps below the flow.
+COH1's gates hang on another tree net than the other coherent memories'
+and clock it 16 to 30 ps after its launching registers, so its inputs need
+that much more hold. The revision's settings bring every end below 15 ps up
+to 15 ps (``eco_hold_below`` in ``flow/dawson_acq/lp.tcl``). The first build
+with that setting showed that the repair stage had not run again: its
+inputs, the routed database and the shared scripts, had not changed, and the
+configuration's settings file was not among them. ``flow/eco.mk`` now
+counts it (commit 59168ef); release 1.0 has no such file, so its stamps are
+unchanged. The repair then added 3,490 hold buffers (6.7% of the cells) and
+the sign-off's slack check read +11.1 ps at FF, again at COH1's write data,
+with setup unchanged at +114.3 ps (run lp-hold15).
+
 Not done or not checked
 =======================
 
@@ -207,4 +233,7 @@ Not done or not checked
   covers the bench's stimulus, not every input sequence.
 * Mutant 21 of the sign-off's draw survives the locked bench here too, as in
   releases 1.0 and 1.1.
-* Hold at FF is +4.5 ps, the sign-off's thinnest margin of the revision.
+* COH1's gates hang on another net of the tree than the other coherent
+  memories', so COH1 is clocked up to 30 ps after its launching registers;
+  its write data keeps the revision's worst hold at FF. The tree's choice of
+  net was left as the nearest-leaf rule makes it.
