@@ -705,34 +705,42 @@ memory whatever it does, and the memories' Liberty power on the workload's
 activity: 1.29 mW of leakage and the clock pins' internal power, which the
 gates bring from 37.66 mW to 1.35 mW (``runs/lp.rst``).
 
-The revision's figures and its thinnest margins at the ports are given in
-the following table, from the whole sign-off run lp-pass1 of its first
-routed layout and from the build's port report (``finish.ports.rpt``, flow
+Chip integration takes the revision's views of the layout of its record run
+lp-rec (``make signoff-lp`` from a clean checkout of commit 71b6ad8, final
+DEF MD5 948164a26d19a604f95f3bcb82efb04e): the committed LEF, Liberty and
+SDC views under ``views/lp/``, and the GDS, netlists and SPEF that ``make
+lp-views`` builds. The revision's figures and its thinnest margins at the
+ports are given in the following table, from the whole sign-off of run
+lp-rec and from the build's port report (``finish.ports.rpt``, flow
 extraction, one corner a session).
 
 =========================================  ======================================
-Figure                                     Low-power revision (lp-pass1)
+Figure                                     Low-power revision (lp-rec)
 =========================================  ======================================
-Standard cells, routed                     53,940
+Verdict                                    SIGNOFF PASS
+Standard cells, routed                     55,762
 Cells that the update bans                 0
 Scan flops                                 14,752 in 39 chains, longest 388
-Worst setup slack, ``func`` SS             +114.7 ps
-Worst hold slack, ``func`` FF              +4.5 ps, ``u_coherent.add_q[1][22]``
+Mean latency of ``clk_core``               342.0 ps SS, 208.8 ps FF
+Mean latency of ``clk_cfg``                346.0 ps SS, 203.0 ps FF
+Worst setup slack, ``func`` SS             +114.3 ps
+Worst hold slack, ``func`` FF              +11.1 ps, ``u_coherent.add_i[1][3]``
                                            to COH1's write data
 ``res_ready`` setup at SS                  +130.2 ps
-Input hold, AXI4-Lite at FF                +13.8 ps (``s_axi_araddr[8]``)
-Output hold, result stream at FF           +31.0 ps (``res_data[58]``)
-Output hold, AXI4-Lite at FF               +48.1 ps (``s_axi_rdata[14]``)
+Input hold, AXI4-Lite at FF                +15.1 ps (``s_axi_wdata[1]``)
+Output hold, result stream at FF           +30.0 ps (``res_data[58]``)
+Output hold, AXI4-Lite at FF               +48.0 ps (``s_axi_rdata[14]``)
 Static IR drop, VDD and VSS                0.67% and 0.96%
-Block power, workload at TT                36.97 mW (release 1.0's ECO
+Block power, workload at TT                36.98 mW (release 1.0's ECO
                                            database: 73.58 mW)
-Leakage in the Liberty models              1.39 mW at TT
+Leakage in the Liberty models              2.09, 1.39 and 1.35 mW at SS, TT
+                                           and FF
 =========================================  ======================================
 
 The power and IR figures are estimates, for the reasons of section 10. What
 chip integration must keep for the revision is what it keeps for release
 1.0: the port budgets of section 2, the clock relations of section 3 and
 the bump rule of section 6; the AXI4-Lite inputs must not change before the
-mean arrival of ``clk_cfg`` at the block's registers (+13.8 ps of hold at
-FF at ``s_axi_araddr[8]``), and the result stream's receiver must drive
+mean arrival of ``clk_cfg`` at the block's registers (+15.1 ps of hold at
+FF at ``s_axi_wdata[1]``), and the result stream's receiver must drive
 ``res_ready`` within its budget of 0.45 ns (+130.2 ps of setup at SS).

@@ -183,5 +183,6 @@ section "Low-power revision".
        (``flow/scripts/memory_clocks.tcl``, ``make lp-memory-pins``), behind
        the tree and on the final database; the sign-off's ``clocks`` check.
      - closed: memory pins at 22.0 to 25.2 ps of slew at SS and 15.8 to 19.0
-       ps at TT, -6.5 to +30.0 ps from their launching registers at SS on
-       the final database; ``clocks`` passes (run lp-pass1)
+       ps at TT, -6.5 to +29.5 ps from their launching registers at SS on
+       the final database of run lp-rec; ``clocks`` passes (runs lp-pass1
+       and lp-rec)

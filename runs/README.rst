@@ -395,6 +395,24 @@ Each run names the commit whose committed files built its layout.
      - 0
      - 0
      - 9,309
+   * - lp-hold15
+     - 59168ef, ``make lp``, then ``signoff run --only slack``
+     - routed low-power revision, sign-off's slack check
+     - +114.3
+     - 0
+     - +11.1
+     - 0
+     - not run
+     - 9,438
+   * - lp-rec
+     - 71b6ad8, ``make signoff-lp`` from a clean checkout
+     - whole sign-off of the low-power revision, SIGNOFF PASS
+     - +114.3
+     - 0
+     - +11.1
+     - 0
+     - 0
+     - 9,438
 
 The second draw (``draws.rst``) judged the layouts of release1 again with
 ``--only function`` and ``--only drc`` at other seeds, and the derivative's
@@ -415,7 +433,7 @@ The records of the runs are these files:
   of release 1.0 (``lp/power_release1.txt``, ``lp/memory_access.txt``) and
   its placed trial to its sign-off, with the memory clock pins' slew and
   arrival in each clock-tree run, the first pass's excerpts, pictures and
-  power split (``lp/pass1/``) and the record run's.
+  power split (``lp/pass1/``) and the record run lp-rec's (``lp/rec/``).
 * ``full1.rst``: the first whole sign-off run, and the gate-level failure
   that it found in the bench.
 * ``full2.rst``: the sign-off run of the frozen RTL, with its two failing

@@ -15,7 +15,14 @@ memories 26 to 75 ps after their registers, one level higher it clocked them
 -4 to +33 ps from them, and with the gate's output marked as a clock net, so
 that no repair buffer stands between gate and leaf, -4 to +22 ps. The first
 whole sign-off of that layout (lp-pass1) passed every check but the record,
-with 36.97 mW on the workload, and every own check passed.
+with 36.97 mW on the workload, and every own check passed. It kept +4.5 ps
+of hold at FF, at a coherent memory's write data; the revision's routed
+repair now pads hold up to 15 ps (lp-hold15, +11.1 ps at sign-off). The
+record run ``lp-rec`` (``make signoff-lp`` from a clean checkout of commit
+71b6ad8) ended SIGNOFF PASS with nothing pending: 36.98 mW against the
+42.0 mW goal, setup +114.3 ps at SS, hold +11.1 ps at FF, and every own
+check passing. Excerpts are under ``runs/lp/pass1/`` (lp-pass1) and
+``runs/lp/rec/`` (lp-rec).
 
 Runs
 ====
@@ -48,6 +55,9 @@ sign-off       views copied to ``views/lp/``                     sign-off      (
 lp-hold15      The routed repair brings hold at FF up to 15 ps   +114.3        3,490 hold buffers; hold +11.1 ps at
                where it lies below (``eco_hold_below``,          sign-off      FF (``--only slack``). Taken.
                commit 59168ef), ``make lp``                      slack
+lp-rec         ``make signoff-lp`` from a clean checkout of      +114.3        SIGNOFF PASS, figures recorded; every
+               71b6ad8                                           sign-off      own check passes; final DEF that of
+                                                                               lp-hold15 (MD5 948164a2...).
 =============  ================================================  ============  ========================================
 
 Power analysis
@@ -126,7 +136,8 @@ arrival of the registers that launch into the memory and of those that
 capture from it are given for the three clock-tree runs at SS in the
 following table (``flow/scripts/memory_clocks.tcl``; ``lp/cts1_memory_pins.rpt``,
 ``lp/pass1/cts_cts.memory_pins.rpt`` and, on the routed and extracted final
-database, ``lp/pass1/finish_finish.memory_pins.rpt``, each with TT too).
+database, ``lp/pass1/finish_finish.memory_pins.rpt`` and
+``lp/rec/memory_pins.rpt``, each with TT too).
 
 ===================  ================  ======================  =========================
 Run                  Slew at SS (ps)   Pin less launch (ps)    Pin less capture (ps)
@@ -135,6 +146,7 @@ lp-cts1, tree        22.8 to 29.8      +25.9 to +75.5          +24.7 to +80.1
 lp-cts2, tree        22.8 to 27.8      -2.6 to +33.0           -3.9 to +21.6
 lp-pass1, tree       22.8 to 25.5      -2.9 to +21.3           -4.2 to +17.1
 lp-pass1, final      22.0 to 25.2      -6.5 to +30.0           -9.0 to +18.6
+lp-rec, final        22.0 to 25.2      -6.5 to +29.5           -9.1 to +15.8
 ===================  ================  ======================  =========================
 
 At TT on the final database the pins' slews are 15.8 to 19.0 ps, against
@@ -149,8 +161,8 @@ leaf would stand. In lp-cts2 the repair behind the tree still put a buffer
 took for a signal net: that pin arrived 33 ps after its registers. Marking
 the gate's output as a clock net (lp-pass1) kept the repairs off it.
 
-Result
-======
+First pass
+==========
 
 The whole sign-off of lp-pass1's layout ended with every check passing but
 ``record``, which needs a recorded row; the own checks all passed. The
@@ -184,23 +196,93 @@ build/lp_power_early``), gave the same 36.97 mW; split by
 1.354 mW, the figure that the access count foretold, and the 14 gates with
 their leaves 0.017 mW.
 
+Record run lp-rec
+=================
+
+``make signoff-lp`` from a clean checkout of commit 71b6ad8, with ``build/``
+a link to an empty folder, built the revision from synthesis (final DEF MD5
+948164a26d19a604f95f3bcb82efb04e, that of lp-hold15), its pictures and
+views, ran ``signoff run signoff/dawson_acq_lp.toml -j 15 --record`` and the
+own checks, and ended with exit status 0 after 2,454 s. The sign-off ended
+**SIGNOFF PASS** (29 checks pass; frozen, antenna, levels, faults and
+record not applicable, record having written 17 figures to
+``runs/signoff.csv``), and every own check passed. The figures are given in
+the following table (``lp/rec/summary.txt``, ``lp/rec/ir.txt``,
+``lp/rec/paths.txt``, ``lp/rec/power_split.txt``, ``lp/rec/ports.rpt``,
+``lp/rec/classes_final.rpt``, ``lp/rec/memory_pins.rpt``,
+``lp/rec/clocks.rpt``).
+
+===========================  ==============================================
+Figure                       lp-rec
+===========================  ==============================================
+Verdict                      SIGNOFF PASS, nothing pending
+Power, workload              36.98 mW (goal at most 42.0 mW)
+Setup, ``func`` SS           +114.3 ps (lane 19's partial-sum loop)
+Setup, ``shift`` SS          +692.1 ps
+Hold, FF                     +11.1 ps, ``u_coherent.add_i[1][3]`` to COH1's
+                             write data
+Ports                        all budgets met; ``res_ready`` +130.2 ps setup
+                             at SS; AXI4-Lite input hold +15.1 ps at FF
+                             (``s_axi_wdata[1]``, flow extraction)
+Pass                         17,664 cycles at 20 lanes, 17,664 ns
+Static IR drop               0.67% VDD, 0.96% VSS
+Cells                        42,613 synthesized, 55,762 routed; SLVT 9.89%
+Memory clock pins            slew 22.0 to 25.2 ps at SS and 15.8 to 19.0 ps
+                             at TT
+``clk_core`` less            -4.0 ps at SS, +5.8 ps at FF
+``clk_cfg``
+RTL proof                    with ``ACQ_LP``: 108 of 108 outputs; 14,720 of
+                             14,754 next states proved; 34 of 45,300 compare
+                             points (bits of ``u_replay.data_word``) rest on
+                             64 random runs
+Mutants                      29 of 30 (survivor 21), control 20 of 20
+Coverage                     99.8% lines, 99.6% branches
+Goals                        11 of 11, the outline among them
+Views                        rebuilt 6 of 6
+Scan shift                   39 of 39 chains
+Layout equivalence           proved in 7 s
+Four-state reset             3 of 3
+Banned cells                 0
+===========================  ==============================================
+
 The power before and after, split by memory and by cell group from the
-per-instance power of rel12-eco and of lp-pass1, is given in the following
-table, in mW.
+per-instance power of rel12-eco and of lp-rec, is given in the following
+table, in mW. The memory rows are each memory's load, Liberty power of its
+clock pins and leakage.
 
 =====================================  ==========  ==========
-Part                                   rel12-eco   lp-pass1
+Part                                   rel12-eco   lp-rec
 =====================================  ==========  ==========
 SNAP0 and SNAP1 (loads 8.0)            13.64       8.55
 REP0 and REP1 (loads 5.0)              10.64       5.28
 COH0 to COH3 (loads 4.0)               26.04       5.54
 NC0 and NC1 (loads 8.0)                13.64       8.29
 Memories                               63.96       27.65
-Clock tree cells                       4.02        3.63
+Memory clock pins, within the above    37.66       1.35
+Clock tree cells                       4.02        3.64
 Sequential cells                       4.49        4.55
 Combinational cells                    1.12        1.14
-Total                                  73.58       36.97
+Total                                  73.58       36.98
 =====================================  ==========  ==========
+
+The memories fell by 36.31 mW, the clock pins' share. The clock tree fell
+by 0.38 mW, 0.23 mW of it at the memories' own clock cells: release 1.0's
+ten memory leaves switched in every cycle (0.25 mW), while the revision's 14
+leaves and 14 gates take 0.017 mW, the leaves switching only when their gate
+is enabled. The sequential and combinational cells, on another netlist of
+the same RTL, moved by +0.06 and +0.02 mW.
+
+Releases 1.0 to 1.2
+===================
+
+A clean checkout of commit 59168ef, the last commit that changed a layout
+stage's inputs (the repair stage's stamp), rebuilt the final DEF files of
+release 1.0's frozen database (MD5 44b5cd9937e4268a672676e47b904aae), its
+ECO database (97376e4d17e740a923d8f9d52c3cbfb3), the 1.1 GHz grade
+(e683b69b3b3b745518c813887ed0afb5) and the 16-lane derivative
+(9584a8d3e06bd16f65c6bb5289b03194) byte for byte (``make finish eco`` and
+``make g11-finish l16-finish``, side by side at 8 threads each). A clean
+checkout of 06bdbbf, which changed the clock-tree script, had done the same.
 
 Hold at FF
 ==========
@@ -232,7 +314,21 @@ Not done or not checked
   every port at every edge of every run of the locked bench instead, which
   covers the bench's stimulus, not every input sequence.
 * Mutant 21 of the sign-off's draw survives the locked bench here too, as in
-  releases 1.0 and 1.1.
+  releases 1.0 and 1.1; no port can show it (README, "What is closed and
+  what is open").
+* The sign-off's clock-pin slew check counts the 14,752 flops' clock pins;
+  the memories' 14 pins are held to 60 ps at SS by
+  ``flow/scripts/memory_clocks.tcl`` in the flow, and measured 15.8 to
+  19.0 ps at TT in lp-rec.
+* The bench's ten runs took 60.7 s on the revision's RTL in lp-rec, against
+  the 40 s that the sign-off's bench check asks for, as in releases 1.0 to
+  1.2.
+* Power and IR drop are estimates: the memories' power is their
+  typical-only Liberty power plus the specification's loads, and the
+  activity comes from a simulation without cell delays.
+* DRC is sampled, as in releases 1.0 to 1.2: lp-rec's deck ran on 58 of the
+  die's 288 windows and judged no marker; 99,531 markers of 13 rules that
+  stock blocks also break were not judged. No further draw was made.
 * COH1's gates hang on another net of the tree than the other coherent
   memories', so COH1 is clocked up to 30 ps after its launching registers;
   its write data keeps the revision's worst hold at FF. The tree's choice of
