@@ -144,3 +144,12 @@ revision's 316 s, one after another; the trace comparison took 315 s in the
 own chain and the revision's early sign-off 215 s. The four function runs
 in one chain now hold the total over the 20 minutes aimed at, by about two
 minutes.
+
+A rehearsal on a clean clone of commit e6112da (the revision's record run
+and its records), in the same way with CI set, on a machine with nothing
+else running, ended ``ci: 40 passed, 0 failed`` after 1,314 s. The function
+chain again set the total: release 1.0's bench took 332 s, the grade's
+315 s, the derivative's 366 s and the revision's 300 s; the trace
+comparison took 333 s and the gate assertions 1 s in the own chain, the
+revision's placement 98 s and its early sign-off 213 s. The total stands
+about 1.9 minutes over the 20 minutes aimed at.

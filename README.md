@@ -58,10 +58,10 @@ The figures below come from `make signoff-lp` from a clean checkout of commit 71
 | Mutants | 26 of 30, 14 of 20 control | 29 of 30 (survivor 21, release 1.0's), 20 of 20 | sign-off `mutants` |
 | Coverage | 90% lines and branches | 99.8% lines, 99.6% branches | sign-off `coverage` |
 | Hand-off views | committed and equal to rebuilt ones | LEF, Liberty at SS, TT and FF (with the block's leakage), SDC of both modes in `views/lp/`; rebuilt 6 of 6 | sign-off `rebuilt` |
-| CI time | about 20 minutes | 1,342 s on a clean clone of 0350cae (40 steps), beside a layout build | `runs/ci.rst` |
+| CI time | about 20 minutes | 1,314 s on a clean clone of e6112da (40 steps) on an idle machine; 1,342 s on one of 0350cae beside a layout build | `runs/ci.rst` |
 
 - Closed for the revision: the 14 memory clock gates, the power goal at 36.98 mW, the clock-tree memory step for gated pins (DR-P1), SIGNOFF PASS with nothing pending and every own check (run lp-rec), the views, the integration notes (`doc/integration.rst`, section 14); and a fault in the stage inputs: the routed repair and the kit round did not count a configuration's settings file, so a change of its `eco_hold_below` left the repair as it was (fixed in 59168ef, release 1.0's stamps unchanged).
-- Open for the revision: its RTL is compared with release 1.0's by the bench's stimulus (ten runs), not by a proof; mutant 21 survives as in releases 1.0 and 1.1; the bench's ten runs take 60.7 s against 40 s; 34 compare points of the RTL proof rest on random cycles; DRC is sampled (58 of 288 windows, no further draw); power and IR are estimates; the sign-off's clock-pin slew check counts the flops' pins only, so the memory pins' slew rests on the project's own report; COH1's gates hang on another tree net than the other coherent memories' and clock it up to 30 ps after its registers, which the hold repair pads (3,490 hold buffers to bring every end to 15 ps at FF); CI runs about two minutes over its 20-minute aim.
+- Open for the revision: its RTL is compared with release 1.0's by the bench's stimulus (ten runs), not by a proof; mutant 21 survives as in releases 1.0 and 1.1; the bench's ten runs take 60.7 s against 40 s; 34 compare points of the RTL proof rest on random cycles; DRC is sampled (58 of 288 windows, no further draw); power and IR are estimates; the sign-off's clock-pin slew check counts the flops' pins only, so the memory pins' slew rests on the project's own report; COH1's gates hang on another tree net than the other coherent memories' and clock it up to 30 ps after its registers, which the hold repair pads (3,490 hold buffers to bring every end to 15 ps at FF); CI takes 1,314 s, about two minutes over its 20-minute aim, since the four configurations' function runs follow one another in one chain.
 
 ## Release 1.2
 
