@@ -75,6 +75,9 @@ on the 14 clock pins, 1.29 mW of leakage), the cells 9.62 mW (clock tree
 68,139 of 1,895,278 pin-cycles (3.6%), which leaves 1.354 mW at the pins.
 Each accessed cycle is charged a rising and a falling edge, 2.69 pJ; the
 architecture plan's 0.7 to 1.2 mW had counted one edge each.
+On the revision's RTL the same count (``lp/memory_access_lp.txt``) finds
+exactly as many rising edges at each memory clock pin as accessed cycles,
+68,139 in all, and no access without an edge.
 
 Placed trial by class
 =====================

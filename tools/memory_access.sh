@@ -11,7 +11,8 @@
 # Builds the locked bench (design file's "bench": top dawson_acq_tb, bench
 # files, data folder tests/cases) with Verilator on the design file's RTL and
 # defines, as tests/case_variants.sh does, adding tests/memory_access_monitor.sv
-# which binds a monitor into dawson_acq_tb and reaches the ten memories by
+# (with its counters, tests/memory_access_port_counter.sv), which binds a monitor
+# into dawson_acq_tb and reaches the ten memories by
 # hierarchical reference (nothing under tb/ or rtl/ is edited). It runs
 # +test=workload, the run whose whole length is the sign-off power check's
 # window, at +period_ns of the design's first clock (clk_core), and counts per
@@ -47,6 +48,7 @@ design=design.json
 out=""
 bench_binary=""
 monitor=$root/tests/memory_access_monitor.sv
+counter=$root/tests/memory_access_port_counter.sv
 liberty_dir=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/lib/NLDM
 report=""
 window_ns=""
@@ -74,6 +76,7 @@ run_limit=1800
 cell_models=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
 
 [[ -f $monitor ]] || fail "no monitor $monitor"
+[[ -f $counter ]] || fail "no counter $counter"
 monitor=$(cd "$(dirname "$monitor")" && pwd)/$(basename "$monitor")
 
 # -----------------------------------------------------------------------------
@@ -147,7 +150,7 @@ else
             --timescale "$timescale" --top-module "$bench_top" -j "$threads" --output-split 20000 \
             -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" "${define_options[@]}" \
             -I"$root/tb" -I"$root/rtl" \
-            -Mdir "$out/bench" -o bench "${model_options[@]}" "${rtl_files[@]}" "${bench_files[@]}" "$monitor" \
+            -Mdir "$out/bench" -o bench "${model_options[@]}" "${rtl_files[@]}" "${bench_files[@]}" "$counter" "$monitor" \
             > "$out/bench_build.log" 2>&1 && [[ -x $binary ]]; then
         echo "bench: built in $((SECONDS - started)) s (${out#$root/}/bench_build.log)"
     else

@@ -12,7 +12,7 @@ SIGNOFF_FOLDER is one configuration's sign-off folder (such as build/signoff/daw
   layout/final.v        the netlist, to find the cells that feed only one memory's clock pin
 and from --limits the specification's memory loads ([power] macro_mw, mW an instance of each memory cell).
 
-How the sign-off composes its figure (the power check of /opt/signoff, checks/layout.py, 'measured'):
+How the sign-off's figure is composed, as its report.json and instances.tsv show it:
   power_mw = sum of total_w over instances.tsv + the macro_mw load of each memory instance
 The loads show in no column or row of instances.tsv: they are added to each memory's total only in the
 sign-off's sums, so they show only in report.json (power_mw, macro_power_mw). internal/switching/leakage_power_mw
