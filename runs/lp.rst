@@ -286,6 +286,10 @@ ECO database (97376e4d17e740a923d8f9d52c3cbfb3), the 1.1 GHz grade
 (9584a8d3e06bd16f65c6bb5289b03194) byte for byte (``make finish eco`` and
 ``make g11-finish l16-finish``, side by side at 8 threads each). A clean
 checkout of 06bdbbf, which changed the clock-tree script, had done the same.
+In the clean checkout of 59168ef, ``make views``, ``eco-views``,
+``g11-views`` and ``l16-views`` then rebuilt every committed LEF, Liberty
+and SDC view of the four byte for byte, after the views scripts had gained
+the revision's leakage (which only the revision's settings switch on).
 
 Hold at FF
 ==========
