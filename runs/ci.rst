@@ -153,3 +153,7 @@ chain again set the total: release 1.0's bench took 332 s, the grade's
 comparison took 333 s and the gate assertions 1 s in the own chain, the
 revision's placement 98 s and its early sign-off 213 s. The total stands
 about 1.9 minutes over the 20 minutes aimed at.
+
+A rehearsal on a clean clone of commit db424c7, the revision's last records,
+in the same way on a machine with nothing else running, ended ``ci: 40
+passed, 0 failed`` after 1,307 s.
