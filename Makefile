@@ -81,7 +81,7 @@ measures         = $(addprefix $(BUILD_DIR)/$(1)/$(1).,utilization.rpt threshold
 
 # --- Stages -------------------------------------------------------------------
 
-.PHONY: all synth floorplan place scan cts route finish ports classes memory-pins pictures check check-placed signoff release eco-views clean FORCE
+.PHONY: all synth floorplan place scan cts route finish ports classes memory-pins memory-clocks-fail hold-buffers pictures check check-placed signoff release eco-views clean FORCE
 
 all: finish
 
@@ -191,6 +191,23 @@ $(BUILD_DIR)/%.memory_pins.rpt: $(BUILD_DIR)/%.odb flow/scripts/memory_clocks.tc
 	@mv $@.new $@
 	@cat $@
 
+# The memory clock pin report seen to fail: run on a copy of the final
+# database with one memory clock pin taken off its net (tests/memory_clocks_fail.sh).
+memory-clocks-fail: $(BUILD_DIR)/finish/finish.odb
+	LAYOUT_RUN="$(LAYOUT_RUN)" tests/memory_clocks_fail.sh
+
+# Hold buffers by the class of the ends that they delay, and the worst hold
+# slack of each class, at the fast corner: behind the clock tree's repair
+# (route) and behind the routed repair (repair).
+hold-buffers: $(BUILD_DIR)/route/route.hold_buffers.rpt $(BUILD_DIR)/repair/repair.hold_buffers.rpt
+
+$(BUILD_DIR)/%.hold_buffers.rpt: $(BUILD_DIR)/%.odb flow/scripts/hold_buffers.tcl $(MODE_INPUTS)
+	@rm -f $@
+	STAGE=$(notdir $*) CORNER=$(call setting,hold_corner) $(LAYOUT_RUN) flow/scripts/hold_buffers.tcl > $@.log 2>&1 \
+	  || { tail -30 $@.log; exit 1; }
+	@sed -n '/^hold buffers /,$$p' $@.log > $@
+	@cat $@
+
 # Worst setup path of each path class at the slow corner, with the paths.
 classes: $(BUILD_DIR)/finish/finish.classes.rpt
 
@@ -254,13 +271,14 @@ signoff: finish pictures views eco eco-views
 # The release: every configuration with the sign-off's release bars in place
 # of --record, so that each sign-off run allows no open item and compares its
 # figures with runs/signoff.csv: release 1.0's two databases (release-1.0),
-# the 1.1 GHz grade (release-g11, below) and the 16-lane derivative
-# (release-l16, below), each with its own checks, in that order. The layouts,
-# pictures and views are built first (release-layouts), in two streams side
-# by side, each stage at THREADS threads: release 1.0's frozen and ECO
-# databases in one, the grade and then the derivative in the other, after
-# the kit copy that both read. Each stream is one make without -j, since a
-# configuration's stages share its build folder; its log goes to
+# the 1.1 GHz grade (release-g11, below), the 16-lane derivative
+# (release-l16, below) and the low-power revision (release-lp, below), each
+# with its own checks, in that order. The layouts, pictures and views are
+# built first (release-layouts), in two streams side by side, each stage at
+# THREADS threads: release 1.0's frozen and ECO databases and then the
+# low-power revision in one, the grade and then the derivative in the other,
+# after the kit copy that all read. Each stream is one make without -j, since
+# a configuration's stages share its build folder; its log goes to
 # build/release/. The sign-offs then run one at a time, each on SIGNOFF_JOBS
 # cores, since one takes most of the memory. Each step runs even if one
 # before it fails, and make fails if any did.
@@ -274,13 +292,14 @@ release:
 	$(MAKE) release-1.0 || status=1; \
 	$(MAKE) release-g11 || status=1; \
 	$(MAKE) release-l16 || status=1; \
+	$(MAKE) release-lp || status=1; \
 	exit $$status
 
 release-layouts: kit
 	@mkdir -p $(RELEASE_LOGS)
 	status=0; \
-	{ $(MAKE) finish pictures views eco eco-views > $(RELEASE_LOGS)/layouts_1.0.log 2>&1 \
-	    || { tail -30 $(RELEASE_LOGS)/layouts_1.0.log; exit 1; }; } & first=$$!; \
+	{ $(MAKE) finish pictures views eco eco-views lp lp-pictures lp-views > $(RELEASE_LOGS)/layouts_1.0_lp.log 2>&1 \
+	    || { tail -30 $(RELEASE_LOGS)/layouts_1.0_lp.log; exit 1; }; } & first=$$!; \
 	{ $(MAKE) g11 g11-pictures g11-views l16 l16-pictures l16-views > $(RELEASE_LOGS)/layouts_g11_l16.log 2>&1 \
 	    || { tail -30 $(RELEASE_LOGS)/layouts_g11_l16.log; exit 1; }; } & second=$$!; \
 	wait $$first || status=1; \

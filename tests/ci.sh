@@ -7,9 +7,10 @@
 # order, and every step runs even if one before it failed. Each step prints
 # its PASS or FAIL line when it ends and keeps its log in build/ci/NAME.log.
 #
-#   phase 1   function: bench, coverage and mutants on the RTL, release 1.0,
-#                       the 1.1 GHz grade, the 16-lane derivative and the
-#                       low-power revision (to the end)
+#   phase 1   function: bench, coverage and mutants on the RTL, in two
+#                       chains that run to the end: release 1.0 and the
+#                       1.1 GHz grade; the 16-lane derivative and the
+#                       low-power revision
 #             flow:     synthesis and placement, then the placed targets, of
 #                       release 1.0, the grade, the derivative and the
 #                       low-power revision
@@ -27,8 +28,8 @@
 #                       1.0, the grade and the derivative (tests/case_variants.sh)
 #
 # Phase 2 starts when the flow and own chains of phase 1 have ended. Thread
-# and job counts are pinned so that the steps running at one time use at
-# most 15 cores: 7 + 4 + 3 in phase 1, and 7 + 6 + 2 in phase 2.
+# and job counts are pinned so that the steps running at one time use about
+# 15 cores: 4 + 4 + 4 + 3 in phase 1, and 4 + 4 + 6 + 2 in phase 2.
 
 set -uo pipefail
 cd "$(dirname "$0")/.."
@@ -40,7 +41,7 @@ rm -f "$out"/*.result
 # -----------------------------------------------------------------------------
 # Cores
 # -----------------------------------------------------------------------------
-function_jobs=7       # signoff -j of the function run
+function_jobs=4       # signoff -j of each function run (two chains side by side)
 flow_threads=4        # THREADS of synthesis and placement
 early_jobs=6          # signoff -j of the early run, which runs six timing jobs at once
 netlist_threads=2     # eqcheck, poppy and Verilator threads in the netlist chain
@@ -96,13 +97,20 @@ signoff_partial() {
 # -----------------------------------------------------------------------------
 # Each exits 1 if any of its steps failed
 
-# Function: bench, coverage, mutants on the RTL
-function_chain() {
+# Function: bench, coverage, mutants on the RTL, in two chains side by side:
+# release 1.0 and the grade in one, the derivative and the revision in the
+# other
+function_chain_a() {
     local status=0
     step function signoff_partial signoff/dawson_acq.toml function \
         --only lock,design,bench,coverage,mutants -j "$function_jobs" || status=1
     step function_g11 signoff_partial signoff/dawson_acq_g11.toml function_g11 \
         --only lock,design,bench,coverage,mutants -j "$function_jobs" || status=1
+    return $status
+}
+
+function_chain_b() {
+    local status=0
     step function_l16 signoff_partial signoff/dawson_acq_l16.toml function_l16 \
         --only lock,design,bench,coverage,mutants -j "$function_jobs" || status=1
     step function_lp signoff_partial signoff/dawson_acq_lp.toml function_lp \
@@ -216,20 +224,22 @@ started=$SECONDS
 step model python3 -m unittest discover -s model || chain_failures=$((chain_failures + 1))
 
 # Phase 1
-function_chain &
-function_pid=$!
+function_chain_a &
+function_a_pid=$!
+function_chain_b &
+function_b_pid=$!
 flow_chain &
 flow_pid=$!
 own_chain &
 own_pid=$!
 wait_chains "$flow_pid" "$own_pid"
 
-# Phase 2, beside the function chain
+# Phase 2, beside the function chains
 early_chain &
 early_pid=$!
 netlist_chain &
 netlist_pid=$!
-wait_chains "$function_pid" "$early_pid" "$netlist_pid"
+wait_chains "$function_a_pid" "$function_b_pid" "$early_pid" "$netlist_pid"
 
 # -----------------------------------------------------------------------------
 # Count
