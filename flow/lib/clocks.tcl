@@ -64,6 +64,140 @@ proc clocks::nearest_leaf {leaves x0 y0 x1 y1} {
   return $chosen
 }
 
+# --- Gated memory clocks ------------------------------------------------------
+
+# Flops that launch into the data inputs which a memory checks against one of
+# its clock pins (STA pin objects): the inputs with a setup or hold arc from
+# that pin.
+proc clocks::launching_flops {clock_pin} {
+  set cell   [get_cells -of_objects $clock_pin]
+  set inputs {}
+  foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+    if {[get_property $pin is_clock]} {
+      continue
+    }
+    if {[llength [get_timing_edges -from $clock_pin -to $pin]] > 0} {
+      lappend inputs $pin
+    }
+  }
+  if {[llength $inputs] == 0} {
+    error "[get_full_name $clock_pin] checks no data input"
+  }
+  set flops {}
+  foreach point [get_fanin -to $inputs -flat -startpoints_only] {
+    if {[get_property $point is_port]} {
+      continue
+    }
+    set flop [get_cells -of_objects $point]
+    if {[regexp {^(SDF|DFF)} [get_property $flop ref_name]]} {
+      lappend flops $flop
+    }
+  }
+  return [lsort -unique $flops]
+}
+
+# Mean arrival, in ps, of a clock at the flops among the given ones that it
+# clocks, and their count; flops on another clock are left out.
+proc clocks::mean_flop_arrival {flops clock scene} {
+  set values {}
+  foreach flop $flops {
+    set pin [get_pins -of_objects $flop -filter "name == CLK"]
+    with_output_to_variable text [list report_arrival -scene $scene -digits 3 $pin]
+    if {[regexp "\\($clock \\^\\) r" $text]} {
+      lappend values [arrival $pin $clock $scene]
+    }
+  }
+  if {[llength $values] == 0} {
+    return [list "" 0]
+  }
+  return [list [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] [llength $values]]
+}
+
+# Hangs a memory's clock gate (an odb instance, standing at the memory pin
+# that it clocks through its leaf buffer) on the clock net that brings the
+# pin to the latest arrival in a window from lead ps before to tolerance ps
+# after the mean arrival of the flops that launch into the pin's port: the
+# memory's inputs need 50 ps of hold and have setup to spare, so the pin may
+# lead its flops a little but should not trail them. With no candidate in
+# the window, the one whose pin arrival lies nearest that mean is taken.
+# The candidates are the ungated nets of the clock that drive no register
+# (the levels above the register leaves), and the gate's present net, whose
+# driver stands within radius um of the gate: the estimate after placement,
+# by which each is timed, misses part of a long clock wire's routed delay.
+# With none in reach, the candidates are the nets whose driver stands within
+# 10 um of the nearest driver. Each candidate is tried by connecting the gate
+# and timing the pin; the nearest driver wins between equal arrivals.
+# ungated is a dict as clocks::ungated_nets gives. Returns a dict of the
+# figures.
+proc clocks::hang_gate_by_arrival {block gate pin clock scene ungated radius lead tolerance} {
+  set gate_clock [$gate findITerm CLK]
+  set present    [$gate_clock getNet]
+  set sta_pin    [get_pins $pin]
+  lassign [mean_flop_arrival [launching_flops $sta_pin] $clock $scene] target flops
+  if {$target eq ""} {
+    error "$pin has no launching flop on $clock"
+  }
+  lassign [query::box [$gate getBBox]] gx0 gy0 gx1 gy1
+  set candidates [dict create]
+  set reach      [dict create]
+  dict for {name registers} $ungated {
+    set net    [$block findNet $name]
+    set source [driver $net]
+    if {$source eq "NULL" || ($registers > 0 && $name ne [$present getName])} {
+      continue
+    }
+    lassign [query::box [$source getBBox]] sx0 sy0 sx1 sy1
+    set distance [expr {abs(($sx0 + $sx1 - $gx0 - $gx1) / 2) + abs(($sy0 + $sy1 - $gy0 - $gy1) / 2)}]
+    if {$name eq [$present getName]} {
+      set present_distance $distance
+    }
+    dict set reach $name $distance
+  }
+  if {![info exists present_distance]} {
+    error "the present net [$present getName] of [$gate getName] is no ungated net of $clock"
+  }
+  # With no driver in reach, the nets within 10 um of the nearest one
+  set nearest [tcl::mathfunc::min {*}[dict values $reach]]
+  set limit   [expr {$nearest <= $radius ? $radius : $nearest + 10.0}]
+  dict for {name distance} $reach {
+    if {$distance <= $limit} {
+      dict set candidates $name $distance
+    }
+  }
+  set present_arrival [arrival $sta_pin $clock $scene]
+  set tried {}
+  dict for {name distance} $candidates {
+    $gate_clock connect [$block findNet $name]
+    lappend tried [list $name [arrival $sta_pin $clock $scene] $distance]
+  }
+  # Latest arrival in the window from lead ps before the target to tolerance
+  # ps after it, nearest driver first between equals; with none in the
+  # window, the arrival nearest the target.
+  set best ""
+  foreach entry [lsort -real -index 2 $tried] {
+    lassign $entry name pin_arrival distance
+    if {$pin_arrival > $target + $tolerance || $pin_arrival < $target - $lead} {
+      continue
+    }
+    if {$best eq "" || $pin_arrival > [lindex $best 1] + 0.05} {
+      set best $entry
+    }
+  }
+  if {$best eq ""} {
+    foreach entry [lsort -real -index 2 $tried] {
+      set miss [expr {abs([lindex $entry 1] - $target)}]
+      if {$best eq "" || $miss < $best_miss - 0.05} {
+        set best      $entry
+        set best_miss $miss
+      }
+    }
+  }
+  lassign $best chosen pin_arrival distance
+  $gate_clock connect [$block findNet $chosen]
+  return [dict create target $target flops $flops present [$present getName] present_arrival $present_arrival \
+    present_distance $present_distance net $chosen arrival [arrival $sta_pin $clock $scene] distance $distance candidates [dict size $candidates]]
+}
+
 # --- Latency ------------------------------------------------------------------
 
 # Rising arrival of a clock at a pin in one scene, midway between early and
