@@ -172,43 +172,6 @@ foreach entry $gated_memory_clocks {
   puts [format "%-48s on %s behind %s on %s" [string map {\\ ""} $pin] [$buffer getName] \
     [string map {\\ ""} [$gate getName]] [$parent getName]]
 }
-
-# The nearest register leaf can lie under a tree net whose driver stands far
-# from the gate, and the placement estimate misses part of a long clock
-# wire's delay: one coherent memory's gates hung 47 um from their net's
-# driver, estimated 3 ps after their flops at the fast corner here, arrived
-# 15 to 18 ps after the other coherent memories once routed (run lp-rec).
-# Each gate therefore moves to a net whose driver stands within
-# gate_net_radius um of it, and among those, by arrival at the fast corner,
-# to the one that brings its pin latest in a window from gate_net_lead ps
-# before to gate_net_tolerance ps after the mean arrival of the flops that
-# launch into the pin's port, since the memory's inputs need 50 ps of hold
-# and keep setup to spare; the lead is about one tree level at FF, so that a
-# gate hangs no higher than one level above its flops' leaf parents.
-set gate_net_radius    25.0
-set gate_net_lead      20.0
-set gate_net_tolerance 2.0
-if {[llength $gated_memory_clocks] > 0} {
-  set_mode func
-  set_propagated_clock [all_clocks]
-  estimate_parasitics -placement
-  foreach clock $scan_clocks {
-    set ungated [clocks::ungated_nets $block $clock]
-    foreach entry $gated_memory_clocks {
-      lassign $entry iterm gate gate_clock
-      if {$gate_clock ne $clock} {
-        continue
-      }
-      set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-      set moved [clocks::hang_gate_by_arrival $block $gate $pin $clock func_$hold_corner $ungated $gate_net_radius \
-        $gate_net_lead $gate_net_tolerance]
-      puts [format "%-48s flops %3d at %6.1f ps; on %s (%4.1f um) %6.1f ps; on %s (%4.1f um) %6.1f ps; %d nets tried" \
-        [string map {\\ ""} $pin] [dict get $moved flops] [dict get $moved target] [dict get $moved present] \
-        [dict get $moved present_distance] [dict get $moved present_arrival] [dict get $moved net] \
-        [dict get $moved distance] [dict get $moved arrival] [dict get $moved candidates]]
-    }
-  }
-}
 detailed_placement
 
 # --- Matched insertion --------------------------------------------------------

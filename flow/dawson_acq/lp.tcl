@@ -20,16 +20,13 @@ set rtl_defines {ACQ_LP=1}
 
 # --- Repair -------------------------------------------------------------------
 
-# The routed repair's floor, from what sign-off read of the layout of run
-# lp-rec, whose repair brought every end up to 15 ps at FF in the flow's
-# view (make hold-buffers on that layout, with sign-off's FF.spef): the worst
-# end of each class lay at most 3.8 ps below the floor at sign-off (a coherent
-# memory's inputs 11.2 ps; the other memories' inputs 3.4 ps below or less,
-# the register classes 2.5 ps or less). A floor of 10 + 3.8 ps, rounded up,
-# keeps every end at 10 ps or more at sign-off: 14 ps. (Run lp-rec's 15 ps
-# answered run lp-pass1's +4.5 ps at that memory, whose clock the clock tree
-# step now hangs on a nearer net.)
-set eco_hold_below 14.0
+# On the updated kit, sign-off extraction read hold at a replica memory's data
+# input 6 ps below the flow's (the 1.1 GHz grade's run g11_try1), and in the
+# revision's first pass (run lp-pass1) at a coherent memory's write data 6.5
+# ps below (+4.5 ps against the flow's +11.0 ps at FF), where the memory's
+# gated clock arrives up to 30 ps after its registers. The routed repair
+# brings every end below 15 ps at FF up to 15 ps.
+set eco_hold_below 15.0
 
 # The hold repairs behind the tree and after global route keep 100 ps of
 # setup slack at each end they pad, as the derivative's do (its run l16-rec2
