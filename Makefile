@@ -81,7 +81,7 @@ measures         = $(addprefix $(BUILD_DIR)/$(1)/$(1).,utilization.rpt threshold
 
 # --- Stages -------------------------------------------------------------------
 
-.PHONY: all synth floorplan place scan cts route finish ports classes memory-pins memory-clocks-fail hold-buffers pictures check check-placed signoff release eco-views clean FORCE
+.PHONY: all synth floorplan place scan cts route finish ports classes memory-pins gate-nets memory-clocks-fail hold-buffers pictures check check-placed signoff release eco-views clean FORCE
 
 all: finish
 
@@ -189,6 +189,17 @@ $(BUILD_DIR)/%.memory_pins.rpt: $(BUILD_DIR)/%.odb flow/scripts/memory_clocks.tc
 	  sed -n '/^memory clocks /,$$p' $@.$$corner.log >> $@.new; \
 	done
 	@mv $@.new $@
+	@cat $@
+
+# Where each memory clock gate hangs on the tree, with the arrivals at the
+# fast corner, on the final layout (gated memory pins only).
+gate-nets: $(BUILD_DIR)/finish/finish.gate_nets.rpt
+
+$(BUILD_DIR)/%.gate_nets.rpt: $(BUILD_DIR)/%.odb flow/scripts/gate_nets.tcl $(MODE_INPUTS)
+	@rm -f $@
+	STAGE=$(notdir $*) CORNER=$(call setting,hold_corner) $(LAYOUT_RUN) flow/scripts/gate_nets.tcl > $@.log 2>&1 \
+	  || { tail -30 $@.log; exit 1; }
+	@sed -n '/^gate nets /,$$p' $@.log > $@
 	@cat $@
 
 # The memory clock pin report seen to fail: run on a copy of the final

@@ -58,6 +58,15 @@ lp-hold15      The routed repair brings hold at FF up to 15 ps   +114.3        3
 lp-rec         ``make signoff-lp`` from a clean checkout of      +114.3        SIGNOFF PASS, figures recorded; every
                71b6ad8                                           sign-off      own check passes; final DEF that of
                                                                                lp-hold15 (MD5 948164a2...).
+lp-coh1        Each memory gate on a tree net whose driver       +81.1         COH1 -8.1 and -7.4 ps from its flops
+               stands within 25 um, chosen by arrival at FF;     sign-off      at SS; 2,480 routed hold buffers,
+               routed repair floor 14 ps (commit 428a7e5),       slack         5,624 in all (lp-rec 5,300); SNAP0/1
+               ``make lp-finish``, ``signoff run --only                        +34.4 and +48.0 ps; hold +10.1 ps at
+               slack,electrical``                                              FF. Not taken (MD5 49f7c36d...).
+lp-coh2        As lp-coh1, each pin brought latest within 20     +87.3         COH1 -0.6 and -7.5 ps; 2,471 routed
+               ps before to 2 ps after its flops (commit         sign-off      hold buffers, 5,632 in all; hold +9.6
+               e29ccf5)                                          slack         ps at FF into REP0. Not taken (MD5
+                                                                               2fcfee40...).
 =============  ================================================  ============  ========================================
 
 Power analysis
@@ -309,6 +318,135 @@ unchanged. The repair then added 3,490 hold buffers (6.7% of the cells) and
 the sign-off's slack check read +11.1 ps at FF, again at COH1's write data,
 with setup unchanged at +114.3 ps (run lp-hold15).
 
+COH1's clock and the hold buffers
+=================================
+
+Why COH1 is clocked late. The clock-tree step hangs each memory gate on the
+input net of the tree buffer above the register leaf nearest the memory
+pin (the nearest-leaf rule, ``flow/dawson_acq/cts.tcl``). For COH1 that net
+is ``clknet_5_1_0_clk_core_root``, driven by a BUFx12f that stands 48.5 um
+from the gates, where the other coherent memories' net ``clknet_leaf_45``
+has its driver 12 to 23 um from theirs. On lp-rec's final layout at FF
+(``make gate-nets``, ``flow/scripts/gate_nets.tcl``;
+``lp/coh/rec_gate_nets.rpt``; arrivals midway between early and late):
+
+==========================  ==================  ========  =========  ========  ========  ===========
+Pin                         Gate's net          Driver    Net (ps)   Gate      Pin       Pin less
+                                                to gate              (ps)      (ps)      flops (ps)
+==========================  ==================  ========  =========  ========  ========  ===========
+COH0 rclk, wclk             ``clknet_leaf_45``  22.5 um   159.5      172.2     212.0     +2.4, +2.1
+COH1 rclk                   ``clknet_5_1_0``    48.5 um   165.8      180.1     224.3     +14.1
+COH1 wclk                   ``clknet_5_1_0``    48.8 um   165.8      180.2     221.7     +11.5
+COH2 rclk, wclk             ``clknet_leaf_45``  12.1 um   159.5      167.7     209.9     -1.0, +1.0
+COH3 rclk, wclk             ``clknet_leaf_45``  17.5 um   159.5      167.6     209.1     -1.1, -0.4
+SNAP0, SNAP1                ``clknet_leaf_45``  83.6 um   159.5      182.0     222.6     +13.2
+==========================  ==================  ========  =========  ========  ========  ===========
+
+COH1's net arrives 6.3 ps after the other coherent memories' net, and the
+48.5 um of wire to its gates adds 14.3 ps where theirs add 8 to 13 ps. The
+step judged the choice by the placement estimate, which put each of
+COH1's pins 3.1 ps after the mean arrival of its port's launching flops at
+FF (``lp/coh/coh1_cts_gates.txt``, measured on the present net before the
+pin's move);
+routed and extracted they are 11.5 and 14.1 ps after them at FF, and 23.3
+and 29.5 ps at SS (``lp/rec/memory_pins.rpt``). The replay memories' gates
+hang 80 to 88 um from the same net's driver and are late by the same
+cause, 13.2 ps at FF.
+
+Where the hold buffers go. ``make hold-buffers``
+(``flow/scripts/hold_buffers.tcl``) counts the hold buffers by the class of
+the ends they delay, at FF, after the repairs behind the clock tree and
+after global route (route stage) and after the routed repair (repair
+stage). On lp-rec's layout (``lp/coh/rec_route.hold_buffers.rpt``,
+``lp/coh/rec_repair.hold_buffers.rpt``), 1,810 stood before the routed
+repair and 5,300 after it: of the routed repair's 3,490, 23 went to COH1's
+inputs and 82 to all memory inputs together, and the rest to the register
+classes: dump 1,507, lane_loop 440, other registers 368, code 356,
+noncoherent 251, sequencer 153, coherent 129, combiner 106, peaks 98. The
+routed floor of 15 ps, not COH1's clock, bought those buffers. In lp-rec the
+route stage's repair stopped short of its 10 ps margin (RSZ-0064, 450
+buffers, worst +5.8 ps), which left more to the routed repair; the total is
+therefore the figure to compare between layouts.
+
+What the sign-off reads. The same report on lp-rec's final database with
+sign-off's own extraction (``HOLD_SPEF``, sign-off's ``FF.spef``;
+``lp/coh/rec_finish_signoff_spef.hold_buffers.rpt``) against the flow's
+(``lp/coh/rec_finish.hold_buffers.rpt``) gives the worst hold slack of each
+class at FF in ps:
+
+=================  ============  ============
+Class              Flow          Sign-off
+=================  ============  ============
+COH1 inputs        17.1          11.2
+REP0 inputs        17.9          11.7
+REP1 inputs        21.2          16.2
+SNAP1 inputs       14.7          12.7
+NC0 inputs         21.1          18.7
+COH0 inputs        12.0          11.6
+other registers    13.3          12.5
+code               16.0          14.4
+dump               15.2          14.8
+=================  ============  ============
+
+The register classes read 0.4 to 1.6 ps lower at sign-off; COH1's and the
+replica memories' inputs 5 to 6 ps lower. The replica memories' worst ends
+start at ``clk_cfg`` registers of the test access (``u_regs``). The
+floor of 15 ps thus held every end at +11.1 ps or more at sign-off.
+
+Two attempts, neither taken. Both change only the gated-pin part of the
+clock-tree step, so that releases 1.0 to 1.2 are untouched, and set the
+revision's routed floor to 14 ps, derived from lp-rec's reading as 10 ps
+plus the largest drop of a class's worst end below the floor at sign-off
+(3.8 ps, COH1's inputs at 11.2 against 15). Each gate moves to a tree net
+whose driver stands within 25 um of it (with none in reach, within 10 um of
+the nearest driver), chosen by timing the pin on each candidate after
+placement:
+
+* lp-coh1 (commit 428a7e5): the net whose pin arrival lies nearest the mean
+  arrival of the flops that launch into the pin's port. COH1's gates moved
+  to ``clknet_leaf_46`` 7.3 um away, estimated 11 to 13 ps before their
+  flops at FF; routed, COH1 lay -8.1 and -7.4 ps from its flops at SS
+  (``lp/coh/coh1_memory_pins.rpt``). The replay memories had no net in reach
+  and moved to level-6 nets 26 and 37 um away, and arrived +34.4 and +48.0
+  ps at SS, against +18.6 and +18.8 in lp-rec. The routed repair added
+  2,480 buffers, but the repairs before it added more (3,144 before the
+  routed repair against lp-rec's 1,810), and the total came to 5,624
+  (``lp/coh/coh1_*.hold_buffers.rpt``).
+  Sign-off's slack check: setup +81.1 ps, hold +10.1 ps at FF, into REP0
+  from a ``clk_cfg`` register.
+* lp-coh2 (commit e29ccf5): the latest pin arrival from 20 ps before to
+  2 ps after that mean, since a memory input needs 50 ps of hold and has
+  setup to spare. COH1 -0.6 and -7.5 ps at SS, COH3's read clock -8.6 ps,
+  the replay memories as in lp-coh1 (``lp/coh/coh2_memory_pins.rpt``,
+  ``lp/coh/coh2_gate_nets.rpt``); routed repair 2,471 buffers, 5,632 in all
+  (``lp/coh/coh2_*.hold_buffers.rpt``). Sign-off's slack check: setup
+  +87.3 ps, hold +9.6 ps at FF, again into REP0, where the flow read 15.5
+  ps: below the +10 ps that a new layout had to keep.
+
+Neither lowered the total of hold buffers, and the second missed +10 ps at
+sign-off; both made the replay memories later. The drop from the flow to
+sign-off is a property of particular ends (REP0's inputs 6 ps in lp-rec and
+in lp-coh2), so a single floor below 15 ps does not hold +10 ps there. A
+floor by class of end (about 13 ps for registers and 16 to 17 ps for memory
+inputs) would follow what the sign-off reads; it was not built. The
+revision keeps lp-rec's layout, clock-tree step and 15 ps floor: both
+attempts were reverted (commits 406a423 and 96ee869), no record run
+lp-rec2 was made, and the release takes lp-rec's layout.
+
+The memory clock report seen to fail
+====================================
+
+``flow/scripts/memory_clocks.tcl`` stands in for the sign-off on the
+memory pins' slew. ``make lp-memory-clocks-fail`` (``tests/memory_clocks_fail.sh``)
+copies the final database with one memory clock pin,
+``u_code.g_rep[0].u_sram.u_macro/clk``, taken off its net and runs the report
+on the copy. On lp-rec's layout the report ended with an error and the line
+``FAIL u_code.g_rep[0].u_sram.u_macro/clk has no clock slew``, and the test
+passed (``lp/coh/memory_clocks_fail.txt``). The two new reports fail on bad
+inputs too (``lp/coh/report_fail_tests.txt``): ``gate_nets.tcl`` on release
+1.0's final database, whose 14 memory pins have no gate, and
+``hold_buffers.tcl`` on a placed database, which has no clock tree.
+
 Not done or not checked
 =======================
 
@@ -326,7 +464,8 @@ Not done or not checked
 * The sign-off's clock-pin slew check counts the 14,752 flops' clock pins;
   the memories' 14 pins are held to 60 ps at SS by
   ``flow/scripts/memory_clocks.tcl`` in the flow, and measured 15.8 to
-  19.0 ps at TT in lp-rec.
+  19.0 ps at TT in lp-rec. That report was seen to fail on a database with
+  an unclocked memory pin; its slew limit was not tested on a bad input.
 * The bench's ten runs took 60.7 s on the revision's RTL in lp-rec, against
   the 40 s that the sign-off's bench check asks for, as in releases 1.0 to
   1.2.
@@ -336,7 +475,9 @@ Not done or not checked
 * DRC is sampled, as in releases 1.0 to 1.2: lp-rec's deck ran on 58 of the
   die's 288 windows and judged no marker; 99,531 markers of 13 rules that
   stock blocks also break were not judged. No further draw was made.
-* COH1's gates hang on another net of the tree than the other coherent
-  memories', so COH1 is clocked up to 30 ps after its launching registers;
-  its write data keeps the revision's worst hold at FF. The tree's choice of
-  net was left as the nearest-leaf rule makes it.
+* COH1's gates hang on a tree net whose driver stands 48.5 um away, so
+  COH1 is clocked up to 30 ps after its launching registers at SS; its
+  write data keeps the revision's worst hold at FF (+11.1 ps). The two
+  attempts that moved the gates (lp-coh1, lp-coh2) were not taken, and the
+  nearest-leaf rule stands. A routed hold floor by class of end was not
+  built.
