@@ -413,6 +413,28 @@ Each run names the commit whose committed files built its layout.
      - 0
      - 0
      - 9,438
+   * - lp-coh1
+     - 428a7e5, ``make lp-finish``, then ``signoff run --only
+       slack,electrical``
+     - routed low-power revision with the memory gates on near tree nets,
+       sign-off's slack check; not taken
+     - +81.1
+     - 0
+     - +10.1
+     - 0
+     - not run
+     - not recorded
+   * - lp-coh2
+     - e29ccf5, ``make lp-finish``, then ``signoff run --only
+       slack,electrical``
+     - as lp-coh1, each memory pin within 20 ps before to 2 ps after its
+       flops; not taken
+     - +87.3
+     - 0
+     - +9.6
+     - 0
+     - not run
+     - not recorded
 
 The second draw (``draws.rst``) judged the layouts of release1 again with
 ``--only function`` and ``--only drc`` at other seeds, and the derivative's
@@ -433,7 +455,10 @@ The records of the runs are these files:
   of release 1.0 (``lp/power_release1.txt``, ``lp/memory_access.txt``) and
   its placed trial to its sign-off, with the memory clock pins' slew and
   arrival in each clock-tree run, the first pass's excerpts, pictures and
-  power split (``lp/pass1/``) and the record run lp-rec's (``lp/rec/``).
+  power split (``lp/pass1/``) and the record run lp-rec's (``lp/rec/``);
+  the analysis of COH1's clock, the hold buffers by class of end and the
+  attempts lp-coh1 and lp-coh2 (``lp/coh/``), with the memory clock
+  report's failing test.
 * ``full1.rst``: the first whole sign-off run, and the gate-level failure
   that it found in the bench.
 * ``full2.rst``: the sign-off run of the frozen RTL, with its two failing
