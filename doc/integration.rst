@@ -707,8 +707,10 @@ gates bring from 37.66 mW to 1.35 mW (``runs/lp.rst``).
 
 Chip integration takes the revision's views of the layout of its record run
 lp-rec (``make signoff-lp`` from a clean checkout of commit 71b6ad8, final
-DEF MD5 948164a26d19a604f95f3bcb82efb04e): the committed LEF, Liberty and
-SDC views under ``views/lp/``, and the GDS, netlists and SPEF that ``make
+DEF MD5 948164a26d19a604f95f3bcb82efb04e), as released in release 1.3
+(commit 96ee869, whose ``make release`` rebuilt that DEF byte for byte and
+signed it off with the release bars): the committed LEF, Liberty and SDC
+views under ``views/lp/``, and the GDS, netlists and SPEF that ``make
 lp-views`` builds. The revision's figures and its thinnest margins at the
 ports are given in the following table, from the whole sign-off of run
 lp-rec and from the build's port report (``finish.ports.rpt``, flow
@@ -737,10 +739,33 @@ Leakage in the Liberty models              2.09, 1.39 and 1.35 mW at SS, TT
                                            and FF
 =========================================  ======================================
 
+The thinnest margin of each port group against its budget is given in the
+following table, from lp-rec's port report (``runs/lp/rec/ports.rpt``: flow
+extraction on the final layout, setup at SS and hold at FF, each corner in
+a session of its own, budgets counted from the mean clock arrival at the
+block's registers).
+
+===================  ==================================  ==================================
+Port group           Setup at SS (ps)                    Hold at FF (ps)
+===================  ==================================  ==================================
+``res_ready``        +130.2                              +31.3
+Result stream out    +211.0 (``res_data[37]``)           +30.0 (``res_data[58]``)
+AXI4-Lite in         +748.6 (``s_axi_rready``)           +15.1 (``s_axi_wdata[1]``)
+AXI4-Lite out        +701.5 (``s_axi_bvalid``)           +48.0 (``s_axi_rdata[14]``)
+Front end in         +36,857.5 (``fe_valid``)            +25.8 (``fe_q[1]``)
+Scan in              +148.1 (``scan_in[8]``)             +21.2 (``scan_in[22]``)
+Scan out             +111.4 (``scan_out[31]``)           +32.3 (``scan_out[36]``)
+===================  ==================================  ==================================
+
 The power and IR figures are estimates, for the reasons of section 10. What
 chip integration must keep for the revision is what it keeps for release
 1.0: the port budgets of section 2, the clock relations of section 3 and
-the bump rule of section 6; the AXI4-Lite inputs must not change before the
-mean arrival of ``clk_cfg`` at the block's registers (+15.1 ps of hold at
-FF at ``s_axi_wdata[1]``), and the result stream's receiver must drive
-``res_ready`` within its budget of 0.45 ns (+130.2 ps of setup at SS).
+the bump rule of section 6. The thinnest margins are these: the AXI4-Lite
+inputs must not change before the mean arrival of ``clk_cfg`` at the
+block's registers (+15.1 ps of hold at FF at ``s_axi_wdata[1]``); the scan
+inputs likewise against their chain's clock (+21.2 ps at ``scan_in[22]``); the
+result stream's receiver must drive ``res_ready`` within its budget of
+0.45 ns (+130.2 ps of setup at SS); and the tester must sample the scan
+outputs at their shift budget (+111.4 ps of setup at SS at
+``scan_out[31]``). The memories' clock gates sit inside the block, so the
+chip sees no new clock, port or constraint.
