@@ -5,6 +5,125 @@ Run records: the releases, from clean checkouts
 Releases are named by commit. A clean clone of the repository carries no
 tag, so none is named here.
 
+Release 1.3
+===========
+
+Release 1.3 is commit 96ee869: release 1.0's two databases, the 1.1 GHz
+grade and the 16-lane derivative, unchanged, and the low-power revision
+``dawson_acq_lp`` at the layout of its record run lp-rec, each with its
+views. The repository was cloned into a new folder at that commit (``git
+status`` showed no change), with ``build/`` a link to an empty folder under
+``/var/cache`` and the locked limits beside the clone, on a machine with no
+earlier build. There, ``(date; time make release; echo "exit status $?";
+date)`` ran ``make release``: ``make release-layouts`` (the kit copy, then
+two streams side by side, each one make at 8 threads a stage: the frozen
+database, its pictures and views, the ECO database and its views, then the
+revision's database, pictures and views in one; the grade and then the
+derivative, each with pictures and views, in the other; logs in
+``build/release/``), then ``make release-1.0``, ``make release-g11``,
+``make release-l16`` and ``make release-lp``, each ``signoff run ... -j 15
+--release`` and the project's own checks. The second ``make release`` in
+the clone (see below) ended with exit status 0 after 8,896 s (148 minutes,
+nearly all for the five sign-offs and their own checks, since the layouts
+and views were then up to date).
+
+The five release runs, each in its own output folder:
+
+* rel13-frozen: ``signoff run signoff/dawson_acq.toml -j 15 --release``,
+  output ``build/signoff/dawson_acq``,
+* rel13-eco: ``signoff run signoff/dawson_acq_eco.toml -j 15 --release``,
+  output ``build/signoff/dawson_acq-eco``,
+* rel13-g11: ``signoff run signoff/dawson_acq_g11.toml -j 15 --release``,
+  output ``build/signoff/dawson_acq_g11``,
+* rel13-l16: ``signoff run signoff/dawson_acq_l16.toml -j 15 --release``,
+  output ``build/signoff/dawson_acq_l16``,
+* rel13-lp: ``signoff run signoff/dawson_acq_lp.toml -j 15 --release``,
+  output ``build/signoff/dawson_acq_lp``.
+
+Their verdict lines::
+
+    SIGNOFF PASS dawson_acq: 30 passed; not applicable: frozen, antenna, levels, faults
+    SIGNOFF PASS dawson_acq-eco: 31 passed; not applicable: antenna, levels, faults
+    SIGNOFF PASS dawson_acq_g11: 30 passed; not applicable: frozen, antenna, levels, faults
+    SIGNOFF PASS dawson_acq_l16: 30 passed; not applicable: frozen, antenna, levels, faults
+    SIGNOFF PASS dawson_acq_lp: 30 passed; not applicable: frozen, antenna, levels, faults
+
+The release bars that the reports show applied: each ``report.json`` has
+``"release": true``, an empty ``not_run`` list and nothing pending, and the
+``lock`` check found none of the 205 locked files missing or changed. The
+``record`` check compared each run's figures with ``runs/signoff.csv`` and
+passed in each run (18 of 18 items for the two release 1.0 databases, 19
+of 19 for the grade, 19 of 19 for the derivative and 19 of 19 for the
+revision): every figure that the file holds for the configuration was
+measured and lay within its tolerance, each equal to its record but the ECO run's power (73.582 mW against 73.583). The ``goals`` check judged the
+derivative's outline (10 of 10 items) and the revision's (11 of 11 items:
+its power, pass and lane goals and release 1.0's die area, width and
+height). ``runs/signoff.csv`` was not written again.
+
+The release took two runs of make in one clone. The first ``make release`` in
+the clone ran with the locked limits not yet beside it, and its run of the
+frozen database ended ``SIGNOFF PASS dawson_acq: 29 passed; not applicable:
+lock, frozen, antenna, levels, faults``, the ``lock`` check reading ``there
+is no ../shared/lock, so nothing was compared``. That make was stopped
+during the ECO database's run, the locked limits were placed beside the
+clone, and ``make release`` was started again in the same clone and build
+folder. Its layout streams found every stage's inputs unchanged and redid
+nothing, so the figures above are those of the second make alone, and the
+time above counts it alone. The layouts and views, built from the empty
+folder by the first make, took about 35 minutes (the two streams' logs were
+last written 35.4 and 25.8 minutes after their start); they were not built
+again.
+
+The final DEF files of this build, by MD5:
+
+=============  ================================  ===========================
+Database       MD5 of ``finish.def``             Same as
+=============  ================================  ===========================
+Frozen         44b5cd9937e4268a672676e47b904aae  release 1.0 (a7adc1a)
+ECO            97376e4d17e740a923d8f9d52c3cbfb3  release 1.0 (a7adc1a)
+Grade          e683b69b3b3b745518c813887ed0afb5  run g11-rec (7d44b25)
+Derivative     9584a8d3e06bd16f65c6bb5289b03194  run l16-rec2 (cb62c56)
+Revision       948164a26d19a604f95f3bcb82efb04e  run lp-rec (71b6ad8)
+=============  ================================  ===========================
+
+The 30 committed views (``views/frozen``, ``eco``, ``g11``, ``l16`` and
+``lp``: LEF, Liberty at SS, TT and FF, and the SDC of both modes, each)
+were compared with ``cmp`` against the ones this build wrote: all 30 equal.
+Each sign-off's ``rebuilt`` check passed as well (6 of 6). So releases 1.0
+to 1.2 rebuild byte for byte after the revision's changes, and the figures
+of runs release1, g11-rec, l16-rec2 and lp-rec are those of this release.
+The own checks after each run passed:
+
+===============================  ===============  ==============  ==============  ==============  ==============
+Own check                        rel13-frozen     rel13-eco       rel13-g11       rel13-l16       rel13-lp
+===============================  ===============  ==============  ==============  ==============  ==============
+Scan shift, ``scan_shift.sh``    39 of 39         39 of 39        39 of 39        34 of 34        39 of 39
+                                 chains pass      chains pass     chains pass     chains pass     chains pass
+Equivalence, ``eqcheck_layout``  proved in 5 s    proved in 3 s   proved in 6 s   proved in 5 s   proved in 8 s
+Four-state reset                 3 of 3           3 of 3          3 of 3          3 of 3          3 of 3
+Banned cells, ``count_banned``   3,425 of 53,632  0, budget 0     0, budget 0     0, budget 0     0, budget 0
+                                 (6.39%),
+                                 reported
+===============================  ===============  ==============  ==============  ==============  ==============
+
+In the runs of release 1.0, of the grade and of the revision, mutant 21 of
+the default draw survives (29 of 30 and 20 of 20 caught); in the
+derivative's, mutants 28 and 32 (28 of 30 and 20 of 20 caught), which
+``tests/case_variants.sh`` catches. The bench's ten runs took 55.1 s
+(frozen), 65.2 s (ECO), 65.2 s (grade), 59.6 s (derivative) and 63.9 s
+(revision) together, against the 40 s that the bench check names; DRC ran
+on a sample of windows (58 of 288, and 56 of 276 for the derivative), with
+96,673, 96,913, 92,479, 86,298 and 99,531 markers of the rules that stock
+blocks also break not judged; and the compare points of the RTL proofs
+that rest on random cycles stay (34 for the 20-lane builds, 16 for the
+derivative). The revision's run measured setup +114.3 ps at SS, hold +11.1
+ps at FF, 36.98 mW and 42,613 synthesized cells, each equal to its record
+of run lp-rec. These are the open points of the README. Each run's printed
+summary is in ``release/rel13_frozen_summary.txt``,
+``release/rel13_eco_summary.txt``, ``release/rel13_g11_summary.txt``,
+``release/rel13_l16_summary.txt`` and ``release/rel13_lp_summary.txt``,
+with the log folder named relative to the repository.
+
 Release 1.2
 ===========
 

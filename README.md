@@ -24,7 +24,7 @@ through the late kit update (banned xp33 four-input AOI/OAI cells, 10% more
 wire capacitance on M1 to M3 and 6% on M4 to M7) by a scripted ECO.
 Both are signed off: the whole sign-off of each ends **SIGNOFF PASS** with
 an empty `signoff/pending`, and every own check passes (runs release1-frozen
-and release1-eco below, and the release runs of releases 1.0, 1.1 and 1.2).
+and release1-eco below, and the release runs of releases 1.0 to 1.3).
 
 ## Low-power revision
 
@@ -61,7 +61,27 @@ The figures below come from `make signoff-lp` from a clean checkout of commit 71
 | CI time | about 20 minutes | 1,314 s on a clean clone of e6112da (40 steps) on an idle machine; 1,342 s on one of 0350cae beside a layout build | `runs/ci.rst` |
 
 - Closed for the revision: the 14 memory clock gates, the power goal at 36.98 mW, the clock-tree memory step for gated pins (DR-P1), SIGNOFF PASS with nothing pending and every own check (run lp-rec), the views, the integration notes (`doc/integration.rst`, section 14); and a fault in the stage inputs: the routed repair and the kit round did not count a configuration's settings file, so a change of its `eco_hold_below` left the repair as it was (fixed in 59168ef, release 1.0's stamps unchanged).
-- Open for the revision: its RTL is compared with release 1.0's by the bench's stimulus (ten runs), not by a proof; mutant 21 survives as in releases 1.0 and 1.1; the bench's ten runs take 60.7 s against 40 s; 34 compare points of the RTL proof rest on random cycles; DRC is sampled (58 of 288 windows, no further draw); power and IR are estimates; the sign-off's clock-pin slew check counts the flops' pins only, so the memory pins' slew rests on the project's own report; COH1's gates hang on another tree net than the other coherent memories' and clock it up to 30 ps after its registers, which the hold repair pads (3,490 hold buffers to bring every end to 15 ps at FF); CI takes 1,314 s, about two minutes over its 20-minute aim, since the four configurations' function runs follow one another in one chain.
+- Open for the revision: its RTL is compared with release 1.0's by the bench's stimulus (ten runs), not by a proof; mutant 21 survives as in releases 1.0 and 1.1; the bench's ten runs take 60.7 s against 40 s; 34 compare points of the RTL proof rest on random cycles; DRC is sampled (58 of 288 windows, no further draw); power and IR are estimates; the sign-off's clock-pin slew check counts the flops' pins only, so the memory pins' slew rests on the project's own report; COH1's gates hang on a tree net whose driver stands 48.5 um away and clock it 11.5 to 14.1 ps after its registers at FF (+23.3 and +29.5 ps at SS); of the routed repair's 3,490 hold buffers only 82 went to memory inputs (23 to COH1's), the rest to register ends under the 15 ps floor, and two attempts to hang the gates by arrival (lp-coh1, lp-coh2) did not lower the total and were not taken; a hold floor by class of end was not built (`runs/lp.rst`, "COH1's clock and the hold buffers").
+
+## Release 1.3
+
+Release 1.3 is commit **96ee869**: release 1.0's two databases, the 1.1 GHz grade and the 16-lane derivative, unchanged, and the low-power revision `dawson_acq_lp` with its views (`views/lp/`), at the layout of its record run lp-rec. `make release` ran on a clean checkout of that commit, with `build/` a link to an empty folder on a machine with no earlier build and the locked limits beside the checkout: `make release-layouts` (all five layouts, pictures and views, in two streams side by side), then `make release-1.0`, `make release-g11`, `make release-l16` and `make release-lp`, each `signoff run ... -j 15 --release` and the project's own checks. The first `make release` ran without the locked limits beside the checkout, so its frozen run's `lock` check was not applicable; it was stopped, the limits were put beside it, and a second `make release` in the same checkout and build folder, whose layouts and views were then up to date, ended with exit status 0 after 8,896 s (`runs/release.rst`).
+
+| Run | Configuration | Verdict | Record | Own checks |
+|---|---|---|---|---|
+| rel13-frozen | `signoff/dawson_acq.toml --release` | **SIGNOFF PASS**, 30 checks pass (frozen, antenna, levels, faults not applicable) | 18 of 18, each equal to `runs/signoff.csv` | scan shift 39 of 39, routed netlist proved equal to the synthesized one, four-state 3 of 3, banned 6.39% reported |
+| rel13-eco | `signoff/dawson_acq_eco.toml --release` | **SIGNOFF PASS**, 31 checks pass (antenna, levels, faults not applicable) | 18 of 18 | scan shift 39 of 39, proved equal to the frozen routed netlist, four-state 3 of 3, banned 0 |
+| rel13-g11 | `signoff/dawson_acq_g11.toml --release` | **SIGNOFF PASS**, 30 checks pass (frozen, antenna, levels, faults not applicable) | 19 of 19 | scan shift 39 of 39, routed netlist proved equal to the synthesized one, four-state 3 of 3, banned 0 |
+| rel13-l16 | `signoff/dawson_acq_l16.toml --release` | **SIGNOFF PASS**, 30 checks pass (frozen, antenna, levels, faults not applicable); goals 10 of 10 with the outline | 19 of 19 | scan shift 34 of 34, routed netlist proved equal to the synthesized one, four-state 3 of 3, banned 0 |
+| rel13-lp | `signoff/dawson_acq_lp.toml --release` | **SIGNOFF PASS**, 30 checks pass (frozen, antenna, levels, faults not applicable); goals 11 of 11 with the outline | 19 of 19, each equal to `runs/signoff.csv` | scan shift 39 of 39, routed netlist proved equal to the synthesized one, four-state 3 of 3, banned 0 |
+
+Each run's `report.json` has `release` true, nothing pending and nothing left unrun, and its `lock` check found the locked files unchanged. The final DEF files are byte for byte those of release 1.0 (frozen MD5 44b5cd99..., ECO 97376e4d...), of run g11-rec (e683b69b...), of run l16-rec2 (9584a8d3...) and of run lp-rec (948164a2...), and the 30 committed views of the five configurations equal the rebuilt ones, so the figures of runs release1, g11-rec, l16-rec2 and lp-rec are the release's. `runs/release.rst` records the five runs and keeps each run's printed summary under `runs/release/`.
+
+- Closed in release 1.3: the low-power revision, signed off with nothing pending in runs lp-rec and rel13-lp (36.98 mW on the workload against 42.0, setup +114.3 ps at SS, hold +11.1 ps at FF, IR 0.67% and 0.96%, in release 1.0's outline), with its views under `views/lp/` and its section in `doc/integration.rst` (section 14, with its thinnest port margins); the analysis of COH1's late clock and of where the hold buffers go (`runs/lp.rst`); the memory clock pin report seen to fail on a database whose memory pin has no clock (`make memory-clocks-fail`); releases 1.0 to 1.2 rebuilt byte for byte and signed off again.
+- Open in release 1.3, by configuration:
+  - Release 1.0's two databases, the grade and the derivative: what release 1.2 lists for each.
+  - The revision: its RTL is compared with release 1.0's by the port traces of the bench's ten runs (`tests/lp_port_trace.sh`), not by a proof; mutant 21 survives, as in release 1.0; DRC is sampled (58 of 288 windows); 34 compare points of the RTL proof rest on random cycles; power and IR are estimates; the bench's ten runs take 63.9 s against 40 s in rel13-lp (60.7 s in lp-rec); the sign-off's clock-pin slew check counts the flops' pins only, so the memory pins' slew (15.8 to 19.0 ps at TT against 60 ps) rests on the project's own report (`flow/scripts/memory_clocks.tcl`); COH1's gates still hang on a tree net whose driver stands 48.5 um away and clock it 11.5 to 14.1 ps after its registers at FF: two attempts to hang the gates by arrival (lp-coh1, lp-coh2) did not lower the count of hold buffers and the second missed +10 ps of hold at sign-off, so neither was taken; a hold floor by class of end was not built.
+- Figures and their runs: release 1.0's targets below come from run release1 (commit 6af3698), the grade's from run g11-rec (7d44b25), the derivative's from run l16-rec2 (cb62c56) and the revision's from run lp-rec (71b6ad8); the release runs of 96ee869 compared each with `runs/signoff.csv`; the COH1 figures come from `make gate-nets` and `make hold-buffers` on lp-rec's layout (`runs/lp/coh/`). Other figures name their run or command.
 
 ## Release 1.2
 
