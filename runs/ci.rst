@@ -157,3 +157,19 @@ about 1.9 minutes over the 20 minutes aimed at.
 A rehearsal on a clean clone of commit db424c7, the revision's last records,
 in the same way on a machine with nothing else running, ended ``ci: 40
 passed, 0 failed`` after 1,307 s.
+
+The function runs then went into two chains side by side, at 4 jobs each
+(commit d33649f): release 1.0's and the grade's in one, the derivative's
+and the revision's in the other. A rehearsal on a clean clone of commit
+96ee869 (release 1.3; ``env -i`` with the tools' variables, an empty HOME,
+CI set, on a machine with nothing else running) ended ``ci: 38 passed, 2
+failed`` after 1,309 s (21 minutes 49 seconds, from ``time``). The two
+failures were ``function_l16`` and ``function_lp``, each after 2 to 3 s with
+``there is no file build/kit/asap7_update/lib/NLDM/asap7sc7p5t_SEQ_*VT_SS_nldm_220123.lib``:
+the second chain now starts with the derivative's run, which reads the
+updated kit's copy before the flow chain has made it, where the single
+chain had reached it only after two other runs. The release's build was
+not affected, since ``make release`` makes the kit copy first. The steps
+now start with ``kit_copy`` (``make kit``, 4.7 s on a clean clone), before
+any chain; that makes 41 steps. The fixed script was not rehearsed again:
+its first CI run is the next one.

@@ -48,7 +48,7 @@ netlist_threads=2     # eqcheck, poppy and Verilator threads in the netlist chai
 # tests/lanes.sh and tools/four_state.sh on the RTL use 3 threads each
 
 # Every step, in the order of the closing count
-steps=(model function place placed_targets lanes four_state_rtl supply_sources early equivalence
+steps=(model kit_copy function place placed_targets lanes four_state_rtl supply_sources early equivalence
        four_state_netlist banned_cells kit_update drc_windows
        function_g11 place_g11 placed_targets_g11 early_g11 equivalence_g11 four_state_netlist_g11
        banned_cells_g11
@@ -222,6 +222,10 @@ started=$SECONDS
 
 # Reference model
 step model python3 -m unittest discover -s model || chain_failures=$((chain_failures + 1))
+
+# The updated kit's copy, which the derivative's and the revision's function
+# runs read at once in phase 1, is made before any chain starts
+step kit_copy make kit || chain_failures=$((chain_failures + 1))
 
 # Phase 1
 function_chain_a &
