@@ -173,3 +173,10 @@ not affected, since ``make release`` makes the kit copy first. The steps
 now start with ``kit_copy`` (``make kit``, 4.7 s on a clean clone), before
 any chain; that makes 41 steps. The fixed script was not rehearsed again:
 its first CI run is the next one.
+
+The two failed runs were then started by hand in the rehearsal's clone,
+once the kit copy was there, with the same ``--only`` list and 7 jobs each
+side by side: both ended PARTIAL with 5 of 5 checks passing (the
+derivative's after 417 s, the revision's after 382 s), which is the
+verdict that their CI steps require. This is not a rehearsal of the whole
+fixed script.
