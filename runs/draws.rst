@@ -215,3 +215,15 @@ left out, 98 lie more than half over the memories (ECO: 107 of 185), where
 the layout holds only the power grid, the memories' pins and the wires
 across them (``drc_windows.py --macro-lef``). Nothing was found to fix in
 the flow.
+
+The script stops with an error on a window file it cannot place. Run on a
+sign-off folder whose only window file holds a boundary and one Metal1
+shape but no via (a die of 30 x 20 um, six windows), it printed::
+
+    error: /tmp/drcbad/run/drc/window0.gds: no via shapes
+    run run: drc pass, 0 markers judged, 7 stock markers not judged, 0 windows of 6
+      windows (column,line):
+    distinct windows over 1 runs: 0 of 6 (0.0%)
+    drc_windows: FAIL, 1 errors
+
+and ended with exit status 1 (2026-12-22, commit 364bbb6's script).

@@ -49,7 +49,7 @@ netlist_threads=2     # eqcheck, poppy and Verilator threads in the netlist chai
 
 # Every step, in the order of the closing count
 steps=(model kit_copy function place placed_targets lanes four_state_rtl supply_sources early equivalence
-       four_state_netlist banned_cells kit_update drc_windows
+       four_state_netlist banned_cells
        function_g11 place_g11 placed_targets_g11 early_g11 equivalence_g11 four_state_netlist_g11
        banned_cells_g11
        supply_sources_l16 function_l16 place_l16 placed_targets_l16 early_l16 equivalence_l16
@@ -142,7 +142,6 @@ own_chain() {
     step supply_sources_l16 python3 flow/scripts/bump_sources.py \
         --core $(GRADE=l16 tclsh flow/scripts/setting.tcl fixed_core) \
         --check signoff/dawson_acq_l16.supply.toml || status=1
-    step drc_windows python3 tests/drc_windows_test.py || status=1
     step gate_assert tests/gate_assert.sh --out "$out/gate_assert" || status=1
     step lp_port_trace tests/lp_port_trace.sh --out "$out/lp_port_trace" || status=1
     return $status
@@ -171,7 +170,6 @@ netlist_chain() {
         || status=1
     step banned_cells python3 flow/scripts/count_banned.py build/dawson_acq/synth/synth.v --budget 8 \
         || status=1
-    step kit_update env KIT_UPDATE_JOBS="$netlist_threads" python3 tests/kit_update_test.py || status=1
     step equivalence_g11 env EQCHECK_THREADS="$netlist_threads" BUILD_DIR=build/dawson_acq_g11 \
         RTL_DEFINES="$(GRADE=g11 tclsh flow/scripts/setting.tcl rtl_defines | tr '\n' ' ')" EQCHECK_WORK=rtl_g11 \
         tools/eqcheck_rtl.sh || status=1

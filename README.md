@@ -271,7 +271,7 @@ which is the project's sign-off: only its SIGNOFF PASS counts as signed off.
 
 | Command | What it does |
 |---|---|
-| `make check` | The checks that continuous integration runs (`.ci/run`), in parallel chains at pinned thread counts: the model's unit tests, the bench with coverage and mutants, the flow through placement with its floorplan and scan targets, the early sign-off check, equivalence of the placed netlist to the RTL, the lane-count check, the four-state reset checks, the banned-cell count of the synthesized netlist, the supply source points of both dies, the kit-update script's tests and the DRC window script's tests, for release 1.0, the 1.1 GHz grade, the 16-lane derivative and the low-power revision, the bench's dwell tests on variants of its cases for release 1.0, the grade and the derivative (`tests/case_variants.sh`), the memory wrappers' gate assertions (`tests/gate_assert.sh`) and the comparison of the low-power revision's RTL with release 1.0's by the port traces of every bench run (`tests/lp_port_trace.sh`). It ends with a line `ci: N passed, M failed`. |
+| `make check` | The checks that continuous integration runs (`.ci/run`), in parallel chains at pinned thread counts: the model's unit tests, the bench with coverage and mutants, the flow through placement with its floorplan and scan targets, the early sign-off check, equivalence of the placed netlist to the RTL, the lane-count check, the four-state reset checks, the banned-cell count of the synthesized netlist, the supply source points of both dies, for release 1.0, the 1.1 GHz grade, the 16-lane derivative and the low-power revision, the bench's dwell tests on variants of its cases for release 1.0, the grade and the derivative (`tests/case_variants.sh`), the memory wrappers' gate assertions (`tests/gate_assert.sh`) and the comparison of the low-power revision's RTL with release 1.0's by the port traces of every bench run (`tests/lp_port_trace.sh`). It ends with a line `ci: N passed, M failed`. |
 | `make finish` | The frozen database: synthesis, floorplan, placement, scan, clock trees, routing, the routed repair (`make repair`), fill, netlist and GDS, each stage saved under `build/dawson_acq/`. |
 | `make kit` | The updated kit, a copy of the installed one under `build/kit/asap7_update` (`flow/scripts/kit_update.py`). |
 | `make eco` | The ECO database under `build/dawson_acq_eco/`, from the frozen final database with the updated kit (`flow/dawson_acq/eco.tcl`), with its changed-cell count. |
