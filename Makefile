@@ -81,7 +81,7 @@ measures         = $(addprefix $(BUILD_DIR)/$(1)/$(1).,utilization.rpt threshold
 
 # --- Stages -------------------------------------------------------------------
 
-.PHONY: all synth floorplan place scan cts route finish ports classes memory-pins gate-nets memory-clocks-fail hold-buffers pictures check check-placed signoff release eco-views clean FORCE
+.PHONY: all synth floorplan place scan cts route finish ports classes memory-pins gate-nets memory-clocks-fail hold-buffers hold-paths pictures check check-placed signoff release eco-views clean FORCE
 
 all: finish
 
@@ -212,12 +212,23 @@ memory-clocks-fail: $(BUILD_DIR)/finish/finish.odb
 # (route) and behind the routed repair (repair).
 hold-buffers: $(BUILD_DIR)/route/route.hold_buffers.rpt $(BUILD_DIR)/repair/repair.hold_buffers.rpt
 
-$(BUILD_DIR)/%.hold_buffers.rpt: $(BUILD_DIR)/%.odb flow/scripts/hold_buffers.tcl $(MODE_INPUTS)
+$(BUILD_DIR)/%.hold_buffers.rpt: $(BUILD_DIR)/%.odb flow/scripts/hold_buffers.tcl flow/lib/end_classes.tcl $(MODE_INPUTS)
 	@rm -f $@
 	STAGE=$(notdir $*) CORNER=$(call setting,hold_corner) $(LAYOUT_RUN) flow/scripts/hold_buffers.tcl > $@.log 2>&1 \
 	  || { tail -30 $@.log; exit 1; }
 	@sed -n '/^hold buffers /,$$p' $@.log > $@
 	@cat $@
+
+# The shortest hold paths of one class of ends (HOLD_CLASS, such as dump;
+# HOLD_COUNT of them) with their clock arrivals, at the fast corner, on the routed
+# database before the routed repair.
+HOLD_CLASS      ?= dump
+HOLD_COUNT      ?= 12
+hold-paths: $(BUILD_DIR)/route/route.odb
+	@mkdir -p $(BUILD_DIR)/route
+	STAGE=route CORNER=$(call setting,hold_corner) CLASS="$(HOLD_CLASS)" COUNT=$(HOLD_COUNT) $(LAYOUT_RUN) \
+	  flow/scripts/hold_paths.tcl > $(BUILD_DIR)/route/hold_paths.log 2>&1 || { tail -30 $(BUILD_DIR)/route/hold_paths.log; exit 1; }
+	@sed -n '/^hold paths /,$$p' $(BUILD_DIR)/route/hold_paths.log
 
 # Worst setup path of each path class at the slow corner, with the paths.
 classes: $(BUILD_DIR)/finish/finish.classes.rpt

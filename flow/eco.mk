@@ -28,7 +28,7 @@ endif
 
 # --- Inputs -------------------------------------------------------------------
 
-ECO_LIB_TCL     := $(addprefix flow/lib/,stage.tcl kit.tcl report.tcl eco.tcl)
+ECO_LIB_TCL     := $(addprefix flow/lib/,stage.tcl kit.tcl report.tcl eco.tcl end_classes.tcl)
 # A configuration's settings (GRADE_TCL, empty for release 1.0) follow
 # setup.tcl in the ECO stages too, so a change of them redoes the stages.
 ECO_MODE_INPUTS := $(SDC_FILE) $(SHIFT_SDC_FILE) $(FLOW_DIR)/timing.tcl $(FLOW_DIR)/setup.tcl $(GRADE_TCL) \

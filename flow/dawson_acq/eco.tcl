@@ -18,6 +18,7 @@ source flow/lib/stage.tcl
 source flow/lib/kit.tcl
 source flow/lib/report.tcl
 source flow/lib/eco.tcl
+source flow/lib/end_classes.tcl
 source flow/dawson_acq/setup.tcl
 
 set eco_round repair
@@ -174,6 +175,23 @@ if {$setup_miss < 0} {
 } else {
   append timing_text "\n" [format "setup met at %s (worst %.1f ps): no setup repair" $setup_corner $setup_miss]
 }
+# The classes of eco_hold_classes (the low-power revision's memory inputs)
+# are repaired to their own margins, above eco_hold_below: each memory's
+# clock pins carry the extra margin as hold uncertainty while hold is
+# repaired, and lose it before any report or save.
+set hold_pins [dict create]
+set hold_uncertainty 0.0
+if {[llength $eco_hold_classes] > 0} {
+  set hold_uncertainty [eco::sdc_hold_uncertainty [list [stage::setting SDC_FILE] [stage::setting SHIFT_SDC_FILE]]]
+  set hold_pins [eco::hold_class_pins $eco_hold_classes $eco_hold_below]
+  eco::hold_allowances $hold_pins $hold_uncertainty
+  set hold_miss [expr {min([eco::slack func_$hold_corner hold], [eco::slack shift_$hold_corner hold])}]
+  append timing_text "\n" [format "hold margin %.1f ps; by class (%d memory clock pins):" \
+    $eco_hold_below [dict size $hold_pins]]
+  dict for {class margin} $eco_hold_classes {
+    append timing_text "\n" [format "  %-14s %6.1f ps" $class $margin]
+  }
+}
 if {$hold_miss < $eco_hold_below} {
   set count [llength [$block getInsts]]
   append timing_text "\n" [format "hold %.1f ps at %s, below %.1f ps: repair_timing -hold" $hold_miss $hold_corner $eco_hold_below]
@@ -181,6 +199,9 @@ if {$hold_miss < $eco_hold_below} {
   append timing_text "\n" [format "  %+d instances" [expr {[llength [$block getInsts]] - $count}]]
 } else {
   append timing_text "\n" [format "hold met at %s (worst %.1f ps): no hold repair" $hold_corner $hold_miss]
+}
+if {[dict size $hold_pins] > 0} {
+  eco::hold_allowances $hold_pins $hold_uncertainty 1
 }
 append timing_text "\n" [report::scene_slacks]
 stage::report_file timing_repair.rpt $timing_text
@@ -195,6 +216,41 @@ if {$eco_round eq "kit"} {
 }
 global_route -end_incremental
 set violations [eco::detail_route $block $drc_file]
+
+# --- Further rounds of hold repair --------------------------------------------
+
+# The repair above judged its own buffers' wires by estimate. Each further
+# round (eco_hold_rounds) extracts the routed wires, repairs hold again where
+# an end lies below its margin on them, and routes its changes.
+if {$eco_round eq "repair" && $eco_hold_rounds > 1} {
+  set rounds_text ""
+  for {set round 2} {$round <= $eco_hold_rounds} {incr round} {
+    extract_parasitics -for_timing
+    eco::hold_allowances $hold_pins $hold_uncertainty
+    set hold_miss [expr {min([eco::slack func_$hold_corner hold], [eco::slack shift_$hold_corner hold])}]
+    if {$hold_miss >= $eco_hold_below} {
+      eco::hold_allowances $hold_pins $hold_uncertainty 1
+      append rounds_text [format "round %d: hold %.1f ps at %s on routed wires: no repair\n" $round $hold_miss $hold_corner]
+      break
+    }
+    global_route -start_incremental
+    set edit_cells [eco::snapshot $block]
+    set edit_terms [eco::net_terms $block]
+    set count [llength [$block getInsts]]
+    repair_timing -hold -hold_margin [expr {max($routed_hold_margin, $eco_hold_below)}] -skip_cell_moves -skip_placing_again
+    eco::hold_allowances $hold_pins $hold_uncertainty 1
+    eco::legalise $block $edit_cells
+    set edits [eco::changes $block $edit_cells]
+    set rerouted [lsort -unique [concat $rerouted [eco::destroy_changed_wires $block $edit_terms $edits]]]
+    global_route -end_incremental
+    set violations [eco::detail_route $block $drc_file]
+    append rounds_text [format "round %d: hold %.1f ps at %s on routed wires, below %.1f ps: repair_timing -hold, %+d instances\n" \
+      $round $hold_miss $hold_corner $eco_hold_below [expr {[llength [$block getInsts]] - $count}]]
+  }
+  extract_parasitics -for_timing
+  append rounds_text [report::scene_slacks]
+  stage::report_file hold_rounds.rpt $rounds_text
+}
 
 # --- Reports ------------------------------------------------------------------
 

@@ -20,13 +20,32 @@ set rtl_defines {ACQ_LP=1}
 
 # --- Repair -------------------------------------------------------------------
 
-# On the updated kit, sign-off extraction read hold at a replica memory's data
-# input 6 ps below the flow's (the 1.1 GHz grade's run g11_try1), and in the
-# revision's first pass (run lp-pass1) at a coherent memory's write data 6.5
-# ps below (+4.5 ps against the flow's +11.0 ps at FF), where the memory's
-# gated clock arrives up to 30 ps after its registers. The routed repair
-# brings every end below 15 ps at FF up to 15 ps.
-set eco_hold_below 15.0
+# The routed repair's hold margin by class of end, in ps at FF: 10 ps at
+# sign-off plus the largest drop from the flow's extraction to sign-off's
+# that the class showed (doc/plan.rst, "Hold margins of the low-power
+# revision"). Registers and output ports: 12.8 ps, from the register ends
+# next to the floor in runs lp-rec (2.0 ps) and lp-hold1 (2.8 ps). The
+# memories whose gated clock hangs far from its net's driver (COH1, REP0,
+# REP1) read 5 to 8 ps lower at sign-off on every input: 18.0 ps. The other
+# memories, up to 4.5 ps lower: 14.5 ps.
+set eco_hold_below 12.8
+set eco_hold_classes {
+  {COH1 inputs}    18.0
+  {REP0 inputs}    18.0
+  {REP1 inputs}    18.0
+  {COH0 inputs}    14.5
+  {COH2 inputs}    14.5
+  {COH3 inputs}    14.5
+  {NC0 inputs}     14.5
+  {NC1 inputs}     14.5
+  {SNAP0 inputs}   14.5
+  {SNAP1 inputs}   14.5
+}
+
+# The first round's buffers are judged on estimated wires, and routed they
+# left ends up to 3 ps below the margin in lp-rec (COH0's inputs at 12.0 ps
+# against 15.0): a second round repairs on the routed, extracted wires.
+set eco_hold_rounds 2
 
 # The hold repairs behind the tree and after global route keep 100 ps of
 # setup slack at each end they pad, as the derivative's do (its run l16-rec2

@@ -174,6 +174,15 @@ set hold_setup_margin  0.0
 # this, in ps, up to the larger of it and routed_hold_margin.
 set eco_hold_below    0.0
 
+# Classes of ends (flow/lib/end_classes.tcl; memory inputs only, such as
+# {COH1 inputs}) whose routed repair margin lies above eco_hold_below, with
+# that margin in ps; none by default.
+set eco_hold_classes  {}
+
+# Rounds of the routed hold repair: each after the first repairs again on
+# the wires that the round before routed and extracted.
+set eco_hold_rounds   1
+
 # Slew and load targets on estimated wires, in percent of each limit kept in
 # hand: the routed wires of the scan enable's tree added up to 9 ps over the
 # 320 ps limit at SS where the tree had been built with no margin.

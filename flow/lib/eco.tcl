@@ -534,3 +534,74 @@ proc eco::destroy_wires {block names} {
     }
   }
 }
+
+# --- Hold margins by class of end ---------------------------------------------
+
+# The hold uncertainty of the constraints, in ps: the one value that every
+# set_clock_uncertainty -hold line of the given SDC files sets.
+proc eco::sdc_hold_uncertainty {files} {
+  set values {}
+  foreach file $files {
+    set channel [open $file]
+    set text [read $channel]
+    close $channel
+    foreach {- value} [regexp -all -inline -line {^\s*set_clock_uncertainty\s+-hold\s+([0-9.]+)\s} $text] {
+      lappend values [expr {double($value)}]
+    }
+  }
+  set values [lsort -unique -real $values]
+  if {[llength $values] != 1} {
+    error "hold uncertainty: [llength $values] distinct values in $files, one expected"
+  }
+  return [lindex $values 0]
+}
+
+# Clock pins of the memories whose input class (end_classes::of) has a
+# margin in classes, with the margin above base that each needs: a dict of
+# pin name to ps. A class that names no memory, or a margin below base, is
+# an error.
+proc eco::hold_class_pins {classes base} {
+  set pins [dict create]
+  set found {}
+  foreach memory [end_classes::memories] {
+    set class "[end_classes::memory_name $memory] inputs"
+    if {![dict exists $classes $class]} {
+      continue
+    }
+    set extra [expr {[dict get $classes $class] - $base}]
+    if {$extra < 0} {
+      error "hold margin of $class lies below the base margin $base ps"
+    }
+    set clock_pins [get_pins -of_objects [get_cells $memory] -filter "is_clock"]
+    if {[llength $clock_pins] == 0} {
+      error "memory $memory has no clock pin"
+    }
+    foreach pin $clock_pins {
+      dict set pins [get_full_name $pin] $extra
+    }
+    lappend found $class
+  }
+  foreach class [dict keys $classes] {
+    if {$class ni $found} {
+      error "hold margin class $class names no memory"
+    }
+  }
+  return $pins
+}
+
+# The extra margin of each pin as hold uncertainty at that clock pin, in
+# both modes: a pin's uncertainty takes the place of its clock's, so each
+# is the constraints' uncertainty plus the extra. With clear, removes them.
+# Functional mode is the current one afterwards, as after the repairs.
+proc eco::hold_allowances {pins uncertainty {clear 0}} {
+  foreach mode {shift func} {
+    set_mode $mode
+    dict for {name extra} $pins {
+      if {$clear} {
+        unset_clock_uncertainty -hold [get_pins $name]
+      } else {
+        set_clock_uncertainty -hold [expr {$uncertainty + $extra}] [get_pins $name]
+      }
+    }
+  }
+}

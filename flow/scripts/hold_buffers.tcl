@@ -12,6 +12,8 @@
 #     the class that holds most of them, the first of equals by name;
 #   - the worst hold slack at each memory's inputs and in each register
 #     class.
+# With HOLD_ENDS set to a file name, it also writes to that file each end
+# whose hold slack lies below 30 ps, one line each: class, slack in ps, pin.
 # It fails when the stage has no clock tree, a hold buffer reaches no end or
 # a class has no timed end.
 
@@ -61,53 +63,7 @@ if {[info exists ::env(HOLD_SPEF)] && $::env(HOLD_SPEF) ne ""} {
 
 # --- Classes of ends ----------------------------------------------------------
 
-# Register classes by register name, as in class_paths.tcl; the first
-# pattern that matches names the class.
-set register_classes {
-  lane_loop           {^g_lane\[\d+\]\.u_lane\.g_sum}
-  combiner            {^u_combiner\.}
-  dump                {^u_dump\.}
-  coherent            {^u_coherent\.}
-  noncoherent         {^u_noncoherent\.}
-  peaks               {^u_peaks\.}
-  code                {^u_code\.}
-  sequencer           {^u_sequencer\.}
-}
-
-# Memory instances by their short names
-set memory_names {
-  {^u_replay\.g_snap\[(\d+)\]}         SNAP
-  {^u_code\.g_rep\[(\d+)\]}            REP
-  {^u_noncoherent\.g_memory\[(\d+)\]}  NC
-  {^u_coherent\.g_memory\[(\d+)\]}     COH
-}
-
-proc memory_name {cell_name} {
-  foreach {pattern prefix} $::memory_names {
-    if {[regexp $pattern $cell_name -> index]} {
-      return $prefix$index
-    }
-  }
-  error "memory $cell_name has no short name"
-}
-
-# Class of one end (a pin or a port)
-proc end_class {point} {
-  if {[get_property $point is_port]} {
-    return outputs
-  }
-  set cell [get_cells -of_objects $point]
-  set name [get_full_name $cell]
-  if {[string match fake* [get_property $cell ref_name]]} {
-    return "[memory_name $name] inputs"
-  }
-  foreach {class pattern} $::register_classes {
-    if {[regexp $pattern $name]} {
-      return $class
-    }
-  }
-  return "other registers"
-}
+source flow/lib/end_classes.tcl
 
 # --- Hold buffers -------------------------------------------------------------
 
@@ -119,7 +75,7 @@ foreach buffer $buffers {
   set ends [get_fanout -from $output -flat -endpoints_only]
   set tally [dict create]
   foreach point $ends {
-    dict incr tally [end_class $point]
+    dict incr tally [end_classes::of $point]
   }
   if {[dict size $tally] == 0} {
     lappend failures "[get_full_name $buffer] reaches no timing end"
@@ -137,22 +93,21 @@ foreach buffer $buffers {
 # --- Worst hold slack by class ------------------------------------------------
 
 set worst [dict create]
-set memories [get_cells -filter "ref_name =~ fake*"]
-foreach memory [lsort -dictionary [lmap cell $memories {get_full_name $cell}]] {
+foreach memory [end_classes::memories] {
   set inputs [get_pins -of_objects [get_cells $memory] -filter "direction == input"]
   set paths [find_timing_paths -to $inputs -path_delay min -scenes $scene -group_path_count 1 -sort_by_slack]
   if {[llength $paths] == 0} {
     lappend failures "$memory has no timed input"
     continue
   }
-  dict set worst "[memory_name $memory] inputs" [expr {[get_property [lindex $paths 0] slack] * 1.0}]
+  dict set worst "[end_classes::memory_name $memory] inputs" [expr {[get_property [lindex $paths 0] slack] * 1.0}]
 }
 set members [dict create]
 foreach register [all_registers -edge_triggered] {
   if {[string match fake* [get_property $register ref_name]]} {
     continue
   }
-  dict lappend members [end_class [lindex [get_pins -of_objects $register -filter "direction == input"] 0]] $register
+  dict lappend members [end_classes::of [lindex [get_pins -of_objects $register -filter "direction == input"] 0]] $register
 }
 dict for {class registers} $members {
   set paths [find_timing_paths -to $registers -path_delay min -scenes $scene -group_path_count 1 -sort_by_slack]
@@ -161,6 +116,20 @@ dict for {class registers} $members {
     continue
   }
   dict set worst $class [expr {[get_property [lindex $paths 0] slack] * 1.0}]
+}
+
+# --- Ends near the floor ------------------------------------------------------
+
+if {[info exists ::env(HOLD_ENDS)] && $::env(HOLD_ENDS) ne ""} {
+  set paths [find_timing_paths -path_delay min -scenes $scene -group_path_count 100000 \
+    -endpoint_path_count 1 -slack_max 30 -sort_by_slack]
+  set channel [open $::env(HOLD_ENDS) w]
+  foreach path $paths {
+    set point [get_property $path endpoint]
+    puts $channel [format "%s\t%.2f\t%s" [end_classes::of $point] [get_property $path slack] [get_full_name $point]]
+  }
+  close $channel
+  puts "ends below 30 ps: [llength $paths], written to $::env(HOLD_ENDS)"
 }
 
 # --- Report -------------------------------------------------------------------
