@@ -706,41 +706,43 @@ activity: 1.29 mW of leakage and the clock pins' internal power, which the
 gates bring from 37.66 mW to 1.35 mW (``runs/lp.rst``).
 
 Chip integration takes the revision's views of the layout of its record run
-lp-rec (``make signoff-lp`` from a clean checkout of commit 71b6ad8, final
-DEF MD5 948164a26d19a604f95f3bcb82efb04e), as released in release 1.3
-(commit 96ee869, whose ``make release`` rebuilt that DEF byte for byte and
-signed it off with the release bars): the committed LEF, Liberty and SDC
+lp-rec2 (``make signoff-lp`` from a clean checkout of commit b23da95, final
+DEF MD5 ff27f927bff4702d58322439803ecd22), whose routed hold repair follows
+the class of each end and leaves 3,913 hold buffers against the 5,300 of
+release 1.3's layout (run lp-rec): the committed LEF, Liberty and SDC
 views under ``views/lp/``, and the GDS, netlists and SPEF that ``make
-lp-views`` builds. The revision's figures and its thinnest margins at the
-ports are given in the following table, from the whole sign-off of run
-lp-rec and from the build's port report (``finish.ports.rpt``, flow
+lp-views`` builds. The LEF is release 1.3's; the Liberty and SDC views
+follow the new layout. The revision's figures and its thinnest margins at
+the ports are given in the following table, from the whole sign-off of
+run lp-rec2 and from the build's port report (``finish.ports.rpt``, flow
 extraction, one corner a session).
 
 =========================================  ======================================
-Figure                                     Low-power revision (lp-rec)
+Figure                                     Low-power revision (lp-rec2)
 =========================================  ======================================
 Verdict                                    SIGNOFF PASS
-Standard cells, routed                     55,762
+Standard cells, routed                     54,375
 Cells that the update bans                 0
 Scan flops                                 14,752 in 39 chains, longest 388
-Mean latency of ``clk_core``               342.0 ps SS, 208.8 ps FF
-Mean latency of ``clk_cfg``                346.0 ps SS, 203.0 ps FF
-Worst setup slack, ``func`` SS             +114.3 ps
-Worst hold slack, ``func`` FF              +11.1 ps, ``u_coherent.add_i[1][3]``
-                                           to COH1's write data
-``res_ready`` setup at SS                  +130.2 ps
-Input hold, AXI4-Lite at FF                +15.1 ps (``s_axi_wdata[1]``)
+Mean latency of ``clk_core``               341.8 ps SS, 208.7 ps FF
+Mean latency of ``clk_cfg``                345.9 ps SS, 203.0 ps FF
+Worst setup slack, ``func`` SS             +116.5 ps
+Worst hold slack, ``func`` FF              +11.1 ps,
+                                           ``u_coherent.read_data[57]`` to
+                                           ``u_coherent.add_q[0][14]``
+``res_ready`` setup at SS                  +130.1 ps
+Input hold, AXI4-Lite at FF                +14.0 ps (``s_axi_wdata[13]``)
 Output hold, result stream at FF           +30.0 ps (``res_data[58]``)
-Output hold, AXI4-Lite at FF               +48.0 ps (``s_axi_rdata[14]``)
+Output hold, AXI4-Lite at FF               +47.9 ps (``s_axi_rdata[14]``)
 Static IR drop, VDD and VSS                0.67% and 0.96%
-Block power, workload at TT                36.98 mW (release 1.0's ECO
+Block power, workload at TT                36.975 mW (release 1.0's ECO
                                            database: 73.58 mW)
 Leakage in the Liberty models              2.09, 1.39 and 1.35 mW at SS, TT
                                            and FF
 =========================================  ======================================
 
 The thinnest margin of each port group against its budget is given in the
-following table, from lp-rec's port report (``runs/lp/rec/ports.rpt``: flow
+following table, from lp-rec2's port report (``runs/lp/rec2/ports.rpt``: flow
 extraction on the final layout, setup at SS and hold at FF, each corner in
 a session of its own, budgets counted from the mean clock arrival at the
 block's registers).
@@ -748,13 +750,13 @@ block's registers).
 ===================  ==================================  ==================================
 Port group           Setup at SS (ps)                    Hold at FF (ps)
 ===================  ==================================  ==================================
-``res_ready``        +130.2                              +31.3
-Result stream out    +211.0 (``res_data[37]``)           +30.0 (``res_data[58]``)
-AXI4-Lite in         +748.6 (``s_axi_rready``)           +15.1 (``s_axi_wdata[1]``)
-AXI4-Lite out        +701.5 (``s_axi_bvalid``)           +48.0 (``s_axi_rdata[14]``)
-Front end in         +36,857.5 (``fe_valid``)            +25.8 (``fe_q[1]``)
-Scan in              +148.1 (``scan_in[8]``)             +21.2 (``scan_in[22]``)
-Scan out             +111.4 (``scan_out[31]``)           +32.3 (``scan_out[36]``)
+``res_ready``        +130.1                              +31.3
+Result stream out    +212.0 (``res_data[37]``)           +30.0 (``res_data[58]``)
+AXI4-Lite in         +751.8 (``s_axi_bready``)           +14.0 (``s_axi_wdata[13]``)
+AXI4-Lite out        +698.2 (``s_axi_bvalid``)           +47.9 (``s_axi_rdata[14]``)
+Front end in         +36,842.2 (``fe_valid``)            +34.8 (``fe_valid``)
+Scan in              +151.4 (``scan_in[8]``)             +21.2 (``scan_in[22]``)
+Scan out             +111.9 (``scan_out[31]``)           +32.3 (``scan_out[36]``)
 ===================  ==================================  ==================================
 
 The power and IR figures are estimates, for the reasons of section 10. What
@@ -762,10 +764,10 @@ chip integration must keep for the revision is what it keeps for release
 1.0: the port budgets of section 2, the clock relations of section 3 and
 the bump rule of section 6. The thinnest margins are these: the AXI4-Lite
 inputs must not change before the mean arrival of ``clk_cfg`` at the
-block's registers (+15.1 ps of hold at FF at ``s_axi_wdata[1]``); the scan
+block's registers (+14.0 ps of hold at FF at ``s_axi_wdata[13]``); the scan
 inputs likewise against their chain's clock (+21.2 ps at ``scan_in[22]``); the
 result stream's receiver must drive ``res_ready`` within its budget of
-0.45 ns (+130.2 ps of setup at SS); and the tester must sample the scan
-outputs at their shift budget (+111.4 ps of setup at SS at
+0.45 ns (+130.1 ps of setup at SS); and the tester must sample the scan
+outputs at their shift budget (+111.9 ps of setup at SS at
 ``scan_out[31]``). The memories' clock gates sit inside the block, so the
 chip sees no new clock, port or constraint.

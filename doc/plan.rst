@@ -1415,8 +1415,9 @@ Outline                   The released core, 113.832 x 228.420 um, with
                           at most 65%.
 Hold repairs              Behind the tree and after global route, each keeps
                           100 ps of setup slack at the ends it pads, as in the
-                          derivative; the routed repair brings every end
-                          below 15 ps at FF up to 15 ps.
+                          derivative; the routed repair brings each end at
+                          FF up to the margin of its class (below), in two
+                          rounds, the second on the routed wires.
 Views                     Each corner's timing model carries the block's
                           leakage at that corner.
 ========================  ====================================================
@@ -1424,3 +1425,45 @@ Views                     Each corner's timing model carries the block's
 The run record ``runs/lp.rst`` gives the power analysis, the trial by path
 class, the clock-tree runs with each memory pin's slew and arrival, the runs
 and the result.
+
+Hold margins of the low-power revision
+--------------------------------------
+
+The sign-off times hold at FF on its own extraction of the layout, which
+reads some ends lower than the flow's. The routed repair therefore brings
+each end up to a margin of its class: 10 ps, the hold slack that the
+revision keeps at sign-off, plus the largest drop from the flow's
+extraction to the sign-off's that ends of that class showed. The drops
+were read end by end: ``flow/scripts/hold_buffers.tcl`` writes each end
+below 30 ps with its class (``HOLD_ENDS``), once on the flow's extraction of
+the final database and once on the sign-off's (``HOLD_SPEF``), and
+``flow/scripts/hold_drops.py`` compares the two (``runs/lp/hold/``).
+
+* Registers and output ports: 12.8 ps. Their drop follows the path's own
+  wires. Of the register ends within 3 ps above the floor, those that the
+  floor sets, the largest drop was 2.0 ps in run lp-rec (floor 15 ps;
+  ``u_noncoherent.abs_i[0][7]``; 0.7 ps for its class's worst end) and
+  2.8 ps in run lp-hold1 (floor 12.0 ps, set from lp-rec's reading;
+  ``u_noncoherent.abs_i[0][0]``, 12.9 to 10.2 ps). Every other register
+  class dropped 1.7 ps or less.
+* The inputs of COH1, REP0 and REP1: 18.0 ps. These memories' gated
+  clocks hang far from their net's driver (48 to 88 um, ``runs/lp.rst``),
+  and every input reads lower at sign-off, up to 8.0 ps for COH1, 6.7 ps
+  for REP0 and 6.6 ps for REP1 in lp-rec (7.9, 6.6 and 6.6 ps in
+  lp-hold1), so all their inputs below 30 ps count.
+* The inputs of the other memories: 14.5 ps, from the largest drop of any
+  of their inputs below 30 ps, 4.5 ps at NC0 in lp-rec and in lp-hold1;
+  COH0, COH2, COH3, NC1, SNAP0 and SNAP1 dropped 2.8 ps or less.
+
+The margins are ``eco_hold_below`` (registers and ports) and
+``eco_hold_classes`` (memory inputs) in ``flow/dawson_acq/lp.tcl``. The
+repair (``flow/dawson_acq/eco.tcl``) takes the register margin as its
+hold margin, and gives each listed memory's clock pins the difference to
+its class's margin as hold uncertainty, in place of the constraints'
+10 ps, while it repairs; the uncertainty is removed before any report
+or save. Its first round judges its own buffers' wires by estimate, and
+routed they left ends up to 3 ps below the margin in lp-rec (COH0's inputs
+at 12.0 ps against 15.0 ps): ``eco_hold_rounds`` = 2 repairs again on the
+extracted routed wires where an end lies below its margin. Releases 1.0 to
+1.2 and the derivative keep one round and one margin, and rebuild byte for
+byte.

@@ -480,6 +480,36 @@ Each run names the commit whose committed files built its layout.
      - 0
      - 0
      - 9,438
+   * - lp-hold1
+     - b23da95 with ``eco_hold_below`` 12.0, ``make lp``, then ``signoff
+       run --only slack,electrical`` and ``--only power,size``
+     - routed low-power revision with the routed hold repair by class of
+       end, registers at 12.0 ps; 3,714 hold buffers, 36.973 mW; not taken
+     - +116.5
+     - 0
+     - +10.1
+     - 0
+     - not run
+     - 9,324
+   * - lp-hold2
+     - b23da95, ``make lp``, then ``signoff run --only slack,electrical``
+     - as lp-hold1, registers at 12.8 ps; 3,913 hold buffers
+     - +116.5
+     - 0
+     - +11.1
+     - 0
+     - not run
+     - 9,339
+   * - lp-rec2
+     - b23da95, ``make signoff-lp`` from a clean checkout
+     - whole sign-off of the low-power revision at lp-hold2's layout,
+       SIGNOFF PASS; 36.975 mW
+     - +116.5
+     - 0
+     - +11.1
+     - 0
+     - 0
+     - 9,339
 
 The second draw (``draws.rst``) judged the layouts of release1 again with
 ``--only function`` and ``--only drc`` at other seeds, and the derivative's
@@ -503,7 +533,11 @@ The records of the runs are these files:
   power split (``lp/pass1/``) and the record run lp-rec's (``lp/rec/``);
   the analysis of COH1's clock, the hold buffers by class of end and the
   attempts lp-coh1 and lp-coh2 (``lp/coh/``), with the memory clock
-  report's failing test.
+  report's failing test; the hold repair by class of end, with the drops
+  from the flow's extraction to the sign-off's, the route stage's repair,
+  the dump's shortest paths and the attempts lp-hold1 and lp-hold2
+  (``lp/hold/``), and the record run lp-rec2's excerpts and pictures
+  (``lp/rec2/``).
 * ``full1.rst``: the first whole sign-off run, and the gate-level failure
   that it found in the bench.
 * ``full2.rst``: the sign-off run of the frozen RTL, with its two failing

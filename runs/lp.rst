@@ -433,6 +433,184 @@ revision keeps lp-rec's layout, clock-tree step and 15 ps floor: both
 attempts were reverted (commits 406a423 and 96ee869), no record run
 lp-rec2 was made, and the release takes lp-rec's layout.
 
+Hold repair by class of end
+===========================
+
+Where the routed repair's work comes from. The route stage's hold repair
+(``stage::repair_hold`` at 10 ps, keeping 100 ps of setup slack at the ends
+it pads) logged RSZ-0064 in lp-rec after its first pass over 395 ends:
+450 buffers, worst +5.8 ps, with RSZ-9481 (234 of the fixes wanted cells in
+packed rows, where making way cost setup). The same call then repaired
+setup at the 31 ends that the 100 ps setup margin left short, made a second
+hold pass of 26 buffers and ended at +9.9 ps with one end below 10 ps
+(``u_dump.comb_sums[207]``); ``lp/hold/rec_route_repair.txt`` holds the
+log's lines. The call thus met its margin within 0.1 ps. The loss came
+after it: global route again and its estimate read -0.6 ps at FF
+(``timing_repaired.rpt``), and after detailed route, the clock match and
+the routed-timing repair at 5 ps, +5.1 ps on extracted wires. A session
+that repeated the stage's steps up to that point in a run of its own read
++4.5 ps with 47 ends below 10 ps, the worst at COH1's write data; why it
+differs from the stage's -0.6 ps was not traced. The cause is the estimate
+of wires at global route against the routed ones, not a stop of the
+repair, so the route stage was left as it is; the routed repair's second
+round (below) repairs on extracted wires.
+
+The dump's short paths. ``make lp-hold-paths`` (``flow/scripts/hold_paths.tcl``,
+``lp/hold/route_dump_paths.txt``) reads the dump's twelve shortest hold paths at
+FF on the route stage's database, before the routed repair, which gave the
+dump 1,507 of its 3,490 buffers in lp-rec. Their data paths are a flop's
+clock-to-output and one gate, 42 to 53 ps; the capturing registers' clock
+arrives 24.7 to 38.6 ps after the launching registers' (mean 34.6 ps), of
+which the common path gives back 10.4 to 17.1 ps; with the library's 5.5
+ps and the 10 ps uncertainty they hold 7.8 to 10.0 ps. The launching
+registers are lane registers, other dump groups and the dump's group 0; the
+capturing ones are the dump's groups and ``comb_sums``, at 219.6 to 229.7
+ps, the late end of ``clk_core``'s spread at FF (193.6 to 226.9 ps in
+lp-rec). Each dump group is clocked behind its own clock gate
+(``u_dump.g_group[N].u_gate``) with three tree levels below it, group 2's
+leaf alone 38.4 ps. The combiner's six shortest paths, from the dump's
+``comb_tag`` and its own ``stage1_tag``, show the same, 26.5 to 35.6 ps. So
+the skew that makes these paths short lies between the gated branches of
+the dump and combiner and the rest of the tree, and the capture side is the
+late one. The tree builder balances those gated branches in the clock-tree
+step that releases 1.0 to 1.2 share; moving them for the revision alone
+would be a trial of its own, with its own hold and setup, not a cheap
+change. It was not made.
+
+Margins by class. ``doc/plan.rst`` ("Hold margins of the low-power
+revision") derives the margins from the drops, end by end, from the flow's
+extraction to the sign-off's (``lp/hold/rec_drops.txt``,
+``lp/hold/hold1_drops.txt``, ``lp/hold/hold2_drops.txt``, by
+``flow/scripts/hold_drops.py``). In lp-rec the register ends within 3 ps
+above the 15 ps floor dropped at most 2.0 ps, the memory inputs of COH1,
+REP0 and REP1 up to 8.0 ps and those of the other memories up to 4.5 ps.
+Two attempts changed only the routed repair's settings, so that the route
+stage and all before it stayed lp-rec's byte for byte (1,810 hold buffers
+before the routed repair):
+
+* lp-hold1: registers and ports at 12.0 ps (10 ps plus lp-rec's 2.0 ps),
+  COH1, REP0 and REP1 at 18.0 ps, the other memories at 14.5 ps, and a
+  second round on routed wires. Sign-off's slack check read hold +10.1 ps
+  at FF, at ``u_noncoherent.abs_i[0][0]``, 12.9 ps in the flow: that
+  class's ends next to the floor dropped up to 2.8 ps.
+* lp-hold2 (commit b23da95): registers and ports at 12.8 ps, from that
+  reading; the memory classes as in lp-hold1.
+
+The following table gives both against lp-rec (``lp/hold/hold1_repair.txt``,
+``lp/hold/hold2_repair.txt``, ``lp/hold/hold1_power.txt``; lp-hold2's power
+from lp-rec2).
+
+==================================  ===========  ===========  ===========
+Figure                              lp-rec       lp-hold1     lp-hold2
+==================================  ===========  ===========  ===========
+Margin: registers, ports (ps)       15.0         12.0         12.8
+Margin: COH1, REP0, REP1 (ps)       15.0         18.0         18.0
+Margin: other memories (ps)         15.0         14.5         14.5
+Hold buffers before routed repair   1,810        1,810        1,810
+Routed repair, first round          3,490        1,904        2,103
+Second round on routed wires        none         0 (12.9 ps)  0 (12.8 ps)
+Hold buffers in all                 5,300        3,714        3,913
+Routed standard cells               55,762       54,176       54,375
+Standard-cell area (um2)            9,438.3      9,324.3      9,338.9
+Hold at FF, sign-off                +11.1 ps     +10.1 ps     +11.1 ps
+Setup at SS, sign-off               +114.3 ps    +116.5 ps    +116.5 ps
+Power, workload                     36.983 mW    36.973 mW    36.975 mW
+==================================  ===========  ===========  ===========
+
+In both attempts the second round found every end at or above its margin
+on the routed wires, so it added nothing; in lp-rec the routed repair's
+buffers had left COH0's inputs 3 ps below its floor. The hold buffers by
+class after the routed repair, with each class's worst hold at FF in the
+flow's extraction and in the sign-off's (``lp/hold/classes.txt``), are given
+in the following table.
+
+===============  =====  =====  =====  =====  =====  =====  =====  =====  =====
+Class            lp-rec               lp-hold1             lp-hold2
+---------------  -------------------  -------------------  -------------------
+..               buf.   flow   s.o.   buf.   flow   s.o.   buf.   flow   s.o.
+===============  =====  =====  =====  =====  =====  =====  =====  =====  =====
+code             364    16.0   14.4   59     13.5   13.3   68     13.9   13.5
+coherent         145    14.7   14.0   66     12.9   11.1   77     12.8   11.1
+combiner         120    16.1   15.3   73     13.4   12.8   88     13.9   13.1
+dump             1620   15.2   14.8   1070   13.4   12.6   1207   13.9   13.0
+lane_loop        589    16.0   15.4   364    14.0   13.7   350    14.0   13.7
+noncoherent      373    16.1   15.4   263    12.9   10.2   280    14.0   12.5
+other registers  485    13.3   12.5   237    13.4   12.9   260    13.9   13.2
+peaks            110    16.1   15.3   34     13.9   13.4   33     13.9   13.4
+sequencer        323    16.1   15.5   302    13.5   12.8   317    13.9   13.5
+COH0 inputs      160    12.0   11.6   161    17.1   16.6   159    17.1   16.6
+COH1 inputs      194    17.1   11.2   213    20.2   14.6   212    20.2   14.4
+COH2 inputs      143    13.3   12.8   144    15.7   15.6   143    15.7   15.6
+COH3 inputs      137    13.4   13.2   139    15.4   15.2   139    15.5   15.2
+NC0 inputs       117    21.1   18.7   124    23.3   20.0   121    22.1   19.0
+NC1 inputs       203    16.8   18.3   227    20.5   21.9   222    19.7   20.8
+REP0 inputs      151    17.9   11.7   160    21.6   16.8   160    21.4   17.0
+REP1 inputs      38     21.2   16.2   43     25.8   20.0   42     25.6   19.7
+SNAP0 inputs     20     15.5   14.3   23     25.8   26.7   22     22.0   22.5
+SNAP1 inputs     8      14.7   12.7   12     25.2   26.5   13     25.3   26.5
+Total            5300                 3714                 3913
+===============  =====  =====  =====  =====  =====  =====  =====  =====  =====
+
+Against lp-rec, lp-hold2's register classes gave up 1,449 buffers (dump
+413, code 296, lane_loop 239, other registers 225, noncoherent 93, peaks
+77, coherent 68, combiner 32, sequencer 6), and the memory inputs took 62
+more, 1,233 against 1,171 (sums of the table's rows), since their margins
+rose. lp-hold1 missed nothing of the bars but left 0.1 ps above
++10 ps; lp-hold2 keeps lp-rec's +11.1 ps with 1,387 buffers fewer, and was
+taken.
+
+Record run lp-rec2
+==================
+
+``make signoff-lp`` from a clean checkout of commit b23da95, with ``build/``
+a link to an empty folder and the locked limits beside the checkout, built
+the revision from synthesis (final DEF MD5
+ff27f927bff4702d58322439803ecd22, that of lp-hold2), its pictures and views,
+ran ``signoff run signoff/dawson_acq_lp.toml -j 15 --record`` and the own
+checks, and ended with exit status 0 after 1,448 s. The sign-off ended
+**SIGNOFF PASS** (29 checks pass; frozen, antenna, levels, faults and
+record not applicable, record having written 17 figures to
+``runs/signoff.csv``), and every own check passed. Against lp-rec, the
+figures that changed are given in the following table
+(``lp/rec2/summary.txt``, ``lp/rec2/ir.txt``, ``lp/rec2/paths.txt``,
+``lp/rec2/power_split.txt``, ``lp/rec2/ports.rpt``,
+``lp/rec2/classes_final.rpt``, ``lp/rec2/memory_pins.rpt``,
+``lp/rec2/clocks.rpt``, ``lp/rec2/repair_timing.rpt``; layout picture
+``lp/rec2/layout_small.png``); the rest are lp-rec's.
+
+============================  ==========================  ====================================
+Figure                        lp-rec                      lp-rec2
+============================  ==========================  ====================================
+Verdict                       SIGNOFF PASS                SIGNOFF PASS
+Power, workload               36.983 mW                   36.975 mW
+Setup, ``func`` SS            +114.3 ps (lane 19's        +116.5 ps
+                              partial-sum loop)           (``u_sequencer.code_start_next``)
+Setup, ``shift`` SS           +692.1 ps                   +692.0 ps
+Hold, FF                      +11.1 ps (COH1's write      +11.1 ps
+                              data)                       (``u_coherent.read_data[57]``
+                                                          to ``add_q[0][14]``)
+AXI4-Lite input hold, FF      +15.1 ps                    +14.0 ps
+(flow extraction)             (``s_axi_wdata[1]``)        (``s_axi_wdata[13]``)
+``res_ready`` setup, SS       +130.2 ps                   +130.1 ps
+Static IR drop                0.67% VDD, 0.96% VSS        0.67% VDD, 0.96% VSS
+Cells routed                  55,762                      54,375
+Standard-cell area            9,438.3 um2                 9,338.9 um2
+SLVT share                    9.89%                       10.14%
+Hold buffers                  5,300                       3,913
+Memory clock pins, SS slew    22.0 to 25.2 ps             22.0 to 25.2 ps
+``clk_core`` less             -4.0 ps SS, +5.8 ps FF      -4.1 ps SS, +5.7 ps FF
+``clk_cfg``
+Bench, RTL simulation         60.7 s                      32.1 s
+Layout equivalence            proved in 7 s               proved in 3 s
+============================  ==========================  ====================================
+
+RTL proof, mutants (29 of 30, survivor 21; control 20 of 20), coverage
+(99.8% lines, 99.6% branches), goals (11 of 11), views (rebuilt 6 of 6),
+scan shift (39 of 39 chains), four-state reset (3 of 3) and banned cells
+(0) read as in lp-rec. The bench's ten runs took 32.1 s in the sign-off's
+RTL simulation, against 60.7 s in lp-rec and the 40 s that the check asks
+for; the machine differs, and the bench and RTL are the same.
+
 The memory clock report seen to fail
 ====================================
 
@@ -479,5 +657,12 @@ Not done or not checked
   COH1 is clocked up to 30 ps after its launching registers at SS; its
   write data keeps the revision's worst hold at FF (+11.1 ps). The two
   attempts that moved the gates (lp-coh1, lp-coh2) were not taken, and the
-  nearest-leaf rule stands. A routed hold floor by class of end was not
-  built.
+  nearest-leaf rule stands. Since lp-rec2 the routed repair's margin
+  follows the class of end, and COH1's inputs get 18.0 ps.
+* The dump's and combiner's gated branches are clocked up to 38 ps after
+  their launching registers at FF, which makes their paths short and buys
+  most of the register classes' hold buffers (1,207 of 2,680 in lp-rec2);
+  the clock tree was not changed for it.
+* The margins by class rest on two layouts' readings (lp-rec, lp-hold1). A
+  register end whose drop exceeds 2.8 ps would come out below +10 ps at
+  sign-off; lp-rec2's largest was 2.8 ps (``lp/hold/hold2_drops.txt``).

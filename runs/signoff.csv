@@ -67,18 +67,18 @@ dawson_acq_l16,timed_endpoints,52938
 dawson_acq_l16,wire_length_um,546752
 dawson_acq_lp,bench_lanes,20
 dawson_acq_lp,bench_pass_cycles,17664
-dawson_acq_lp,cell_area_um2,9438.25
+dawson_acq_lp,cell_area_um2,9338.94
 dawson_acq_lp,core_area_um2,26001.5
 dawson_acq_lp,die_area_um2,26745.4
 dawson_acq_lp,excepted_endpoints,72
 dawson_acq_lp,exceptions,26
-dawson_acq_lp,hold_slack_ns,0.011112
+dawson_acq_lp,hold_slack_ns,0.01114
 dawson_acq_lp,max_delays_ns,1
 dawson_acq_lp,pass_cycles_over_plan,0
 dawson_acq_lp,pass_time_ns,17664
 dawson_acq_lp,period_ns,1
-dawson_acq_lp,power_mw,36.9827
-dawson_acq_lp,setup_slack_ns,0.114266
+dawson_acq_lp,power_mw,36.975
+dawson_acq_lp,setup_slack_ns,0.116476
 dawson_acq_lp,synth_cells,42613
 dawson_acq_lp,timed_endpoints,61510
-dawson_acq_lp,wire_length_um,693445
+dawson_acq_lp,wire_length_um,692280

@@ -30,27 +30,30 @@ and release1-eco below, and the release runs of releases 1.0 to 1.3).
 
 The low-power revision `dawson_acq_lp` is release 1.0's block at 20 lanes and 39 scan chains with each of the ten memories' 14 clock pins behind a clock gate of its own, enabled in the cycles in which its port is accessed, on the updated kit at 1.0 GHz in release 1.0's outline (`make lp`, `flow/dawson_acq/lp.tcl`, `design_lp.json`). The define `ACQ_LP` selects it; without it the RTL is release 1.0's. Release 1.0's ECO database spends 37.66 mW of its 73.58 mW on those clock pins, charged on every edge whether the memory is accessed or not; the ports are accessed in 3.6% of the pin-cycles of the workload run, so gating leaves 1.35 mW (`runs/lp/power_release1.txt`, `runs/lp/memory_access.txt`). Each gate drives its pin through a strong leaf buffer beside the pin, and the clock-tree script hangs gate and leaf on the register tree where a tree buffer and a register leaf would stand (design-review finding DR-P1). Releases 1.0 to 1.2 are unchanged: a clean checkout of commit 59168ef, the last commit that changed a layout stage's inputs, rebuilt the final DEF files of the frozen (44b5cd99...), ECO (97376e4d...), grade (e683b69b...) and derivative (9584a8d3...) databases byte for byte.
 
-The figures below come from `make signoff-lp` from a clean checkout of commit 71b6ad8 (run **lp-rec**, `signoff run signoff/dawson_acq_lp.toml -j 15 --record` and the project's own checks), which ended **SIGNOFF PASS** with nothing pending, and every own check passed: scan shift through all 39 chains, the routed netlist proved equal to the synthesized one, three four-state reset scenarios, and no banned cell. `runs/lp.rst` records the power analysis, the trial by class, the clock-tree runs, the first pass (lp-pass1) and the result. The revision's targets, from `signoff/dawson_acq_lp.limits.toml` and the specification, are given with the measured figures in the following table.
+The routed repair brings each end at FF up to a hold margin of its class, 10 ps plus the largest drop from the flow's extraction to the sign-off's that the class showed: 12.8 ps for registers and ports, 18.0 ps for the inputs of COH1 and the replica memories, whose gated clocks hang far from their net's driver, and 14.5 ps for the other memories' inputs, in two rounds, the second on routed wires (`doc/plan.rst`, "Hold margins of the low-power revision"). That cut the hold buffers from 5,300 (run lp-rec, one floor of 15 ps) to 3,913 and kept +11.1 ps of hold at sign-off.
 
-| Target | Specification | Low-power revision (lp-rec) | Measured by |
+The figures below come from `make signoff-lp` from a clean checkout of commit b23da95 (run **lp-rec2**, `signoff run signoff/dawson_acq_lp.toml -j 15 --record` and the project's own checks), which ended **SIGNOFF PASS** with nothing pending, and every own check passed: scan shift through all 39 chains, the routed netlist proved equal to the synthesized one, three four-state reset scenarios, and no banned cell. `runs/lp.rst` records the power analysis, the trial by class, the clock-tree runs, the first pass (lp-pass1), the record run lp-rec, the analysis of COH1's clock and of the hold buffers, the hold repair by class of end (attempts lp-hold1 and lp-hold2) and lp-rec2. The revision's targets, from `signoff/dawson_acq_lp.limits.toml` and the specification, are given with the measured figures in the following table.
+
+| Target | Specification | Low-power revision (lp-rec2) | Measured by |
 |---|---|---|---|
 | Sign-off verdict | SIGNOFF PASS, nothing pending | SIGNOFF PASS, 29 checks pass; frozen, antenna, levels, faults and record not applicable (record wrote 17 figures); `signoff/pending` lists nothing; goals 11 of 11 with the outline | `signoff run signoff/dawson_acq_lp.toml --record` |
-| Power, workload | at most 42.0 mW | 36.98 mW (release 1.0's ECO database: 73.58 mW); memories 27.65 mW, of which 25.00 mW of loads and 1.35 mW at the 14 clock pins; cells 9.33 mW; an estimate | sign-off `power`, goal `power_mw`; `flow/scripts/power_split.py` (`runs/lp/rec/power_split.txt`) |
+| Power, workload | at most 42.0 mW | 36.975 mW (lp-rec 36.983 mW; release 1.0's ECO database: 73.58 mW); memories 27.65 mW, of which 25.00 mW of loads and 1.35 mW at the 14 clock pins; cells 9.32 mW; an estimate | sign-off `power`, goal `power_mw`; `flow/scripts/power_split.py` (`runs/lp/rec2/power_split.txt`) |
 | Early power figure | against the estimate of about 37 mW | 36.97 mW on the first routed layout (lp-pass1), the memory clock pins at 1.354 mW as the access count foretold | `signoff run --only power` (`runs/lp/power_early.txt`) |
 | Lanes and pass | 20 lanes, 17,664 cycles in at most 17,664 ns | 20 lanes, 17,664 cycles, 17,664 ns | bench `test=workload`, sign-off `goals` |
-| Setup slack at SS | >= 0 at 1.0 ns, 30 ps uncertainty, 5% OCV | +114.3 ps in `func` (lane 19's partial-sum loop), +692.1 ps in `shift` | sign-off `slack` |
-| Hold slack at FF | >= 0, 10 ps uncertainty | +11.1 ps (COH1's write data) | sign-off `slack` |
-| Port budgets | AXI4-Lite and `irq` 0.9 ns, result stream and scan 0.45 ns, samples 24 ns, shift 4 ns | all met; `res_ready` +130.2 ps setup at SS; AXI4-Lite input hold +15.1 ps at FF (`s_axi_wdata[1]`) | sign-off `slack`; `finish.ports.rpt` |
-| Memory clock pins | 60 ps of slew at TT (the sign-off's clock-pin limit) | 15.8 to 19.0 ps at TT, 22.0 to 25.2 ps at SS; each pin -6.5 to +29.5 ps from its launching registers at SS | `flow/scripts/memory_clocks.tcl` (`make lp-memory-pins`) |
+| Setup slack at SS | >= 0 at 1.0 ns, 30 ps uncertainty, 5% OCV | +116.5 ps in `func` (`u_sequencer.code_start_next`), +692.0 ps in `shift` | sign-off `slack` |
+| Hold slack at FF | >= 0, 10 ps uncertainty | +11.1 ps (`u_coherent.read_data[57]` to `u_coherent.add_q[0][14]`) | sign-off `slack` |
+| Hold buffers | at most 4,300 in all (1,000 fewer than lp-rec's 5,300), hold at sign-off at least +10 ps | 3,913: 1,810 before the routed repair, 2,103 from it (lp-rec: 3,490) | `make lp-hold-buffers` (`runs/lp/hold/`) |
+| Port budgets | AXI4-Lite and `irq` 0.9 ns, result stream and scan 0.45 ns, samples 24 ns, shift 4 ns | all met; `res_ready` +130.1 ps setup at SS; AXI4-Lite input hold +14.0 ps at FF (`s_axi_wdata[13]`) | sign-off `slack`; `finish.ports.rpt` |
+| Memory clock pins | 60 ps of slew at TT (the sign-off's clock-pin limit) | 15.8 to 19.0 ps at TT, 22.0 to 25.2 ps at SS; each pin -6.4 to +29.6 ps from its launching registers at SS | `flow/scripts/memory_clocks.tcl` (`make lp-memory-pins`) |
 | Gates and leaves | at most 28 cells more, no flop | 14 gates and 14 leaf buffers against release 1.0's 10 leaves: 18 cells; flops 14,752 as release 1.0 | `make lp-synth`, clock-tree log |
-| Cells | at most 100,000 | 42,613 synthesized, 55,762 routed | sign-off `size` |
+| Cells | at most 100,000 | 42,613 synthesized, 54,375 routed (lp-rec: 55,762) | sign-off `size`; `finish.utilization.rpt` |
 | Banned cells | 0 | 0 | `count_banned.py --budget 0` |
-| SLVT share | at most 25% of cells | 9.89% | `finish.threshold.rpt` |
+| SLVT share | at most 25% of cells | 10.14% | `finish.threshold.rpt` |
 | Starting utilization | at most 57% in the fixed outline | 55.78% | `floorplan.utilization.rpt` |
 | Region density at start | at most 65% of free area | at most 63.6% (east) | `density_planned.rpt`, `make lp-check-placed` |
 | Outline | release 1.0's | die 115.992 x 230.580 um (26,745.4 um2) | sign-off `goals` |
 | Scan chains | at most 400 flops, one domain each | 14,752 flops in 39 chains, longest 388; all 39 pass the shift simulation | `finish.chains.rpt`, `tools/scan_shift.sh` |
-| `clk_core` and `clk_cfg` insertion | within 20 ps | -4.0 ps SS, +5.8 ps FF (`clk_core` 342.0 ps at SS) | `finish.clocks.rpt` |
+| `clk_core` and `clk_cfg` insertion | within 20 ps | -4.1 ps SS, +5.7 ps FF (`clk_core` 341.8 ps at SS) | `finish.clocks.rpt` |
 | Static IR drop | at most 3% per rail | 0.67% VDD, 0.96% VSS, an estimate | sign-off `ir` |
 | Equivalence | routed to synthesized netlist and to the RTL with the define | routed to synthesized proved; to the RTL with `ACQ_LP` proved but for 34 of 45,300 compare points in `u_replay.data_word`, which rest on 64 random runs | sign-off `equiv`, `rtl`; `tools/eqcheck_layout.sh` |
 | Function against release 1.0 | the locked bench; the revision's RTL compared with release 1.0's | the bench passes on the RTL and both netlists; the port traces of all ten bench runs are equal on the two RTLs at every `clk_core` and `clk_fe` edge (a trace comparison, not a proof: the equivalence tool compares memories at their pins, which differ) | sign-off `bench`, `gatesim`; `tests/lp_port_trace.sh` |
@@ -60,8 +63,8 @@ The figures below come from `make signoff-lp` from a clean checkout of commit 71
 | Hand-off views | committed and equal to rebuilt ones | LEF, Liberty at SS, TT and FF (with the block's leakage), SDC of both modes in `views/lp/`; rebuilt 6 of 6 | sign-off `rebuilt` |
 | CI time | about 20 minutes | 1,314 s on a clean clone of e6112da (40 steps) on an idle machine; 1,342 s on one of 0350cae beside a layout build | `runs/ci.rst` |
 
-- Closed for the revision: the 14 memory clock gates, the power goal at 36.98 mW, the clock-tree memory step for gated pins (DR-P1), SIGNOFF PASS with nothing pending and every own check (run lp-rec), the views, the integration notes (`doc/integration.rst`, section 14); and a fault in the stage inputs: the routed repair and the kit round did not count a configuration's settings file, so a change of its `eco_hold_below` left the repair as it was (fixed in 59168ef, release 1.0's stamps unchanged).
-- Open for the revision: its RTL is compared with release 1.0's by the bench's stimulus (ten runs), not by a proof; mutant 21 survives as in releases 1.0 and 1.1; the bench's ten runs take 60.7 s against 40 s; 34 compare points of the RTL proof rest on random cycles; DRC is sampled (58 of 288 windows, no further draw); power and IR are estimates; the sign-off's clock-pin slew check counts the flops' pins only, so the memory pins' slew rests on the project's own report; COH1's gates hang on a tree net whose driver stands 48.5 um away and clock it 11.5 to 14.1 ps after its registers at FF (+23.3 and +29.5 ps at SS); of the routed repair's 3,490 hold buffers only 82 went to memory inputs (23 to COH1's), the rest to register ends under the 15 ps floor, and two attempts to hang the gates by arrival (lp-coh1, lp-coh2) did not lower the total and were not taken; a hold floor by class of end was not built (`runs/lp.rst`, "COH1's clock and the hold buffers").
+- Closed for the revision: the 14 memory clock gates, the power goal at 36.98 mW, the clock-tree memory step for gated pins (DR-P1), SIGNOFF PASS with nothing pending and every own check (runs lp-rec and lp-rec2), the views, the integration notes (`doc/integration.rst`, section 14); the routed hold repair by class of end (lp-rec2: 3,913 hold buffers against lp-rec's 5,300, hold +11.1 ps at FF at sign-off, 36.975 mW against 36.983 mW); and a fault in the stage inputs: the routed repair and the kit round did not count a configuration's settings file, so a change of its `eco_hold_below` left the repair as it was (fixed in 59168ef, release 1.0's stamps unchanged).
+- Open for the revision: its RTL is compared with release 1.0's by the bench's stimulus (ten runs), not by a proof; mutant 21 survives as in releases 1.0 and 1.1; the bench's ten runs took 32.1 s in lp-rec2 against 40 s (60.7 s in lp-rec, on another machine); 34 compare points of the RTL proof rest on random cycles; DRC is sampled (58 of 288 windows, no further draw); power and IR are estimates; the sign-off's clock-pin slew check counts the flops' pins only, so the memory pins' slew rests on the project's own report; COH1's gates hang on a tree net whose driver stands 48.5 um away and clock it 11.5 to 14.1 ps after its registers at FF in lp-rec, and two attempts to hang the gates by arrival (lp-coh1, lp-coh2) were not taken, so COH1's inputs get an 18.0 ps routed margin instead; the margins by class rest on the drops read on two layouts (lp-rec, lp-hold1), so a register end that drops more than 2.8 ps from the flow's extraction to the sign-off's would read below +10 ps; the dump's and combiner's gated branches are clocked up to 38 ps after their launching registers at FF, which makes their paths short (1,207 of the 2,680 register hold buffers go to the dump), and the clock tree was not changed for it (`runs/lp.rst`, "Hold repair by class of end").
 
 ## Release 1.3
 
