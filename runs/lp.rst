@@ -625,6 +625,13 @@ inputs too (``lp/coh/report_fail_tests.txt``): ``gate_nets.tcl`` on release
 1.0's final database, whose 14 memory pins have no gate, and
 ``hold_buffers.tcl`` on a placed database, which has no clock tree.
 
+The scripts of the hold repair by class stop on bad inputs as well
+(``lp/hold/fail_tests.txt``): ``make lp-hold-paths`` with a class that no
+register has, ``hold_drops.py`` on an end file whose slack is not a number,
+and the repair's own procedures (``flow/lib/eco.tcl``) on constraints with
+two hold uncertainties, on a margin class that names no memory and on a
+class margin below the base margin; each ended with an error.
+
 Not done or not checked
 =======================
 
