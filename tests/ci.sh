@@ -15,16 +15,15 @@
 #                       release 1.0, the grade, the derivative and the
 #                       low-power revision
 #             own:      lane counts, the four-state simulation of the RTL, the
-#                       supply source points of both dies, the DRC window
-#                       count's tests, the memory wrappers' gate assertions
+#                       supply source points of both dies, the memory
+#                       wrappers' gate assertions
 #                       (tests/gate_assert.sh) and the comparison of the
 #                       low-power revision's RTL with release 1.0's by the
 #                       port traces of every bench run (tests/lp_port_trace.sh)
 #   phase 2   early:    sign-off constraints and taps of the four placed
 #                       layouts
 #             netlist:  equivalence, four-state simulation, banned cells, of
-#                       the four; the kit-update script's tests; the bench's
-#                       dwell tests on the variants of its cases for release
+#                       the four; the bench's dwell tests on the variants of its cases for release
 #                       1.0, the grade and the derivative (tests/case_variants.sh)
 #
 # Phase 2 starts when the flow and own chains of phase 1 have ended. Thread
