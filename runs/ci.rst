@@ -180,3 +180,41 @@ side by side: both ended PARTIAL with 5 of 5 checks passing (the
 derivative's after 417 s, the revision's after 382 s), which is the
 verdict that their CI steps require. This is not a rehearsal of the whole
 fixed script.
+
+CI after the stop that followed release 1.3 ran the fixed script and passed
+in 1,198 s. The tests of two scripts of the build and report tooling then
+left the deliverable (commit 5d24b64): ``tests/kit_update_test.py`` (the
+kit-update script) and ``tests/drc_windows_test.py`` (the DRC window
+count), with their steps ``kit_update`` and ``drc_windows``; 39 steps
+remain. The kit update stays covered by the banned-cell count of the ECO's
+netlist and by the ECO's sign-off under the raised capacitance, and the
+window script's failing output on a bad input stands in ``draws.rst``.
+
+A rehearsal on a clean clone of commit edc8349 (``env -i`` with the tools'
+variables, an empty HOME, CI set, the locked limits beside the clone, on a
+machine with nothing else running) ended ``ci: 39 passed, 0 failed`` after
+668 s. The time of each chain, the sum of its steps' times as the log
+prints them:
+
+======================================  ======  ==================================
+Chain                                   Time    Steps
+======================================  ======  ==================================
+Before the chains                       4 s     ``model``, ``kit_copy``
+Function, release 1.0 and grade         520 s   ``function`` 239 s,
+                                                ``function_g11`` 281 s
+Function, derivative and revision       557 s   ``function_l16`` 285 s,
+                                                ``function_lp`` 272 s
+Flow (phase 1)                          182 s   four placements 41 to 49 s and
+                                                their placed targets
+Own checks (phase 1)                    254 s   ``lp_port_trace`` 209 s,
+                                                ``lanes`` 42 s
+Early sign-off (phase 2)                410 s   85 to 117 s each
+Netlist (phase 2)                       257 s   equivalence 13 to 17 s each,
+                                                ``case_variants`` 50 to 67 s each
+======================================  ======  ==================================
+
+Phase 2 began when the own chain ended, after about 258 s, and its early
+chain then set the total (258 s + 410 s); the second function chain ended
+about 110 s before it. The machine was faster than in the earlier
+rehearsals: the same function runs took 300 to 366 s each in the rehearsal
+of e6112da.
