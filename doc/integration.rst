@@ -709,7 +709,9 @@ Chip integration takes the revision's views of the layout of its record run
 lp-rec2 (``make signoff-lp`` from a clean checkout of commit b23da95, final
 DEF MD5 ff27f927bff4702d58322439803ecd22), whose routed hold repair follows
 the class of each end and leaves 3,913 hold buffers against the 5,300 of
-release 1.3's layout (run lp-rec): the committed LEF, Liberty and SDC
+release 1.3's layout (run lp-rec), as released in release 1.4 (commit
+60dd247, whose ``make release`` rebuilt that DEF byte for byte and signed
+it off with the release bars): the committed LEF, Liberty and SDC
 views under ``views/lp/``, and the GDS, netlists and SPEF that ``make
 lp-views`` builds. The LEF is release 1.3's; the Liberty and SDC views
 follow the new layout. The revision's figures and its thinnest margins at

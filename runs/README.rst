@@ -510,6 +510,51 @@ Each run names the commit whose committed files built its layout.
      - 0
      - 0
      - 9,339
+   * - rel14-frozen
+     - 60dd247, ``make release`` from a clean checkout
+     - release 1.4's run of the frozen database, SIGNOFF PASS
+     - +41.0
+     - 0
+     - +3.3
+     - 0
+     - 0
+     - 9,203
+   * - rel14-eco
+     - 60dd247, ``make release`` from a clean checkout
+     - release 1.4's run of the ECO database, SIGNOFF PASS
+     - +34.5
+     - 0
+     - +0.9
+     - 0
+     - 0
+     - 9,229
+   * - rel14-g11
+     - 60dd247, ``make release`` from a clean checkout
+     - release 1.4's run of the 1.1 GHz grade, SIGNOFF PASS
+     - +31.7
+     - 0
+     - +7.3
+     - 0
+     - 0
+     - 9,260
+   * - rel14-l16
+     - 60dd247, ``make release`` from a clean checkout
+     - release 1.4's run of the 16-lane derivative, SIGNOFF PASS
+     - +85.7
+     - 0
+     - +11.7
+     - 0
+     - 0
+     - 7,979
+   * - rel14-lp
+     - 60dd247, ``make release`` from a clean checkout
+     - release 1.4's run of the low-power revision (lp-rec2's layout), SIGNOFF PASS
+     - +116.5
+     - 0
+     - +11.1
+     - 0
+     - 0
+     - 9,339
 
 The second draw (``draws.rst``) judged the layouts of release1 again with
 ``--only function`` and ``--only drc`` at other seeds, and the derivative's
@@ -562,7 +607,8 @@ The records of the runs are these files:
 * ``eco1.rst`` and ``eco1/``: the kit update's ECO signed off, with the
   kit's changes, the swaps, the changed-cell count, the summary and the
   worst paths.
-* ``release.rst`` and ``release/``: the release runs of release 1.3 (all
+* ``release.rst`` and ``release/``: the release runs of release 1.4 (all
+  five configurations, ``make release`` of commit 60dd247), of release 1.3 (all
   five configurations, ``make release`` of commit 96ee869), of release 1.2 (all
   four configurations, ``make release`` of commit a2a8c64), of release 1.1 (all
   three configurations, ``make release`` of commit 7537de7) and of release

@@ -5,6 +5,113 @@ Run records: the releases, from clean checkouts
 Releases are named by commit. A clean clone of the repository carries no
 tag, so none is named here.
 
+Release 1.4
+===========
+
+Release 1.4 is commit 60dd247: release 1.0's two databases, the 1.1 GHz
+grade and the 16-lane derivative, unchanged, and the low-power revision
+``dawson_acq_lp`` at the layout of its record run lp-rec2, whose routed hold
+repair follows the class of each end, each with its views. The repository
+was cloned into a new folder at that commit (``git status`` showed no
+change), with ``build/`` a link to an empty folder under ``/var/cache`` and
+the locked limits beside the clone before the first make. There, ``(date;
+time make release; echo "exit status $?"; date)`` ran ``make release``:
+``make release-layouts`` (the kit copy, then two streams side by side, each
+one make at 8 threads a stage: the frozen database, its pictures and views,
+the ECO database and its views, then the revision's database, pictures and
+views in one; the grade and then the derivative, each with pictures and
+views, in the other; logs in ``build/release/``), then ``make
+release-1.0``, ``make release-g11``, ``make release-l16`` and ``make
+release-lp``, each ``signoff run ... -j 15 --release`` and the project's
+own checks. It ended with exit status 0 after 5,615 s (93 minutes 35
+seconds, from ``time``); the two layout streams' logs were last written
+18.2 and 12.8 minutes after the start.
+
+The five release runs, each in its own output folder:
+
+* rel14-frozen: ``signoff run signoff/dawson_acq.toml -j 15 --release``,
+  output ``build/signoff/dawson_acq``,
+* rel14-eco: ``signoff run signoff/dawson_acq_eco.toml -j 15 --release``,
+  output ``build/signoff/dawson_acq-eco``,
+* rel14-g11: ``signoff run signoff/dawson_acq_g11.toml -j 15 --release``,
+  output ``build/signoff/dawson_acq_g11``,
+* rel14-l16: ``signoff run signoff/dawson_acq_l16.toml -j 15 --release``,
+  output ``build/signoff/dawson_acq_l16``,
+* rel14-lp: ``signoff run signoff/dawson_acq_lp.toml -j 15 --release``,
+  output ``build/signoff/dawson_acq_lp``.
+
+Their verdict lines::
+
+    SIGNOFF PASS dawson_acq: 30 passed; not applicable: frozen, antenna, levels, faults
+    SIGNOFF PASS dawson_acq-eco: 31 passed; not applicable: antenna, levels, faults
+    SIGNOFF PASS dawson_acq_g11: 30 passed; not applicable: frozen, antenna, levels, faults
+    SIGNOFF PASS dawson_acq_l16: 30 passed; not applicable: frozen, antenna, levels, faults
+    SIGNOFF PASS dawson_acq_lp: 30 passed; not applicable: frozen, antenna, levels, faults
+
+The release bars that the reports show applied: each ``report.json`` has
+``"release": true``, an empty ``not_run`` list and the verdict PASS, with
+nothing pending, and the ``lock`` check found none of the 205 locked files
+missing or changed. The ``record`` check compared each run's figures with
+``runs/signoff.csv`` and passed in each run (18 of 18 items for the two
+release 1.0 databases, 19 of 19 for the grade, the derivative and the
+revision): every figure that the file holds for the configuration was
+measured and lay within its tolerance, each equal to its record but the ECO
+run's power (73.582 mW against 73.583). The revision's record is run
+lp-rec2's (setup +116.5 ps at SS, hold +11.1 ps at FF, 36.975 mW, cell area
+9,338.9 um2). The ``goals`` check judged the derivative's outline (10 of 10
+items) and the revision's (11 of 11 items). ``runs/signoff.csv`` was not
+written again.
+
+The final DEF files of this build, by MD5:
+
+=============  ================================  ===========================
+Database       MD5 of ``finish.def``             Same as
+=============  ================================  ===========================
+Frozen         44b5cd9937e4268a672676e47b904aae  release 1.0 (a7adc1a)
+ECO            97376e4d17e740a923d8f9d52c3cbfb3  release 1.0 (a7adc1a)
+Grade          e683b69b3b3b745518c813887ed0afb5  run g11-rec (7d44b25)
+Derivative     9584a8d3e06bd16f65c6bb5289b03194  run l16-rec2 (cb62c56)
+Revision       ff27f927bff4702d58322439803ecd22  run lp-rec2 (b23da95)
+=============  ================================  ===========================
+
+The 30 committed views (``views/frozen``, ``eco``, ``g11``, ``l16`` and
+``lp``: LEF, Liberty at SS, TT and FF, and the SDC of both modes, each)
+were compared with ``cmp`` against the ones this build wrote: all 30 equal.
+Each sign-off's ``rebuilt`` check passed as well (6 of 6). So releases 1.0
+to 1.2 rebuild byte for byte after the routed repair's settings by class,
+which only the revision's settings switch on, and the figures of runs
+release1, g11-rec, l16-rec2 and lp-rec2 are those of this release. The own
+checks after each run passed:
+
+===============================  ===============  ==============  ==============  ==============  ==============
+Own check                        rel14-frozen     rel14-eco       rel14-g11       rel14-l16       rel14-lp
+===============================  ===============  ==============  ==============  ==============  ==============
+Scan shift, ``scan_shift.sh``    39 of 39         39 of 39        39 of 39        34 of 34        39 of 39
+                                 chains pass      chains pass     chains pass     chains pass     chains pass
+Equivalence, ``eqcheck_layout``  proved in 3 s    proved in 2 s   proved in 4 s   proved in 2 s   proved in 3 s
+Four-state reset                 3 of 3           3 of 3          3 of 3          3 of 3          3 of 3
+Banned cells, ``count_banned``   3,425 of 53,632  0, budget 0     0, budget 0     0, budget 0     0, budget 0
+                                 (6.39%),
+                                 reported
+===============================  ===============  ==============  ==============  ==============  ==============
+
+In the runs of release 1.0, of the grade and of the revision, mutant 21 of
+the default draw survives (29 of 30 and 20 of 20 caught); in the
+derivative's, mutants 28 and 32 (28 of 30 and 20 of 20 caught), which
+``tests/case_variants.sh`` catches. The bench's RTL simulation took 31.8 s
+(frozen), 35.4 s (ECO), 39.7 s (grade), 20.5 s (derivative) and 32.1 s
+(revision), against the 40 s that the bench check names, on this machine;
+release 1.3's runs took 55 to 65 s on another. DRC ran on a sample of
+windows (58 of 288, and 56 of 276 for the derivative), with 96,673, 96,913,
+92,479, 86,298 and 99,377 markers of the rules that stock blocks also
+break not judged; and the compare points of the RTL proofs that rest on
+random cycles stay (34 for the 20-lane builds, 16 for the derivative).
+These are the open points of the README. Each run's printed summary is in
+``release/rel14_frozen_summary.txt``, ``release/rel14_eco_summary.txt``,
+``release/rel14_g11_summary.txt``, ``release/rel14_l16_summary.txt`` and
+``release/rel14_lp_summary.txt``, with the log folder named relative to
+the repository.
+
 Release 1.3
 ===========
 
