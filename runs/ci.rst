@@ -218,3 +218,27 @@ chain then set the total (258 s + 410 s); the second function chain ended
 about 110 s before it. The machine was faster than in the earlier
 rehearsals: the same function runs took 300 to 366 s each in the rehearsal
 of e6112da.
+
+A rehearsal on a clean clone of commit 2780520 (release 1.4's records), in
+the same way on a machine with nothing else running, ended ``ci: 39
+passed, 0 failed`` after 655 s. Later commits change only this record and
+the README's CI row. The time of each chain:
+
+======================================  ======  ==================================
+Chain                                   Time    Steps
+======================================  ======  ==================================
+Before the chains                       5 s     ``model``, ``kit_copy``
+Function, release 1.0 and grade         518 s   ``function`` 251 s,
+                                                ``function_g11`` 267 s
+Function, derivative and revision       549 s   ``function_l16`` 289 s,
+                                                ``function_lp`` 260 s
+Flow (phase 1)                          184 s   four placements 41 to 52 s and
+                                                their placed targets
+Own checks (phase 1)                    258 s   ``lp_port_trace`` 209 s,
+                                                ``lanes`` 47 s
+Early sign-off (phase 2)                392 s   90 to 106 s each
+Netlist (phase 2)                       244 s   equivalence 12 to 15 s each,
+                                                ``case_variants`` 47 to 60 s each
+======================================  ======  ==================================
+
+Phase 2 began after about 263 s, and its early chain set the total.

@@ -61,7 +61,7 @@ The figures below come from `make signoff-lp` from a clean checkout of commit b2
 | Mutants | 26 of 30, 14 of 20 control | 29 of 30 (survivor 21, release 1.0's), 20 of 20 | sign-off `mutants` |
 | Coverage | 90% lines and branches | 99.8% lines, 99.6% branches | sign-off `coverage` |
 | Hand-off views | committed and equal to rebuilt ones | LEF, Liberty at SS, TT and FF (with the block's leakage), SDC of both modes in `views/lp/`; rebuilt 6 of 6 | sign-off `rebuilt` |
-| CI time | about 20 minutes | 668 s on a clean clone of edc8349 (39 steps) on an idle machine | `runs/ci.rst` |
+| CI time | about 20 minutes | 655 s on a clean clone of 2780520 (39 steps) on an idle machine; 668 s on one of edc8349 | `runs/ci.rst` |
 
 - Closed for the revision: the 14 memory clock gates, the power goal at 36.98 mW, the clock-tree memory step for gated pins (DR-P1), SIGNOFF PASS with nothing pending and every own check (runs lp-rec and lp-rec2), the views, the integration notes (`doc/integration.rst`, section 14); the routed hold repair by class of end (lp-rec2: 3,913 hold buffers against lp-rec's 5,300, hold +11.1 ps at FF at sign-off, 36.975 mW against 36.983 mW); and a fault in the stage inputs: the routed repair and the kit round did not count a configuration's settings file, so a change of its `eco_hold_below` left the repair as it was (fixed in 59168ef, release 1.0's stamps unchanged).
 - Open for the revision: its RTL is compared with release 1.0's by the bench's stimulus (ten runs), not by a proof; mutant 21 survives as in releases 1.0 and 1.1; the bench's ten runs took 32.1 s in lp-rec2 against 40 s (60.7 s in lp-rec, on another machine); 34 compare points of the RTL proof rest on random cycles; DRC is sampled (58 of 288 windows, no further draw); power and IR are estimates; the sign-off's clock-pin slew check counts the flops' pins only, so the memory pins' slew rests on the project's own report; COH1's gates hang on a tree net whose driver stands 48.5 um away and clock it 11.5 to 14.1 ps after its registers at FF in lp-rec, and two attempts to hang the gates by arrival (lp-coh1, lp-coh2) were not taken, so COH1's inputs get an 18.0 ps routed margin instead; the margins by class rest on the drops read on two layouts (lp-rec, lp-hold1), so a register end that drops more than 2.8 ps from the flow's extraction to the sign-off's would read below +10 ps; the dump's and combiner's gated branches are clocked up to 38 ps after their launching registers at FF, which makes their paths short (1,207 of the 2,680 register hold buffers go to the dump), and the clock tree was not changed for it (`runs/lp.rst`, "Hold repair by class of end").
@@ -80,7 +80,7 @@ Release 1.4 is commit **60dd247**: release 1.0's two databases, the 1.1 GHz grad
 
 Each run's `report.json` has `release` true, nothing pending and nothing left unrun, and its `lock` check found the 205 locked files unchanged. The final DEF files are byte for byte those of release 1.0 (frozen MD5 44b5cd99..., ECO 97376e4d...), of run g11-rec (e683b69b...), of run l16-rec2 (9584a8d3...) and of run lp-rec2 (ff27f927...), and the 30 committed views of the five configurations equal the rebuilt ones, so the figures of runs release1, g11-rec, l16-rec2 and lp-rec2 are the release's. `runs/release.rst` records the five runs and keeps each run's printed summary under `runs/release/`.
 
-- Closed in release 1.4: the revision's routed hold repair by class of end, 12.8 ps for registers and ports, 14.5 ps for most memory inputs and 18.0 ps for those of COH1 and the replica memories, each 10 ps plus the largest drop from the flow's extraction to the sign-off's that the class showed (`doc/plan.rst`); 3,913 hold buffers against release 1.3's 5,300, with hold +11.1 ps at FF at sign-off, setup +116.5 ps at SS and 36.975 mW (runs lp-rec2 and rel14-lp); the revision's views and its section of `doc/integration.rst` from lp-rec2; the tests of the kit-update and DRC window scripts left the deliverable, the window script's failing output kept in `runs/draws.rst`; CI 39 of 39 steps in 668 s on a clean clone of edc8349 (`runs/ci.rst`); releases 1.0 to 1.2 rebuilt byte for byte and signed off again.
+- Closed in release 1.4: the revision's routed hold repair by class of end, 12.8 ps for registers and ports, 14.5 ps for most memory inputs and 18.0 ps for those of COH1 and the replica memories, each 10 ps plus the largest drop from the flow's extraction to the sign-off's that the class showed (`doc/plan.rst`); 3,913 hold buffers against release 1.3's 5,300, with hold +11.1 ps at FF at sign-off, setup +116.5 ps at SS and 36.975 mW (runs lp-rec2 and rel14-lp); the revision's views and its section of `doc/integration.rst` from lp-rec2; the tests of the kit-update and DRC window scripts left the deliverable, the window script's failing output kept in `runs/draws.rst`; CI 39 of 39 steps in 655 s on a clean clone of 2780520, release 1.4's records (`runs/ci.rst`); releases 1.0 to 1.2 rebuilt byte for byte and signed off again.
 - Open in release 1.4, by configuration:
   - Release 1.0's two databases, the grade and the derivative: what release 1.2 lists for each.
   - The revision: its RTL is compared with release 1.0's by the port traces of the bench's ten runs (`tests/lp_port_trace.sh`), not by a proof; mutant 21 survives, as in release 1.0; DRC is sampled (58 of 288 windows); 34 compare points of the RTL proof rest on random cycles; power and IR are estimates; the sign-off's clock-pin slew check counts the flops' pins only, so the memory pins' slew rests on the project's own report (`flow/scripts/memory_clocks.tcl`); COH1's gates still hang on a tree net whose driver stands 48.5 um away; the hold margins by class rest on the drops read on two layouts (lp-rec, lp-hold1), so a register end that dropped more than 2.8 ps would read below +10 ps at sign-off; the dump's and combiner's gated branches are clocked up to 38 ps after their launching registers at FF, which makes their paths short, and the clock tree was not changed for it (`runs/lp.rst`, "Hold repair by class of end").
