@@ -428,7 +428,8 @@ sign-off; both made the replay memories later. The drop from the flow to
 sign-off is a property of particular ends (REP0's inputs 6 ps in lp-rec and
 in lp-coh2), so a single floor below 15 ps does not hold +10 ps there. A
 floor by class of end (about 13 ps for registers and 16 to 17 ps for memory
-inputs) would follow what the sign-off reads; it was not built. The
+inputs) would follow what the sign-off reads; it was not built then (it
+was later, in lp-rec2: "Hold repair by class of end" below). The
 revision keeps lp-rec's layout, clock-tree step and 15 ps floor: both
 attempts were reverted (commits 406a423 and 96ee869), no record run
 lp-rec2 was made, and the release takes lp-rec's layout.
