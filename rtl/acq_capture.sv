@@ -42,24 +42,29 @@ module acq_capture
   // ---------------------------------------------------------------------------
 
   logic       run;
+  logic       flush_request;
+  logic       flush_answer;
   logic       pop;
   logic       empty;
   logic [3:0] pop_data;
+  logic       overrun_level;
 
   acq_fe_fifo u_fifo (
-    .clk_fe   (clk_fe),
-    .rst_fe   (rst_fe),
-    .fe_valid (fe_valid),
-    .fe_i     (fe_i),
-    .fe_q     (fe_q),
-    .clk_core (clk_core),
-    .rst_core (rst_core),
-    .run      (run),
-    .pop      (pop),
-    .empty    (empty),
-    .pop_data (pop_data),
-    .running  (fe_running),
-    .overrun  (fe_overrun)
+    .clk_fe        (clk_fe),
+    .rst_fe        (rst_fe),
+    .fe_valid      (fe_valid),
+    .fe_i          (fe_i),
+    .fe_q          (fe_q),
+    .clk_core      (clk_core),
+    .rst_core      (rst_core),
+    .run           (run),
+    .flush_request (flush_request),
+    .pop           (pop),
+    .empty         (empty),
+    .pop_data      (pop_data),
+    .flush_answer  (flush_answer),
+    .running       (fe_running),
+    .overrun       (overrun_level)
   );
 
   // ---------------------------------------------------------------------------
@@ -74,6 +79,8 @@ module acq_capture
 
   state_t      state;
   logic        target;
+  logic [2:0]  flush_step;
+  logic        answered;
   logic [1:0]  quiet_cycles;
   logic [14:0] count;
   logic [31:0] packer;
@@ -84,10 +91,21 @@ module acq_capture
   assign pop   = !empty && ((state == FLUSH) || ((state == RUN) && !count[14]));
   assign quiet = !fe_running && empty;
 
+  // FLUSH sends three flush requests, each a toggle of flush_request, and
+  // waits for each answer: flush_step 0 and 1 are the two cycles after the
+  // start, in which the answer synchronizer still holds values from before
+  // it, and 2, 3 and 4 wait for the first, second and third answer. Values
+  // that the clk_fe side held at the start can make up at most two answers,
+  // so the third is an answer to a request sent after the start, taken by
+  // clk_fe edges after the start.
+  assign answered = flush_step == 3'd5;
+
   always_ff @(posedge clk_core) begin
     if (rst_core) begin
       state            <= IDLE;
       run              <= 1'b0;
+      flush_request    <= 1'b0;
+      flush_step       <= 3'd0;
       target           <= 1'b0;
       snap_valid       <= 2'b00;
       word_ready       <= 1'b0;
@@ -105,11 +123,22 @@ module acq_capture
         state                  <= FLUSH;
         target                 <= cap_target;
         snap_valid[cap_target] <= 1'b0;
+        flush_request          <= !flush_request;
+        flush_step             <= 3'd0;
         quiet_cycles           <= '0;
       end else begin
         case (state)
           FLUSH: begin
-            if (!quiet) begin
+            if (flush_step < 3'd2) begin
+              flush_step <= flush_step + 3'd1;
+            end else if (!answered && (flush_answer == flush_request)) begin
+              flush_step <= flush_step + 3'd1;
+              if (flush_step != 3'd4) begin
+                flush_request <= !flush_request;
+              end
+            end
+
+            if (!answered || !quiet) begin
               quiet_cycles <= '0;
             end else if (quiet_cycles == 2'd3) begin
               state      <= RUN;
@@ -140,6 +169,23 @@ module acq_capture
           end
         endcase
       end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Overrun flag
+  // ---------------------------------------------------------------------------
+
+  // Sticky until the next capture start. It is set only in RUN once the run
+  // acknowledge has returned, so it takes the clk_fe side's overrun level
+  // only after that side has cleared it with the run level low.
+  always_ff @(posedge clk_core) begin
+    if (rst_core) begin
+      fe_overrun <= 1'b0;
+    end else if (cap_start && !cap_stop) begin
+      fe_overrun <= 1'b0;
+    end else if ((state == RUN) && fe_running && overrun_level) begin
+      fe_overrun <= 1'b1;
     end
   end
 

@@ -16,9 +16,11 @@ module acq_fe_fifo
   input  logic       clk_core,
   input  logic       rst_core,
   input  logic       run,
+  input  logic       flush_request,
   input  logic       pop,
   output logic       empty,
   output logic [3:0] pop_data,
+  output logic       flush_answer,
   output logic       running,
   output logic       overrun
 );
@@ -43,11 +45,12 @@ module acq_fe_fifo
   end
 
   // ---------------------------------------------------------------------------
-  // clk_fe: run level and acknowledge
+  // clk_fe: run level, acknowledge and flush answer
   // ---------------------------------------------------------------------------
 
   logic run_fe;
   logic acknowledge;
+  logic flush_fe;
 
   acq_sync u_run_sync (
     .clk (clk_fe),
@@ -63,6 +66,17 @@ module acq_fe_fifo
     end
   end
 
+  // The flush request toggles on the clk_core side and returns through this
+  // synchronizer and one on the clk_core side. Each change of the answer
+  // after the first two that the core sees took clk_fe edges after the
+  // request changed: the same edges shift the reset synchronizer, the run
+  // synchronizer and the read pointer's synchronizers.
+  acq_sync u_flush_sync (
+    .clk (clk_fe),
+    .d   (flush_request),
+    .q   (flush_fe)
+  );
+
   // ---------------------------------------------------------------------------
   // clk_fe: write side
   // ---------------------------------------------------------------------------
@@ -70,8 +84,8 @@ module acq_fe_fifo
   logic [3:0] read_gray;
   logic [3:0] read_gray_fe;
   logic [3:0] read_binary_fe;
-  logic [3:0] write_binary;
   logic [3:0] write_gray;
+  logic [3:0] write_binary;
   logic [3:0] fill;
   logic       full;
   logic       push;
@@ -87,25 +101,29 @@ module acq_fe_fifo
     );
   end
 
-  // A fill of eight or more counts as full, so that a write pointer left by a
-  // missed clk_fe reset stops writing until the core has drained the FIFO.
+  // The write pointer is one Gray register, and its binary value is decoded
+  // from it, so every value it holds, from reset or from power-up, is one
+  // pointer. The core drains the FIFO up to that pointer in FLUSH, so the
+  // fill is 0 when the run level rises. A fill of eight or more counts as
+  // full.
+  assign write_binary   = gray_decode(write_gray);
   assign read_binary_fe = gray_decode(read_gray_fe);
   assign fill           = write_binary - read_binary_fe;
   assign full           = fill[3];
   assign push           = run_fe && sample_valid;
   assign accept         = push && !full;
 
+  // The overrun level is set by a sample dropped while run_fe is high and
+  // cleared while run_fe is low; the clk_core side keeps the sticky flag.
   always_ff @(posedge clk_fe) begin
     if (rst_fe) begin
-      write_binary <= '0;
-      write_gray   <= '0;
-      overrun_fe   <= 1'b0;
+      write_gray <= '0;
+      overrun_fe <= 1'b0;
     end else begin
       if (accept) begin
-        write_binary <= write_binary + 4'd1;
-        write_gray   <= gray_encode(write_binary + 4'd1);
+        write_gray <= gray_encode(write_binary + 4'd1);
       end
-      overrun_fe <= (overrun_fe && !(run_fe && !acknowledge)) || (push && full);
+      overrun_fe <= run_fe && (overrun_fe || (push && full));
     end
   end
 
@@ -130,6 +148,12 @@ module acq_fe_fifo
       .q   (write_gray_core[index])
     );
   end
+
+  acq_sync u_flush_answer_sync (
+    .clk (clk_core),
+    .d   (flush_fe),
+    .q   (flush_answer)
+  );
 
   acq_sync u_acknowledge_sync (
     .clk (clk_core),

@@ -56,13 +56,14 @@ reason = "Gray read pointer of the sample FIFO, one two-flop synchronizer per bi
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_capture.run*"]
-reason = "capture run level into clk_fe"
+from   = ["u_capture.run*", "u_capture.flush_request*"]
+reason = "capture run level and flush request toggle into clk_fe"
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_capture.u_fifo.acknowledge*", "u_capture.u_fifo.overrun_fe*"]
-reason = "run acknowledge and sticky overrun flag, levels of clk_fe, into clk_core"
+from   = ["u_capture.u_fifo.acknowledge*", "u_capture.u_fifo.overrun_fe*",
+          "u_capture.u_fifo.u_flush_sync.stage1*"]
+reason = "run acknowledge, overrun level and flush answer, levels of clk_fe, into clk_core"
 
 [[crossing]]
 scheme = "qualified"

@@ -136,8 +136,9 @@ dict for {clock names} [scan_port_clocks] {
 set fifo               u_capture.u_fifo
 set write_pointer_sync [get_pins $fifo.g_write_sync*.u_sync.stage0*/D]
 set read_pointer_sync  [get_pins $fifo.g_read_sync*.u_sync.stage0*/D]
-set run_sync           [get_pins $fifo.u_run_sync.stage0*/D]
-set status_sync        [get_pins [list $fifo.u_acknowledge_sync.stage0*/D $fifo.u_overrun_sync.stage0*/D]]
+set run_sync           [get_pins [list $fifo.u_run_sync.stage0*/D $fifo.u_flush_sync.stage0*/D]]
+set status_sync        [get_pins [list $fifo.u_acknowledge_sync.stage0*/D $fifo.u_overrun_sync.stage0*/D \
+                                   $fifo.u_flush_answer_sync.stage0*/D]]
 set fifo_entries       [get_pins $fifo.entries*/CLK]
 
 # Gray write pointer into its clk_core synchronizers. One bit changes per
@@ -154,13 +155,15 @@ set_false_path -hold -from [get_clocks clk_fe] -to $write_pointer_sync
 set_max_delay 908 -ignore_clock_latency -from [get_clocks clk_core] -to $read_pointer_sync
 set_false_path -hold -from [get_clocks clk_core] -to $read_pointer_sync
 
-# Capture run level into its clk_fe synchronizer. The level holds for many
-# clk_fe periods, so only its delay is bounded and hold is not checked.
+# Capture run level and flush request into their clk_fe synchronizers. Each
+# level holds for at least one clk_fe period, so only its delay is bounded
+# and hold is not checked.
 set_max_delay 908 -ignore_clock_latency -from [get_clocks clk_core] -to $run_sync
 set_false_path -hold -from [get_clocks clk_core] -to $run_sync
 
-# Run acknowledge and overrun flag into their clk_core synchronizers. Both
-# are levels of the clk_fe side, so only their delay is bounded.
+# Run acknowledge, overrun level and flush answer into their clk_core
+# synchronizers. All are levels of the clk_fe side, so only their delay is
+# bounded.
 set_max_delay 908 -ignore_clock_latency -from [get_clocks clk_fe] -to $status_sync
 set_false_path -hold -from [get_clocks clk_fe] -to $status_sync
 
