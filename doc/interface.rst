@@ -91,9 +91,12 @@ An address with bits [1:0] other than 2'b00 matches no register or window.
 * Read: the slave raises ``s_axi_arready`` for one cycle. ``s_axi_rvalid``
   rises when the data is ready and stays high until ``s_axi_rready``.
 * The slave handles one transaction at a time. After accepting a write or
-  a read it accepts nothing further until the response has been taken.
+  a read it raises no READY before the cycle after the response has been
+  taken.
 * When a write and a read are both waiting to be accepted, the write goes
-  first, and the read then sees its effect.
+  first, and the read then sees its effect. A write is waiting once
+  ``s_axi_awvalid`` and ``s_axi_wvalid`` are both high; a read that waits
+  before then may be accepted first.
 * No READY is raised while ``clk_cfg`` or ``clk_core`` logic is in reset.
 
 Responses
@@ -253,7 +256,10 @@ Range          Window  Access  Use
 0x6000-0x7FFF  SNAP1   RW      As SNAP0, at 0x6000 + 4a.
 0x8000-0x8FFF  NC0     RO      Word a, part j at 0x8000 + 16a + 4j returns bits
                                [32j+31:32j], which are cell 4a + j of PRN 0 in
-                               [15:0] and of PRN 1 in [31:16].
+                               [15:0] and of PRN 1 in [31:16]. Cells above
+                               the dwell's last cell, ``PASSES`` x
+                               ``LANES`` minus 1, keep what an earlier dwell
+                               or power-up left.
 0x9000-0x9FFF  NC1     RO      As NC0 for PRNs 2 and 3, at 0x9000 + 16a + 4j.
 =============  ======  ======  ================================================
 
@@ -378,9 +384,15 @@ Capture stop, then start         Both accepted. The start waits in FLUSH until
                                  low, so the new snapshot holds only samples
                                  taken after the new run level rose.
 Capture stop at completion       Ordered by the ``clk_core`` cycle. A stop
-                                 after the 16,384th sample has no effect and
-                                 the snapshot stays valid.
-Write and read waiting           The write is accepted first.
+                                 that acts no later than the cycle that would
+                                 set ``SNAPt_VALID`` ends the capture with
+                                 ``SNAPt_VALID`` clear and no
+                                 ``CAPTURE_DONE``. A later stop has no effect,
+                                 and the snapshot stays valid.
+Write and read waiting           The write is accepted first. A write is
+                                 waiting once ``s_axi_awvalid`` and
+                                 ``s_axi_wvalid`` are both high; a read that
+                                 waits before then may be accepted first.
 Commands in consecutive cycles   Each command is a separate toggle, so none is
                                  lost or merged, and they act in order.
 Event and clearing write         The interrupt status bit stays set.

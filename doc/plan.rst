@@ -215,7 +215,8 @@ follows:
 The cell index is (pass number) x ``LANES`` + L. In the first coherent block
 of a pass (segments 0 to K - 1) the cell becomes m, and in each later block
 it becomes min(cell + m, 65535). Each cell belongs to one pass, so no cell
-carries a value from an earlier dwell or from power-up. These reads use the
+of the dwell, 0 to ``PASSES`` x ``LANES`` - 1, carries a value from an
+earlier dwell or from power-up. These reads use the
 coherent memories' read port in the sample cycles of the following segment,
 outside the dump cycles.
 
@@ -240,6 +241,13 @@ later than ``DWELL_BUSY`` falls, so no start can find both status bits clear
 before the results are sent. The 21 result records then leave on the result
 stream. When the last record is accepted, ``RESULTS_PENDING`` falls and
 ``RESULTS_SENT`` is raised.
+
+``DWELL_BUSY`` falls, and the header is offered, at most 64 ``clk_core``
+cycles after the last stall cycle of the last pass. The pipeline from the
+sequencer's slots to the last cell's final value has a fixed length, so
+``DWELL_BUSY`` falls 55, 47 and 40 cycles after that stall cycle with 20, 16
+and 12 lanes, the header is offered one cycle earlier, and ``DWELL_DONE``
+reaches ``IRQ_STATUS`` on the next ``clk_cfg`` edge.
 
 The dwell's ECC counts are the numbers of snapshot words read by its replay
 with a single or a double error, one count per word read, so a faulty word
@@ -387,7 +395,8 @@ of the new capture was written after that rise. A capture started while
 Each snapshot word written, by capture or by test access, passes through
 error injection after the SECDED encode. Bit A of the 39-bit word is flipped
 when enable A is set and bit B when enable B is set, as held in
-``ERR_INJECT`` when the word is written. A position above 38 flips no bit.
+``ERR_INJECT`` when the word is written. When both name the same bit, the two
+flips cancel. A position above 38 flips no bit.
 
 Clocks and resets
 =================
