@@ -59,7 +59,8 @@ set y_step      [expr {2 * $row_height}]
 set core_height [expr {max(sqrt($core_area * $aspect_ratio), $least_height)}]
 set core_height [expr {ceil($core_height / $y_step - 1e-6) * $y_step}]
 set core_width  [expr {round($core_area / $core_height / $x_step) * $x_step}]
-# A speed grade keeps the released outline.
+# A fixed outline (release 1.0's from its freeze, kept by the grade and the
+# revision, or the derivative's own) replaces the computed one.
 if {[info exists fixed_core]} {
   lassign $fixed_core core_width core_height
 }

@@ -89,8 +89,12 @@ set chain_end_exclusions {
 
 # --- Outline ------------------------------------------------------------------
 
-# Release 1.0 sizes its core for this utilization (bound: target); a grade
-# in the fixed outline stays below it (bound: max).
+# The outline is fixed at RTL freeze: the core that this utilization gave
+# for the frozen RTL at 20 lanes, inside the die of 115.992 x 230.580 um that
+# the specification's limits name. Release 1.0 keeps its starting
+# utilization within 0.01 of this target (bound: target); a grade in the
+# same outline stays below its own (bound: max).
+set fixed_core        {113.832 228.420}
 set utilization       0.56
 set utilization_bound target
 set aspect_ratio      2.0
