@@ -219,10 +219,11 @@ proc eco::destroy_changed_wires {block terms_before changes} {
 
 # Detailed route of the changed nets. A pin that the router finds no access
 # to (DRT-1231) can lie on a net that was not touched: the wires of the nets
-# that the message names are destroyed, and the route runs again, once.
+# that the message names are destroyed, and the route runs again, once. Any
+# violations left then go to eco::route_violations, below.
 proc eco::detail_route {block drc_file} {
   if {![catch {detailed_route -output_drc $drc_file} message]} {
-    return [detailed_route_num_drvs]
+    return [eco::route_violations $block $drc_file]
   }
   if {![string match *DRT-1231* $message]} {
     error $message
@@ -248,7 +249,75 @@ proc eco::detail_route {block drc_file} {
   global_route -start_incremental
   global_route -end_incremental
   detailed_route -output_drc $drc_file
-  return [detailed_route_num_drvs]
+  return [eco::route_violations $block $drc_file]
+}
+
+# Violations that the incremental route leaves: the wires of the signal nets
+# that the router's report names, and of the signal nets on the instances it
+# names, are destroyed and routed again, up to eco::violation_rounds times,
+# so that the router can take another path or another pin access point.
+# Clock and supply nets keep their wires. Returns the violations left.
+set ::eco::violation_rounds 3
+
+proc eco::violation_nets {block drc_file} {
+  set channel [open $drc_file]
+  set text [read $channel]
+  close $channel
+  set nets {}
+  foreach {line kind name} [regexp -all -inline {(net|inst):(\S+)} $text] {
+    set plain [string map {\\ {}} $name]
+    if {$kind eq "net"} {
+      foreach candidate [list $name $plain] {
+        set net [$block findNet $candidate]
+        if {$net ne "NULL"} {
+          lappend nets $net
+          break
+        }
+      }
+    } else {
+      foreach candidate [list $name $plain] {
+        set inst [$block findInst $candidate]
+        if {$inst ne "NULL"} {
+          foreach iterm [$inst getITerms] {
+            if {[$iterm getNet] ne "NULL"} {
+              lappend nets [$iterm getNet]
+            }
+          }
+          break
+        }
+      }
+    }
+  }
+  set signal {}
+  foreach net [lsort -unique $nets] {
+    if {[$net getSigType] eq "SIGNAL"} {
+      lappend signal $net
+    }
+  }
+  return $signal
+}
+
+proc eco::route_violations {block drc_file} {
+  set violations [detailed_route_num_drvs]
+  for {set round 1} {$violations > 0 && $round <= $::eco::violation_rounds} {incr round} {
+    set nets [eco::violation_nets $block $drc_file]
+    if {[llength $nets] == 0} {
+      error "eco: $violations router violations name no signal net or instance of the design ($drc_file)"
+    }
+    set names {}
+    foreach net $nets {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      lappend names [$net getName]
+    }
+    puts "eco: $violations router violations; round $round destroys the wires of [llength $names] nets and routes them again: [join $names {, }]"
+    global_route -start_incremental
+    global_route -end_incremental
+    detailed_route -output_drc $drc_file
+    set violations [detailed_route_num_drvs]
+  }
+  return $violations
 }
 
 # --- Electrical limits --------------------------------------------------------
