@@ -37,6 +37,10 @@ set limit_margin 10
 set worst_count  5
 # Layers of the late dump bus and lane loop nets in the kit round.
 set upper_layers M4-M7
+# The routed repair moves a clock pin whose routed slew passes this share of
+# clock_slew_limit onto a leaf buffer of its own: a routing detour on a leaf
+# net can add tens of ps at its far pin.
+set clock_split_share 0.95
 
 stage::begin $stage_name
 set corners [list $setup_corner $hold_corner]
@@ -250,6 +254,40 @@ if {$eco_round eq "repair" && $eco_hold_rounds > 1} {
   extract_parasitics -for_timing
   append rounds_text [report::scene_slacks]
   stage::report_file hold_rounds.rpt $rounds_text
+}
+
+# --- Clock pins on routed wires ---------------------------------------------
+
+# A clock pin whose slew on the routed, extracted wires passes
+# clock_split_share of clock_slew_limit gets a leaf buffer of its own
+# (eco::split_clock_sinks), placed and routed like the repair's changes. The
+# step changes nothing where every clock pin is within the bound.
+if {$eco_round eq "repair"} {
+  extract_parasitics -for_timing
+  set slew_bound [expr {$clock_split_share * $clock_slew_limit}]
+  set slow_pins [eco::slow_clock_pins $slew_bound]
+  set clock_text [format "clock pins over %.1f ps of slew on routed wires: %d" $slew_bound [llength $slow_pins]]
+  if {[llength $slow_pins] > 0} {
+    foreach row $slow_pins {
+      append clock_text "\n" [format "  %-60s %6.1f ps" {*}$row]
+    }
+    global_route -start_incremental
+    set edit_cells [eco::snapshot $block]
+    set edit_terms [eco::net_terms $block]
+    set split [eco::split_clock_sinks $block [lmap row $slow_pins {lindex $row 0}]]
+    eco::legalise $block $edit_cells
+    set edits [eco::changes $block $edit_cells]
+    set rerouted [lsort -unique [concat $rerouted [eco::destroy_changed_wires $block $edit_terms $edits]]]
+    global_route -end_incremental
+    set violations [eco::detail_route $block $drc_file]
+    extract_parasitics -for_timing
+    set after [eco::slow_clock_pins $slew_bound]
+    append clock_text "\n" [format "leaf buffers added: %s; pins over the bound after: %d" [join $split {, }] [llength $after]]
+    foreach row $after {
+      append clock_text "\n" [format "  %-60s %6.1f ps" {*}$row]
+    }
+  }
+  stage::report_file clock_pins.rpt $clock_text
 }
 
 # --- Reports ------------------------------------------------------------------

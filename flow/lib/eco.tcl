@@ -252,72 +252,153 @@ proc eco::detail_route {block drc_file} {
   return [eco::route_violations $block $drc_file]
 }
 
-# Violations that the incremental route leaves: the wires of the signal nets
-# that the router's report names, and of the signal nets on the instances it
-# names, are destroyed and routed again, up to eco::violation_rounds times,
-# so that the router can take another path or another pin access point.
-# Clock and supply nets keep their wires. Returns the violations left.
+# Violations that the incremental route leaves are routed again, up to
+# eco::violation_rounds times. Each round destroys the wires of the signal
+# nets that the router's report names and of the signal nets on the cells it
+# names; from the second round on, each named cell is also mirrored about its
+# vertical axis in place (R0 and MY, MX and R180 share a footprint and a row),
+# which gives its pins other access points. Clock and supply nets keep their
+# wires. Returns the violations left.
 set ::eco::violation_rounds 3
 
-proc eco::violation_nets {block drc_file} {
+proc eco::find_named {block kind name} {
+  foreach candidate [list $name [string map {\\ {}} $name]] {
+    set object [expr {$kind eq "net" ? [$block findNet $candidate] : [$block findInst $candidate]}]
+    if {$object ne "NULL"} {
+      return $object
+    }
+  }
+  return NULL
+}
+
+# The named cells and nets of a router report, as {cells nets}
+proc eco::violation_objects {block drc_file} {
   set channel [open $drc_file]
   set text [read $channel]
   close $channel
+  set cells {}
   set nets {}
   foreach {line kind name} [regexp -all -inline {(net|inst):(\S+)} $text] {
-    set plain [string map {\\ {}} $name]
+    set object [eco::find_named $block $kind $name]
+    if {$object eq "NULL"} {
+      continue
+    }
     if {$kind eq "net"} {
-      foreach candidate [list $name $plain] {
-        set net [$block findNet $candidate]
-        if {$net ne "NULL"} {
-          lappend nets $net
-          break
-        }
-      }
-    } else {
-      foreach candidate [list $name $plain] {
-        set inst [$block findInst $candidate]
-        if {$inst ne "NULL"} {
-          foreach iterm [$inst getITerms] {
-            if {[$iterm getNet] ne "NULL"} {
-              lappend nets [$iterm getNet]
-            }
-          }
-          break
-        }
-      }
+      lappend nets $object
+    } elseif {![[$object getMaster] isBlock]} {
+      lappend cells $object
     }
   }
-  set signal {}
-  foreach net [lsort -unique $nets] {
-    if {[$net getSigType] eq "SIGNAL"} {
-      lappend signal $net
-    }
-  }
-  return $signal
+  return [list [lsort -unique $cells] [lsort -unique $nets]]
 }
 
 proc eco::route_violations {block drc_file} {
   set violations [detailed_route_num_drvs]
+  set mirror [dict create R0 MY MY R0 MX R180 R180 MX]
   for {set round 1} {$violations > 0 && $round <= $::eco::violation_rounds} {incr round} {
-    set nets [eco::violation_nets $block $drc_file]
-    if {[llength $nets] == 0} {
-      error "eco: $violations router violations name no signal net or instance of the design ($drc_file)"
+    lassign [eco::violation_objects $block $drc_file] cells nets
+    if {[llength $cells] + [llength $nets] == 0} {
+      error "eco: $violations router violations name no net or cell of the design ($drc_file)"
+    }
+    set mirrored {}
+    foreach inst $cells {
+      if {$round > 1 && [dict exists $mirror [$inst getOrient]]} {
+        set location [$inst getLocation]
+        $inst setOrient [dict get $mirror [$inst getOrient]]
+        $inst setLocation {*}$location
+        lappend mirrored [$inst getName]
+      }
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL"} {
+          lappend nets [$iterm getNet]
+        }
+      }
     }
     set names {}
-    foreach net $nets {
+    foreach net [lsort -unique $nets] {
+      if {[$net getSigType] ne "SIGNAL"} {
+        continue
+      }
       if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
       }
       lappend names [$net getName]
     }
-    puts "eco: $violations router violations; round $round destroys the wires of [llength $names] nets and routes them again: [join $names {, }]"
+    puts "eco: $violations router violations; round $round mirrors [llength $mirrored] cells\
+      ([join $mirrored {, }]) and routes [llength $names] nets again: [join $names {, }]"
+    if {[llength $mirrored] > 0} {
+      check_placement -verbose
+    }
     global_route -start_incremental
     global_route -end_incremental
     detailed_route -output_drc $drc_file
     set violations [detailed_route_num_drvs]
   }
   return $violations
+}
+
+# --- Clock sinks --------------------------------------------------------------
+
+# Clock pins of registers and memories whose slew, the worst over the loaded
+# scenes, passes the bound, as {pin slew} pairs.
+proc eco::slow_clock_pins {bound} {
+  set rows {}
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    set slew [get_property $pin slew_max_rise]
+    if {$slew > $bound} {
+      lappend rows [list [get_full_name $pin] $slew]
+    }
+  }
+  return $rows
+}
+
+# Each named clock pin moves to a leaf buffer of its own: a copy of its
+# net's driver, placed at the pin's cell and driven by the driver's input
+# net, with the clock net's rule. Returns the new buffers' names.
+proc eco::split_clock_sinks {block pins} {
+  set added {}
+  foreach pin $pins {
+    set iterm [$block findITerm $pin]
+    if {$iterm eq "NULL"} {
+      error "eco: no clock pin $pin"
+    }
+    set net [$iterm getNet]
+    set driver NULL
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq "NULL"} {
+      error "eco: clock net [$net getName] of $pin has no driving cell"
+    }
+    set leaf [$driver getInst]
+    set source NULL
+    foreach candidate [$leaf getITerms] {
+      if {[$candidate isInputSignal] && [$candidate getNet] ne "NULL"} {
+        set source $candidate
+      }
+    }
+    if {$source eq "NULL"} {
+      error "eco: clock driver [$leaf getName] of $pin has no input net"
+    }
+    set name [format "clock_split_%d" [llength [$block getInsts]]]
+    set buffer [odb::dbInst_create $block [$leaf getMaster] $name]
+    lassign [[$iterm getInst] getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set output [odb::dbNet_create $block $name]
+    $output setSigType CLOCK
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      $output setNonDefaultRule [$net getNonDefaultRule]
+    }
+    [$buffer findITerm [[$source getMTerm] getName]] connect [$source getNet]
+    [$buffer findITerm [[$driver getMTerm] getName]] connect $output
+    $iterm disconnect
+    $iterm connect $output
+    lappend added $name
+  }
+  return $added
 }
 
 # --- Electrical limits --------------------------------------------------------
