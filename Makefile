@@ -81,7 +81,7 @@ measures         = $(addprefix $(BUILD_DIR)/$(1)/$(1).,utilization.rpt threshold
 
 # --- Stages -------------------------------------------------------------------
 
-.PHONY: all synth floorplan place scan cts route finish ports classes memory-pins gate-nets memory-clocks-fail hold-buffers hold-paths pictures check check-placed signoff release eco-views clean FORCE
+.PHONY: all synth floorplan place scan cts route finish ports classes memory-pins gate-nets memory-clocks-fail hold-buffers hold-paths pictures check check-placed fe-reset signoff release eco-views clean FORCE
 
 all: finish
 
@@ -261,6 +261,11 @@ $(BUILD_DIR)/%_congestion.png: $(BUILD_DIR)/%.odb flow/scripts/picture.tcl
 
 check-placed: $(BUILD_DIR)/place/place.odb
 	$(LAYOUT_RUN) flow/scripts/check_placed.tcl 2>&1 | tee $(BUILD_DIR)/place/check.log
+
+# Captures after a clk_fe reset that is missed or taken late: every form and
+# seed of tests/fe_reset.sh (CI runs five seeds a form)
+fe-reset:
+	tests/fe_reset.sh --out build/fe_reset
 
 # Every check that continuous integration runs, with a closing count
 check:

@@ -36,4 +36,12 @@ interface acq_clock_if;
   always @(negedge clk_core)
     rst_n_pin <= rst_n;
 
+  // Sets rst_n and its pin in the current time step, at any time, for a
+  // pulse placed against another clock's edge; the copy at the falling edge
+  // keeps the same level
+  task automatic set_reset(logic level);
+    rst_n     <= level;
+    rst_n_pin <= level;
+  endtask
+
 endinterface

@@ -243,6 +243,33 @@ package acq_env_pkg;
       clear_results();
     endfunction
 
+    // Ends a reset pulse at the pin at once and presents a register write at
+    // the same time. AWVALID and WVALID reach the pins at the next falling
+    // edge of clk_cfg, while clk_cfg logic is still in reset (it leaves reset
+    // on its third or fourth edge after rst_n rises), so the write is taken
+    // in the first clk_cfg cycle after reset. A channel already ready when
+    // the write reached the pins fails the check.
+    task release_reset_with_write(input  logic [15:0] address,
+                                  input  logic [31:0] value,
+                                  output logic [1:0]  response,
+                                  input  string       what);
+      bit ready_early;
+
+      clocks.set_reset(1'b1);
+      after_reset();
+      fork
+        axi.write(address, value, 4'hF, response);
+        begin
+          wait (bus.awvalid_pin === 1'b1 && bus.wvalid_pin === 1'b1);
+          ready_early = (bus.awready !== 1'b0) || (bus.wready !== 1'b0);
+        end
+      join
+      check(!ready_early, $sformatf("write 0x%04h = 0x%08h %s: AWREADY or WREADY already high when the write reached the pins",
+                                    address, value, what));
+      check(response === RESP_OKAY, $sformatf("write 0x%04h = 0x%08h %s in the first clk_cfg cycle after reset: response %s",
+                                              address, value, what, response_name(response)));
+    endtask
+
     // ------------------------------------------------------------------------
     // Test cases
     // ------------------------------------------------------------------------
@@ -654,6 +681,18 @@ package acq_env_pkg;
         @(results.cb);
       end
       fail($sformatf("%s: sample %0d not reached in %0d cycles", what, count, core_timeout));
+    endtask
+
+    // Waits up to timeout_ns for the design's capture run level to rise, as
+    // the fe_reset probe reports it through fe.run_rise_count
+    task wait_run_rise(input realtime timeout_ns, output bit risen);
+      realtime limit;
+      limit = $realtime + timeout_ns;
+      risen = (fe.run_rise_count >= 0);
+      while (!risen && $realtime < limit) begin
+        @(results.cb);
+        risen = (fe.run_rise_count >= 0);
+      end
     endtask
 
     // The first captured sample must lie in [lowest, highest] of the

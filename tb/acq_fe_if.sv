@@ -69,4 +69,44 @@ interface acq_fe_if;
     fe_q <= #DRIVE_DELAY nibble[1:0];
   end
 
+  // Offers the next sample of a counting, marker or hash pattern while the
+  // clock is stopped, so that fe_valid is high at its first rising edge
+  task automatic offer_first_sample();
+    logic [3:0] nibble;
+    nibble = pattern_sample(pattern, sample_count);
+    sample_count++;
+    fe_valid <= #DRIVE_DELAY 1'b1;
+    fe_i     <= #DRIVE_DELAY nibble[3:2];
+    fe_q     <= #DRIVE_DELAY nibble[1:0];
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Design signals for the fe_reset run
+  // --------------------------------------------------------------------------
+  // The bench's files name nothing inside the design. tests/fe_reset_probe.sv,
+  // bound into the bench by tests/fe_reset.sh, sets probe_bound and copies
+  // into this interface:
+  //   capture_run       the capture run level of the design
+  //   fe_sync_stages    stage1 and stage0 of the clk_fe reset synchronizer
+  //   fe_sync_power_up  their values at time 0, before any deposit
+  // When fe_sync_request is set at time 0, it sets the stages that
+  // fe_sync_clear selects (bit 0 stage0, bit 1 stage1) to 0 and sets
+  // fe_sync_done. run_rise_count holds the sample count at the last rise of
+  // capture_run (-1 for none since it was last cleared), run_rise_time its
+  // time.
+  bit         probe_bound      = 1'b0;
+  logic       capture_run      = 1'bx;
+  logic [1:0] fe_sync_stages   = 2'bxx;
+  logic [1:0] fe_sync_power_up = 2'bxx;
+  bit   [1:0] fe_sync_clear    = 2'b00;
+  bit         fe_sync_request  = 1'b0;
+  bit         fe_sync_done     = 1'b0;
+  longint     run_rise_count   = -1;
+  realtime    run_rise_time    = 0;
+
+  always @(posedge capture_run) begin
+    run_rise_count = sample_count;
+    run_rise_time  = $realtime;
+  end
+
 endinterface

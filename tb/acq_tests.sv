@@ -972,9 +972,354 @@ package acq_tests_pkg;
     endtask
 
     // ------------------------------------------------------------------------
+    // fe_reset: clk_fe logic that misses its reset or takes it late
+    // ------------------------------------------------------------------------
+    // Not a sign-off run: it needs tests/fe_reset_probe.sv bound into the
+    // bench and a random two-state start of the design, which
+    // tests/fe_reset.sh gives. +form=NAME selects the case; +seed=N draws its
+    // settings:
+    //   power_up_clock_at_reset
+    //       the clk_fe side is not reset: clk_fe is stopped through a reset of
+    //       6 to 26 ns from time 0 and starts at its end; CAPTURE is written
+    //       in the first clk_cfg cycle after reset
+    //   power_up_clock_after_start
+    //       the same, with clk_fe started 2 us after the capture start
+    //   power_up_clock_before_start
+    //       the same, with clk_fe started at the end of the reset and running
+    //       200 periods before the capture start
+    //   sync_asserted_clock_at_reset, sync_asserted_clock_after_start
+    //       as the power_up forms, with stage0, stage1 or both of the clk_fe
+    //       reset synchronizer 0 at time 0, so that the clk_fe side is reset
+    //       by its first edges
+    //   reset_across_edge
+    //       all three domains reset by a long reset; a capture of 50 to 550
+    //       samples is stopped, then rst_n is low for 6 to 10 ns across one
+    //       rising clk_fe edge, and CAPTURE is written in the first clk_cfg
+    //       cycle after it
+    //   reset_across_edge_clock_stopped
+    //       the same, with clk_fe stopped after that edge and started again
+    //       2 to 22 us after the capture start
+    // clk_fe runs at 61.095 ns with fe_valid high at every edge. The capture's
+    // run level must rise, not before clk_fe runs again where it was stopped;
+    // the snapshot must hold consecutive samples from one of the first five
+    // offered after that rise; STATUS.OVERRUN and IRQ_STATUS.OVERRUN must be
+    // 0 after the capture is stopped.
+    typedef enum int {
+      FE_CLOCK_AT_RESET,
+      FE_CLOCK_AFTER_START,
+      FE_CLOCK_BEFORE_START
+    } fe_clock_start_t;
+
+    localparam int      FE_RESET_WORDS  = 24;
+    localparam int      FE_RESET_WINDOW = 4;
+    localparam realtime FE_RESET_RUN_NS = 10000.0;
+
+    function logic [31:0] hash_word(longint first_sample);
+      logic [31:0] word;
+      for (int k = 0; k < 8; k++)
+        word[4 * k +: 4] = pattern_sample(PATTERN_HASH, first_sample + longint'(k));
+      return word;
+    endfunction
+
+    // Asks the probe at time 0 to set the clk_fe synchronizer stages that
+    // clear selects to 0
+    task fe_reset_connect(input bit [1:0] clear, output bit connected);
+      fe.fe_sync_clear   = clear;
+      fe.fe_sync_request = 1'b1;
+      for (int step = 0; step < 100 && !(fe.probe_bound && fe.fe_sync_done); step++)
+        #0.001;
+      connected = fe.probe_bound && fe.fe_sync_done;
+      check(connected, "no answer from the probe of the capture run level and the clk_fe reset synchronizer: tests/fe_reset_probe.sv is not bound into the bench");
+    endtask
+
+    // Capture started into snapshot target; restart_edge is the first clk_fe
+    // edge after clk_fe was started again, 0 where it ran. Waits for the run
+    // level, lets the samples of FE_RESET_WORDS words pass, stops the capture
+    // and checks the words and the overrun flags.
+    task fe_reset_capture(input int target, input realtime restart_edge);
+      logic [31:0] words [$];
+      logic [31:0] value;
+      logic [31:0] status;
+      logic [31:0] irq_status;
+      logic [31:0] expected;
+      longint      lowest;
+      longint      highest;
+      longint      last_sample;
+      longint      first;
+      longint      origin;
+      longint      ignored;
+      string       source;
+      bit          risen;
+      bit          found;
+      int          failures_before;
+      int          differing;
+      int          aligned;
+      int          wrong;
+
+      failures_before = failures;
+      if (restart_edge > 0)
+        check(fe.run_rise_count < 0,
+              $sformatf("snapshot %0d: run level rose at %0t while clk_fe was stopped (its first edge after the restart at %0t); the capture must stay in FLUSH until clk_fe runs",
+                        target, fe.run_rise_time, restart_edge));
+      wait_run_rise(FE_RESET_RUN_NS, risen);
+      if (!risen) begin
+        reg_read(ADDR_STATUS, status, RESP_OKAY, "STATUS with the run level low");
+        fail($sformatf("snapshot %0d: run level still low %0.0f ns after the capture start with clk_fe running: the capture does not leave FLUSH (STATUS 0x%08h)",
+                       target, FE_RESET_RUN_NS, status));
+        return;
+      end
+
+      // Sample lowest is on the pins at the first clk_fe edge after the rise
+      lowest      = (fe.run_rise_count > 0) ? fe.run_rise_count - 1 : 0;
+      highest     = lowest + FE_RESET_WINDOW;
+      last_sample = highest + 8 * FE_RESET_WORDS + 24;
+      wait_samples(last_sample, int'(real'(last_sample - fe.sample_count) * fe.period_ns * 1.5 / clocks.core_period_ns) + 2000,
+                   "samples of the capture");
+      capture_command(CAPTURE_CODE_STOP, RESP_OKAY, ignored, "capture stop");
+      reg_read(ADDR_STATUS, status, RESP_OKAY, "STATUS after the capture");
+      reg_read(ADDR_IRQ_STATUS, irq_status, RESP_OKAY, "IRQ_STATUS after the capture");
+      check(status[STATUS_OVERRUN] == 1'b0 && irq_status[IRQ_OVERRUN] == 1'b0,
+            $sformatf("snapshot %0d: STATUS.OVERRUN %0d and IRQ_STATUS.OVERRUN %0d after the capture, expected 0 and 0 (STATUS 0x%08h, IRQ_STATUS 0x%08h)",
+                      target, status[STATUS_OVERRUN], irq_status[IRQ_OVERRUN], status, irq_status));
+
+      for (int a = 0; a < FE_RESET_WORDS; a++) begin
+        reg_read(snap_base(target) + 16'(4 * a), value, RESP_OKAY, "captured word");
+        words.push_back(value);
+      end
+
+      found   = 1'b0;
+      first   = lowest;
+      aligned = 0;
+      for (longint start = lowest; start <= highest && !found; start++) begin
+        if (hash_word(start) === words[0]) begin
+          found = 1'b1;
+          first = start;
+        end
+      end
+      if (!found) begin
+        // Where word 0 came from; else the first of words 1 to 4 that is
+        // eight consecutive samples places the samples expected before it
+        origin = -1;
+        for (longint start = 0; start <= last_sample && origin < 0; start++)
+          if (hash_word(start) === words[0])
+            origin = start;
+        if (origin >= 0) begin
+          first  = origin;
+          source = $sformatf("the word read holds samples %0d to %0d, offered %s the run level rose",
+                             origin, origin + 7, (origin < lowest) ? "before" : "after");
+        end else begin
+          for (int a = 1; a <= 4 && origin < 0; a++) begin
+            for (longint start = 0; start <= last_sample && origin < 0; start++) begin
+              if (hash_word(start) === words[a]) begin
+                origin  = start;
+                aligned = a;
+              end
+            end
+          end
+          if (origin >= 0) begin
+            first     = origin - 8 * aligned;
+            differing = 0;
+            for (int a = 0; a < aligned; a++) begin
+              expected = hash_word(first + 8 * longint'(a));
+              for (int k = 0; k < 8; k++)
+                if (words[a][4 * k +: 4] !== expected[4 * k +: 4])
+                  differing++;
+            end
+            source = $sformatf("word %0d holds samples %0d to %0d, and %0d of the %0d entries before it differ from the samples that precede those",
+                               aligned, origin, origin + 7, differing, 8 * aligned);
+          end else begin
+            source = "none of words 0 to 4 is eight consecutive samples of this run";
+          end
+        end
+        fail($sformatf("snapshot %0d word 0: read 0x%08h, expected 0x%08h (samples %0d to %0d, the first offered after the run level rose at %0t) or a start up to sample %0d; %s",
+                       target, words[0], hash_word(lowest), lowest, lowest + 7, fe.run_rise_time, highest, source));
+      end
+
+      wrong = 0;
+      for (int a = aligned + 1; a < FE_RESET_WORDS; a++) begin
+        expected = hash_word(first + 8 * longint'(a));
+        if (words[a] !== expected) begin
+          wrong++;
+          if (wrong <= 3)
+            $display("BENCH FAIL: [%0t] %s: snapshot %0d word %0d: read 0x%08h, expected 0x%08h (samples %0d to %0d)",
+                     $realtime, test_name, target, a, words[a], expected, first + 8 * a, first + 8 * a + 7);
+        end
+      end
+      check(wrong == 0, $sformatf("snapshot %0d: %0d of words %0d to %0d are not the samples that follow word %0d (from sample %0d): samples missing or out of order",
+                                  target, wrong, aligned + 1, FE_RESET_WORDS - 1, aligned, first + 8 * aligned));
+      if (failures == failures_before)
+        $display("[%0t] %s: snapshot %0d holds %0d words from sample %0d; the run level rose at %0t with sample %0d next at the pins; OVERRUN 0",
+                 $realtime, test_name, target, FE_RESET_WORDS, first, fe.run_rise_time, lowest);
+    endtask
+
+    // Power-up with the clk_fe side not reset; clear selects the stages of
+    // the clk_fe reset synchronizer set to 0 at time 0
+    task fe_reset_power_up(input bit [1:0] clear, input fe_clock_start_t clock_start);
+      logic [31:0] code;
+      logic [1:0]  response;
+      logic [1:0]  stages;
+      longint      ignored;
+      realtime     width;
+      realtime     restart_edge;
+      bit          connected;
+      int          target;
+
+      fe.period_ns     = 61.095;
+      fe.running       = 1'b0;
+      fe.valid_percent = 100;
+      restart_samples(PATTERN_HASH);
+      fe.drive_samples = 1'b1;
+      fe_reset_connect(clear, connected);
+      if (!connected)
+        return;
+
+      stages = fe.fe_sync_power_up & ~clear;
+      $display("[%0t] %s: clk_fe reset synchronizer at power-up stage1 %b stage0 %b, after the deposit stage1 %b stage0 %b; run level %b",
+               $realtime, test_name, fe.fe_sync_power_up[1], fe.fe_sync_power_up[0],
+               fe.fe_sync_stages[1], fe.fe_sync_stages[0], fe.capture_run);
+      check(!$isunknown(fe.fe_sync_power_up) && !$isunknown(fe.capture_run),
+            "the clk_fe reset synchronizer or the run level is X at power-up: the design did not start from a random two-state start");
+      check(fe.fe_sync_stages === stages,
+            $sformatf("clk_fe reset synchronizer stage1 %b stage0 %b after the deposit, expected %b %b",
+                      fe.fe_sync_stages[1], fe.fe_sync_stages[0], stages[1], stages[0]));
+
+      width  = real'($urandom_range(25, 6)) + 0.25;
+      target = $urandom_range(1, 0);
+      code   = CAPTURE_CODE_START | (32'(target) << 4);
+      $display("[%0t] %s: rst_n low for %0.2f ns from time 0, CAPTURE 0x%02h", $realtime, test_name, width, code);
+
+      #(width - $realtime);
+      check(fe.fe_sync_stages === stages,
+            $sformatf("clk_fe reset synchronizer stage1 %b stage0 %b at the end of the reset, expected %b %b with clk_fe stopped",
+                      fe.fe_sync_stages[1], fe.fe_sync_stages[0], stages[1], stages[0]));
+      fe.run_rise_count = -1;
+      if (clock_start != FE_CLOCK_AFTER_START) begin
+        fe.offer_first_sample();
+        fe.running = 1'b1;
+      end
+      if (clock_start == FE_CLOCK_BEFORE_START) begin
+        clocks.set_reset(1'b1);
+        after_reset();
+        repeat (200) @(posedge fe.clk_fe);
+        @(bus.cb);
+        capture_command(code, RESP_OKAY, ignored, "capture start after 200 clk_fe periods");
+      end else begin
+        release_reset_with_write(ADDR_CAPTURE, code, response, "capture start");
+      end
+
+      restart_edge = 0;
+      if (clock_start == FE_CLOCK_AFTER_START) begin
+        #2000.0;
+        fe.offer_first_sample();
+        fe.running = 1'b1;
+        @(posedge fe.clk_fe);
+        restart_edge = $realtime;
+      end
+      fe_reset_capture(target, restart_edge);
+    endtask
+
+    // A reset pulse across one rising clk_fe edge after a stopped capture
+    task fe_reset_across_edge(input bit stop_clock);
+      logic [31:0] code;
+      logic [1:0]  response;
+      longint      started;
+      longint      ignored;
+      realtime     before_edge;
+      realtime     after_edge;
+      realtime     edge0;
+      realtime     restart_delay;
+      realtime     restart_edge;
+      bit          connected;
+      int          first_target;
+      int          length;
+      int          target;
+
+      fe.period_ns     = 61.095;
+      fe.valid_percent = 100;
+      restart_samples(PATTERN_HASH);
+      fe.drive_samples = 1'b1;
+      fe.running       = 1'b1;
+      fe_reset_connect(2'b00, connected);
+      if (!connected)
+        return;
+
+      first_target  = $urandom_range(1, 0);
+      length        = $urandom_range(550, 50);
+      target        = $urandom_range(1, 0);
+      before_edge   = real'($urandom_range(5000, 3000)) / 1000.0;
+      after_edge    = real'($urandom_range(5000, 3000)) / 1000.0;
+      restart_delay = real'($urandom_range(22000, 2000)) + 0.3;
+      code          = CAPTURE_CODE_START | (32'(target) << 4);
+
+      // Reset long enough for five clk_fe edges, as in the other runs
+      #(5.0 * fe.period_ns + 20.0 - $realtime);
+      @(bus.cb);
+      clocks.rst_n <= #DRIVE_DELAY 1'b1;
+      wait_cfg_cycles(4);
+
+      capture_command(CAPTURE_CODE_START | (32'(first_target) << 4), RESP_OKAY, started,
+                      "first capture");
+      wait_samples(started + length, int'(real'(length) * fe.period_ns * 1.5 / clocks.core_period_ns) + 2000,
+                   "first capture");
+      capture_command(CAPTURE_CODE_STOP, RESP_OKAY, ignored, "first capture stop");
+      repeat (4) @(posedge fe.clk_fe);
+
+      @(negedge fe.clk_fe);
+      edge0 = $realtime + fe.period_ns / 2.0;
+      $display("[%0t] %s: first capture of %0d samples into snapshot %0d stopped; rst_n low from %0.3f ns before to %0.3f ns after the clk_fe edge at %0t, then CAPTURE 0x%02h%s",
+               $realtime, test_name, length, first_target, before_edge, after_edge, edge0, code,
+               stop_clock ? $sformatf(", clk_fe stopped after that edge until %0.1f ns after the capture start", restart_delay) : "");
+      #(fe.period_ns / 2.0 - before_edge);
+      clocks.set_reset(1'b0);
+      #(before_edge + 1.0);
+      if (stop_clock)
+        fe.running = 1'b0;
+      #(after_edge - 1.0);
+      fe.run_rise_count = -1;
+      release_reset_with_write(ADDR_CAPTURE, code, response, "capture start after the reset pulse");
+
+      restart_edge = 0;
+      if (stop_clock) begin
+        #(restart_delay);
+        fe.running = 1'b1;
+        @(posedge fe.clk_fe);
+        restart_edge = $realtime;
+      end
+      fe_reset_capture(target, restart_edge);
+    endtask
+
+    task test_fe_reset();
+      string form;
+      int    seed;
+
+      if (!$value$plusargs("form=%s", form))
+        form = "";
+      if (!$value$plusargs("seed=%d", seed))
+        seed = 0;
+      test_name = $sformatf("fe_reset form %s seed %0d", form, seed);
+      case (form)
+        "power_up_clock_at_reset":         fe_reset_power_up(2'b00, FE_CLOCK_AT_RESET);
+        "power_up_clock_after_start":      fe_reset_power_up(2'b00, FE_CLOCK_AFTER_START);
+        "power_up_clock_before_start":     fe_reset_power_up(2'b00, FE_CLOCK_BEFORE_START);
+        "sync_asserted_clock_at_reset":    fe_reset_power_up(2'($urandom_range(3, 1)), FE_CLOCK_AT_RESET);
+        "sync_asserted_clock_after_start": fe_reset_power_up(2'($urandom_range(3, 1)), FE_CLOCK_AFTER_START);
+        "reset_across_edge":               fe_reset_across_edge(1'b0);
+        "reset_across_edge_clock_stopped": fe_reset_across_edge(1'b1);
+        default:                           fail($sformatf("unknown form '%s'", form));
+      endcase
+    endtask
+
+    // ------------------------------------------------------------------------
     // Run selection
     // ------------------------------------------------------------------------
     task run();
+      // The fe_reset run drives the clocks and the reset itself from time 0
+      if (test_name == "fe_reset") begin
+        test_fe_reset();
+        wait_cfg_cycles(10);
+        return;
+      end
+
       // Fast front end where a run captures, the real period elsewhere; the
       // workload run loads its snapshots through the window, the others
       // capture them

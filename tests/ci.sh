@@ -22,13 +22,16 @@
 #                       port traces of every bench run (tests/lp_port_trace.sh)
 #   phase 2   early:    sign-off constraints and taps of the four placed
 #                       layouts
+#             fe_reset: captures after a clk_fe reset that is missed or
+#                       taken late (tests/fe_reset.sh, five seeds a form)
 #             netlist:  equivalence, four-state simulation, banned cells, of
 #                       the four; the bench's dwell tests on the variants of its cases for release
 #                       1.0, the grade and the derivative (tests/case_variants.sh)
 #
 # Phase 2 starts when the flow and own chains of phase 1 have ended. Thread
 # and job counts are pinned so that the steps running at one time use about
-# 15 cores: 4 + 4 + 4 + 3 in phase 1, and 4 + 4 + 6 + 2 in phase 2.
+# 15 cores: 4 + 4 + 4 + 3 in phase 1, and 4 + 4 + 6 + 2 + 3 in phase 2, where
+# the function chains end first.
 
 set -uo pipefail
 cd "$(dirname "$0")/.."
@@ -44,6 +47,7 @@ function_jobs=4       # signoff -j of each function run (two chains side by side
 flow_threads=4        # THREADS of synthesis and placement
 early_jobs=6          # signoff -j of the early run, which runs six timing jobs at once
 netlist_threads=2     # eqcheck, poppy and Verilator threads in the netlist chain
+fe_reset_jobs=3       # one-thread poppy runs at once in the fe_reset chain
 # tests/lanes.sh and tools/four_state.sh on the RTL use 3 threads each
 
 # Every step, in the order of the closing count
@@ -54,7 +58,7 @@ steps=(model kit_copy function place placed_targets lanes four_state_rtl supply_
        supply_sources_l16 function_l16 place_l16 placed_targets_l16 early_l16 equivalence_l16
        four_state_netlist_l16 banned_cells_l16 case_variants case_variants_g11 case_variants_l16
        function_lp place_lp placed_targets_lp gate_assert lp_port_trace early_lp equivalence_lp
-       four_state_netlist_lp banned_cells_lp)
+       four_state_netlist_lp banned_cells_lp fe_reset)
 
 # -----------------------------------------------------------------------------
 # Steps
@@ -202,6 +206,12 @@ netlist_chain() {
     return $status
 }
 
+# Captures after a clk_fe reset that is missed or taken late: the first five
+# seeds of each form (tests/fe_reset.sh)
+fe_reset_chain() {
+    step fe_reset env FE_RESET_JOBS="$fe_reset_jobs" tests/fe_reset.sh --per-form 5 --out "$out/fe_reset"
+}
+
 # -----------------------------------------------------------------------------
 # Runs
 # -----------------------------------------------------------------------------
@@ -240,7 +250,9 @@ early_chain &
 early_pid=$!
 netlist_chain &
 netlist_pid=$!
-wait_chains "$function_a_pid" "$function_b_pid" "$early_pid" "$netlist_pid"
+fe_reset_chain &
+fe_reset_pid=$!
+wait_chains "$function_a_pid" "$function_b_pid" "$early_pid" "$netlist_pid" "$fe_reset_pid"
 
 # -----------------------------------------------------------------------------
 # Count
