@@ -92,14 +92,24 @@ full2 on the RTL and on both netlists (layout at commit eb5eee1).
        refused while that memory is the running dwell's snapshot.
      - ``test=axi`` (passes).
    * - DR-11
-     - A short reset can miss ``clk_fe`` and leave the FIFO pointers
-       inconsistent.
-     - Medium. Only after a reset with ``clk_fe`` stopped or slow.
+     - A short reset can miss ``clk_fe``, or reach it only after the core
+       has left reset, and leave the FIFO pointers inconsistent or reset
+       the write pointer under a running capture.
+     - High. Stale or dropped samples, or a capture that never ends, after
+       a reset with ``clk_fe`` stopped, slow or not yet started.
      - ``rst_n`` must stay low for three ``clk_cfg`` periods, which resets
-       ``clk_core`` and ``clk_cfg``. The ``clk_fe`` side holds no state that
-       outlives a stopped capture, and the core drains the FIFO before every
-       capture (FLUSH), so any write pointer value is consistent.
-     - ``test=reset`` with ``clk_fe`` stopped (passes).
+       ``clk_core`` and ``clk_cfg``. The write pointer is one Gray register,
+       so every value it holds is a pointer. FLUSH ends only after the
+       ``clk_fe`` side has answered three flush requests, the third through
+       ``clk_fe`` edges after the start, so any pending reset of that side
+       has taken effect, run_fe is low and the pointer stands still; the
+       core drains the FIFO up to it. The overrun flag is kept in
+       ``clk_core`` and cleared at each start.
+     - ``test=reset`` with ``clk_fe`` stopped, and ``test=fe_reset``
+       (``tests/fe_reset.sh``): power-up with random flop values and
+       ``clk_fe`` stopped through the reset, and a pulse across one
+       ``clk_fe`` edge after a capture, each with the capture start in the
+       first ``clk_cfg`` cycle after reset (passes).
    * - DR-12
      - A quick stop and restart of a capture is invisible to ``clk_fe``.
      - Medium. The new snapshot can start with stale samples.

@@ -218,11 +218,18 @@ this order. ``res_valid`` and ``irq`` stay low in reset. Memory contents are
 kept through a reset.
 
 The ``clk_fe`` domain resets only when the pulse spans a ``clk_fe`` edge
-with ``clk_fe`` running, so a stopped ``clk_fe`` always misses the reset.
-This is harmless by design. The core drains the sample FIFO before each
-capture, and a capture started while ``clk_fe`` is stopped waits in FLUSH
+with ``clk_fe`` running, so a stopped ``clk_fe`` always misses the reset,
+and a reset held in its synchronizer takes effect on its first edges after
+it starts again. No capture depends on that side's reset. Its write pointer
+is one Gray register, so every value it holds is a pointer, and a capture
+start, accepted in the first ``clk_cfg`` cycle after reset like any other
+request, stays in FLUSH until the ``clk_fe`` side has answered three flush
+requests through its own edges after the start. The core then drains the
+FIFO and raises the run level, and the snapshot holds only samples taken
+after that. A capture started while ``clk_fe`` is stopped waits in FLUSH
 until ``clk_fe`` runs. Until the ``clk_fe`` side sees the capture run level
-low, ``STATUS.FE_RUNNING`` and ``STATUS.OVERRUN`` show the state it kept.
+low, ``STATUS.FE_RUNNING`` shows the state it kept. ``STATUS.OVERRUN`` is
+kept in the core and cleared by each accepted capture start.
 
 Scan
 ====

@@ -181,7 +181,9 @@ Bit  Name             Meaning
                       start.
 7    DWELL_REP        Replica bank of the running dwell, or of the last
                       accepted start.
-8    OVERRUN          Synchronized sticky overrun flag of the front end.
+8    OVERRUN          Sticky overrun flag: the front end dropped a sample
+                      of the running capture. Cleared by an accepted
+                      capture start.
 9    FE_RUNNING       Synchronized run acknowledge of the front end.
 ===  ===============  =======================================================
 
@@ -198,7 +200,7 @@ Bit  Name          Set when
 2    CAPTURE_DONE  A capture has written its 16,384th sample.
 3    ECC_SINGLE    A replay read corrects a single error.
 4    ECC_DOUBLE    A replay read finds a double error.
-5    OVERRUN       The synchronized overrun flag rises.
+5    OVERRUN       The overrun flag rises.
 ===  ============  ==============================================
 
 Dwell start
@@ -380,9 +382,10 @@ Start at the last transfer       A start that reaches the core in the cycle of
                                  ``RESULTS_PENDING`` clears at that edge. A
                                  start in a later cycle is accepted.
 Capture stop, then start         Both accepted. The start waits in FLUSH until
-                                 the front end has acknowledged the run level
-                                 low, so the new snapshot holds only samples
-                                 taken after the new run level rose.
+                                 the front end has answered three flush
+                                 requests and acknowledged the run level low,
+                                 so the new snapshot holds only samples taken
+                                 after the new run level rose.
 Capture stop at completion       Ordered by the ``clk_core`` cycle. A stop
                                  that acts no later than the cycle that would
                                  set ``SNAPt_VALID`` ends the capture with

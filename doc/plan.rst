@@ -362,35 +362,73 @@ On the ``clk_fe`` side a sample register takes ``fe_valid``, ``fe_i`` and
 is synchronized (run_fe), and an acknowledge register follows run_fe and is
 reported back to the core. A sample is written into the FIFO when run_fe and
 the registered ``fe_valid`` are both high. The FIFO has eight entries of
-4 bits in ``clk_fe`` flip-flops, with a 4-bit binary and Gray write pointer.
-When the FIFO is full the sample is dropped and a sticky overrun flag is set.
-The flag clears when run_fe rises, that is while run_fe is high and the
-acknowledge still low.
+4 bits in ``clk_fe`` flip-flops and a 4-bit Gray write pointer, one register
+from which the binary write address is decoded, so that every value it
+holds, from a reset or from power-up, is a pointer. When the FIFO is full
+the sample is dropped and the overrun level is set. The level stays set
+while run_fe is high and is cleared while run_fe is low.
 
 On the ``clk_core`` side the capture state machine has three states, given in
-the following table. The sample counter is on this side.
+the following table. The sample counter and the sticky overrun flag
+(``STATUS.OVERRUN``) are on this side.
 
 =====  ========================================================================
 State  Behaviour
 =====  ========================================================================
 IDLE   Run level low. FIFO entries are left in place.
 FLUSH  Entered by an accepted capture start to snapshot t, which clears
-       SNAPt_VALID. Run level low. FIFO entries are read and discarded while
-       the FIFO is not empty. The state moves to RUN after four consecutive
-       cycles in which the synchronized acknowledge is low and the FIFO is
-       empty.
+       SNAPt_VALID and the overrun flag. Run level low. FIFO entries are read
+       and discarded while the FIFO is not empty. The core sends three flush
+       requests to the ``clk_fe`` side and waits for the answer to each
+       (below). After the third answer, the state moves to RUN after four
+       consecutive cycles in which the synchronized acknowledge is low and
+       the FIFO is empty.
 RUN    Run level high. Each FIFO entry read is the next sample. The packer
        writes snapshot t at address count >> 3 once eight samples are
        collected. After 16,384 samples the run level falls, SNAPt_VALID is set,
-       ``CAPTURE_DONE`` is raised and the state returns to IDLE.
+       ``CAPTURE_DONE`` is raised and the state returns to IDLE. The overrun
+       flag is set in a cycle in which the synchronized acknowledge and the
+       synchronized overrun level are both high.
 =====  ========================================================================
 
 A capture stop moves FLUSH or RUN to IDLE with the run level low and
-SNAPt_VALID clear. Entries written after a capture ends are discarded by the
-next FLUSH. Because FLUSH waits for the acknowledge to fall, the ``clk_fe``
-side sees the run level low before a new capture raises it, and each sample
-of the new capture was written after that rise. A capture started while
-``clk_fe`` is stopped stays in FLUSH until ``clk_fe`` runs.
+SNAPt_VALID clear. The overrun flag keeps its value until the next accepted
+start. Entries written after a capture ends are discarded by the next FLUSH.
+
+The flush request is a ``clk_core`` register that toggles at the start and
+after the first and second answers. It reaches the ``clk_fe`` side through an
+``acq_sync``, whose output returns to ``clk_core`` through a second
+``acq_sync`` as the flush answer. The core counts an answer when the flush
+answer equals the request, and first compares them in the third cycle after
+the start, when the answer synchronizer no longer holds values from before
+the start.
+The two stages of the ``clk_fe`` synchronizer may hold any values at the
+start, from power-up or from an earlier capture, and these can make up at
+most the first two answers. The third answer is therefore a request value
+that the ``clk_fe`` synchronizer took on an edge after the start and moved
+to its output on a later edge, so at least two ``clk_fe`` edges came after
+the start, both with ``rst_n`` high. These edges show the following.
+
+* The ``clk_fe`` reset synchronizer took ``rst_n`` high into both stages. A
+  reset of the ``clk_fe`` side that was pending at the start, from power-up,
+  from a pulse that spanned one ``clk_fe`` edge, or held in the first stage
+  while ``clk_fe`` was stopped, reached the ``clk_fe`` registers no later
+  than the second edge, and none is still to come.
+* The run synchronizer took the low run level, so run_fe is low from the
+  second edge until the next rise. The write pointer changes for the last
+  time no later than the second edge, and its synchronizers carry that value
+  to the core no later than the answer, within the bound of one ``clk_core``
+  period; the four quiet cycles after the answer drain the FIFO up to it.
+* The acknowledge and the overrun level are low from the third edge, before
+  run_fe can rise, so the overrun flag takes only overruns of this capture.
+
+When the run level rises, run_fe rises on the second or third ``clk_fe`` edge
+after it, together with the read pointer's last value, and each sample of
+the new capture was written after that rise. A capture started while
+``clk_fe`` is stopped stays in FLUSH until ``clk_fe`` runs, since an answer
+after the second needs ``clk_fe`` edges after the start. Each answer takes
+one to two ``clk_fe`` periods and a few ``clk_core`` cycles, so with
+``clk_fe`` running FLUSH takes about three to six ``clk_fe`` periods.
 
 Each snapshot word written, by capture or by test access, passes through
 error injection after the SECDED encode. Bit A of the 39-bit word is flipped
@@ -437,8 +475,10 @@ fourth ``clk_cfg`` edge, which is no earlier than the fifth ``clk_core``
 edge. The core thus leaves reset first. ``acq_regs`` keeps both of its sides
 in reset until both domains have left reset and raises no AXI4-Lite READY
 before then, so no request depends on this order. ``clk_fe`` logic leaves
-reset on its third or fourth edge, or not at all when it missed the pulse,
-and nothing waits for it.
+reset on its third or fourth edge, or not at all when it missed the pulse.
+No port waits for it: a capture start in the first ``clk_cfg`` cycle after
+reset is accepted, and its FLUSH does not end before any reset of the
+``clk_fe`` side has taken effect (section "Capture").
 
 State after reset
 -----------------
@@ -462,13 +502,18 @@ it spans a ``clk_fe`` edge with ``clk_fe`` running. A pulse shorter than one
 ``clk_fe`` period (61.095 ns) may miss that side, and a stopped ``clk_fe``
 always does.
 
-This is harmless by design. The ``clk_fe`` side holds only the sample
-register, the run synchronizer and acknowledge, the overrun flag, the FIFO
-entries, the write pointer and the read pointer's synchronizers. The core
-drains the FIFO in FLUSH before every capture, so any write pointer value
-left by the missed reset is consistent.
-Until the ``clk_fe`` side sees the run level low, ``STATUS.FE_RUNNING`` and
-``STATUS.OVERRUN`` show the state it kept.
+The ``clk_fe`` side holds only the sample register, the run, flush request
+and read pointer synchronizers, the acknowledge, the overrun level, the
+FIFO entries and the write pointer. Whatever values these keep, from
+power-up or from before the pulse, and whenever a reset of that side that
+is still pending takes effect, the next capture holds only samples taken
+after its run level rose. The write pointer is one Gray register, so each
+value it holds is a pointer. FLUSH drains the FIFO up to it and does not end
+before the ``clk_fe`` side has answered the third flush request, after
+which no reset of that side is pending, run_fe is low and the pointer stands
+still (section "Capture"). Until the ``clk_fe`` side sees the run level low,
+``STATUS.FE_RUNNING`` shows the state it kept. ``STATUS.OVERRUN`` is the
+core's flag, clear after reset and after each capture start.
 
 Ports during reset
 ------------------
@@ -521,8 +566,10 @@ FIFO write pointer (Gray, 4 bits)  fe to core           ``acq_sync`` per bit.
 FIFO read pointer (Gray, 4 bits)   core to fe           ``acq_sync`` per bit,
                                                         for the full test.
 Capture run level                  core to fe           ``acq_sync``.
+Flush request                      core to fe           ``acq_sync``.
+Flush answer                       fe to core           ``acq_sync``.
 Run acknowledge                    fe to core           ``acq_sync``.
-Overrun flag                       fe to core           ``acq_sync``.
+Overrun level                      fe to core           ``acq_sync``.
 FIFO entries (8 x 4 bits)          fe to core           None. An entry is read
                                                         only after the
                                                         synchronized write
