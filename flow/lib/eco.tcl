@@ -354,7 +354,9 @@ proc eco::slow_clock_pins {bound} {
 
 # Each named clock pin moves to a leaf buffer of its own: a copy of its
 # net's driver, placed at the pin's cell and driven by the driver's input
-# net, with the clock net's rule. Returns the new buffers' names.
+# net, with the clock net's rule. The buffer is clock_split_N and its output
+# net clock_split_N_clock, since a netlist cannot give a cell and a net one
+# name. Returns the new buffers' names.
 proc eco::split_clock_sinks {block pins} {
   set added {}
   foreach pin $pins {
@@ -387,7 +389,7 @@ proc eco::split_clock_sinks {block pins} {
     lassign [[$iterm getInst] getLocation] x y
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
-    set output [odb::dbNet_create $block $name]
+    set output [odb::dbNet_create $block ${name}_clock]
     $output setSigType CLOCK
     if {[$net getNonDefaultRule] ne "NULL"} {
       $output setNonDefaultRule [$net getNonDefaultRule]
