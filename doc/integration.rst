@@ -356,34 +356,38 @@ Measured figures
 
 The figures below come from the whole sign-off runs of both databases and
 from the stage reports of the builds they judged, given in the following
-table. The frozen database's run is full4 (``signoff run
-signoff/dawson_acq.toml --record`` on the layout of ``make finish``), and
-the ECO database's run is eco1 (``signoff run signoff/dawson_acq_eco.toml
---record`` on the layout of ``make eco``), both at commit 6af3698's flow.
-``make signoff`` from a clean checkout of that commit (runs release1-frozen
-and release1-eco) built byte for byte the same layouts, and both ended
-SIGNOFF PASS with the same figures.
+table: runs cap-frozen (``signoff run signoff/dawson_acq.toml --record``)
+and cap-eco (``signoff run signoff/dawson_acq_eco.toml --record``) of
+``make signoff`` on a clean checkout of the mended RTL's flow
+(``runs/capture_reset.rst``).
 
 ==================================  ====================  ====================
-Figure                              Frozen (full4)        ECO (eco1)
+Figure                              Frozen (cap-frozen)   ECO (cap-eco)
 ==================================  ====================  ====================
-Verdict                             SIGNOFF PASS          SIGNOFF PASS
+Verdict                             28 pass, rebuilt      29 pass, rebuilt
+                                    (see below)           (see below)
 Die, width x height                 115.992 x 230.580 um  115.992 x 230.580 um
 Core, width x height                113.832 x 228.420 um  113.832 x 228.420 um
-Standard cells, routed              53,632                53,769
-Cells that the update bans          3,425                 0
-Scan flops                          14,752 in 39 chains   14,752 in 39 chains
+Standard cells, routed              53,551                53,697
+Cells that the update bans          3,535                 0
+Scan flops                          14,757 in 39 chains   14,757 in 39 chains
 Longest scan chain                  388 flops             388 flops
-Mean latency of ``clk_core``        323.9 ps SS,          328.8 ps SS,
-                                    198.2 ps FF           201.0 ps FF
-Mean latency of ``clk_cfg``         324.5 ps SS,          329.8 ps SS,
-                                    199.4 ps FF           202.7 ps FF
-``clk_core`` less ``clk_cfg``       -0.6 ps SS, -1.2 FF   -1.0 ps SS, -1.7 FF
-Worst setup slack, ``func`` SS      +41.0 ps              +34.5 ps
-Worst hold slack, ``func`` FF       +3.3 ps               +0.9 ps
-Static IR drop, VDD and VSS         1.27% and 1.58%       1.27% and 1.59%
-Block power, workload at TT         73.5 mW               73.6 mW
+Mean latency of ``clk_core``        320.6 ps SS,          326.1 ps SS,
+                                    198.0 ps FF           201.2 ps FF
+Mean latency of ``clk_cfg``         322.4 ps SS,          324.6 ps SS,
+                                    189.3 ps FF           190.4 ps FF
+``clk_core`` less ``clk_cfg``       -1.8 ps SS, 8.7 FF    1.4 ps SS, 10.8 FF
+Worst setup slack, ``func`` SS      +31.5 ps              +15.8 ps
+Worst hold slack, ``func`` FF       +10.1 ps              +8.9 ps
+Static IR drop, VDD and VSS         1.27% and 1.52%       1.27% and 1.52%
+Block power, workload at TT         73.2 mW               73.3 mW
 ==================================  ====================  ====================
+
+Both runs passed every check of the sign-off but ``rebuilt``, which they
+ran before the new views were committed; ``rebuilt`` then passed 6 of 6 for
+each database against the committed views in a run of its own. A whole run
+of either database with the committed views is still to be made
+(``signoff/pending``).
 
 The latencies come from each build's clock report
 (``finish/finish.clocks.rpt``, extracted wires). The ECO keeps the clock tree
@@ -399,41 +403,36 @@ The memory origins and orientations are those set by
 Margins at the ports
 ====================
 
-The thinnest margins at the block's ports are given in the following table,
-from the timing reports of the whole sign-off runs release1-frozen and
-release1-eco (``timing/func/CORNER/*.rpt`` and the ``slack`` check's items).
-Each input budget counts from the mean arrival of its clock at the block's
-registers (section 2), so each margin holds only while the chip keeps the
-external delays that the budgets state.
+The thinnest margin of each port group is given in the following table,
+from each build's port report (``make ports``, ``finish/finish.ports.rpt``,
+the flow's extraction; ``runs/capture_reset/frozen_ports.rpt`` and
+``eco_ports.rpt``) for the layouts of runs cap-frozen and cap-eco. Each input
+budget counts from the mean arrival of its clock at the block's registers
+(section 2), so each margin holds only while the chip keeps the external
+delays that the budgets state.
 
-==========================  ==========================  ===========  =========  =========
-Margin                      Worst path                  Corner       Frozen     ECO
-==========================  ==========================  ===========  =========  =========
-Input hold                  ``s_axi_araddr[3]`` to      ``func`` FF  +5.4 ps    +0.9 ps
-                            ``u_regs.access_address``
-Output hold                 ``u_regs`` register to      ``func`` FF  +55.2 ps   +56.1 ps
-                            ``scan_out[16]``
-Output setup                a register to ``scan_out``  ``func`` SS  +128.1 ps  +118.5 ps
-                            (``[22]``, ``[13]``)
-Input setup, ``res_ready``  ``res_ready`` to            ``func`` TT  +225.1 ps  +213.8 ps
-                            ``u_peaks.res_data``
-``rst_n``, maximum delay    ``rst_n`` to a reset        ``func`` SS  +771.7 ps  +766.3 ps
-of 1.0 ns                   synchronizer's first stage
-==========================  ==========================  ===========  =========  =========
+==========================  ===========  =============================  ============================
+Margin                      Corner       Frozen                         ECO
+==========================  ===========  =============================  ============================
+Input hold, AXI4-Lite       ``func`` FF  +11.2 ps, ``s_axi_wdata[17]``  +8.9 ps, ``s_axi_araddr[8]``
+Input hold, ``res_ready``   ``func`` FF  +27.2 ps                       +27.7 ps
+Output hold, result stream  ``func`` FF  +24.0 ps, ``res_data[49]``     +23.7 ps, ``res_data[49]``
+Output hold, AXI4-Lite      ``func`` FF  +44.5 ps, ``s_axi_rdata[8]``   +44.4 ps, ``s_axi_rdata[8]``
+Input setup, ``res_ready``  ``func`` SS  +55.4 ps                       +40.7 ps
+Input setup, scan           ``func`` SS  +85.3 ps, ``scan_in[18]``      +71.7 ps, ``scan_in[18]``
+Output setup, scan          ``func`` SS  +88.8 ps, ``scan_out[0]``      +71.6 ps, ``scan_out[3]``
+Output setup, result        ``func`` SS  +242.1 ps, ``res_data[12]``    +239.6 ps, ``res_data[12]``
+==========================  ===========  =============================  ============================
 
 The AXI4-Lite input hold is the margin that chip integration must keep. In
-the ECO database it is +0.9 ps at FF, and it rests on the minimum external
+the ECO database it is +8.9 ps at FF, and it rests on the minimum external
 delay of 0 ns counted from the mean arrival of ``clk_cfg`` at the block's
 registers: the AXI4-Lite master's outputs must not change before that
 arrival. Any skew by which the chip clocks the master earlier than the
 block's ``clk_cfg`` registers, or any clock-to-output of the master below
-that skew, comes straight off the 0.9 ps; the chip's own hold repair on the
-AXI4-Lite inputs must cover it. The frozen database has +5.4 ps on the same
-path. The reports list port paths only where they are the worst of their
-path group, so the sign-off reports give no ``func`` SS setup margin of an
-input port other than ``rst_n`` and the ``clk_fe`` inputs; such a margin is
-at least the block's worst setup slack, +41.0 ps (frozen) and +34.5 ps
-(ECO). The Liberty views (section 1) carry each port's arcs.
+that skew, comes straight off the 8.9 ps; the chip's own hold repair on the
+AXI4-Lite inputs must cover it. The frozen database has +11.2 ps. The
+Liberty views (section 1) carry each port's arcs.
 
 What the sign-off checked
 =========================
@@ -473,21 +472,22 @@ what follows, no more:
 Release 1.0
 ===========
 
-Release 1.0 is commit a7adc1a. Chip integration takes the
-views of that commit: the committed LEF, Liberty and SDC views under
-``views/frozen/`` and ``views/eco/``, and the GDS, netlists and SPEF that
-``make views`` and ``make eco-views`` build from it. ``make release`` from a
-clean checkout of that commit builds them and runs ``signoff run ...
---release`` on each database (runs v1.0-frozen and v1.0-eco); both ended
-SIGNOFF PASS, and ``runs/release.rst`` records them. The flow repeats
-exactly: the release build gave byte for byte the final DEF files of run
-release1, whose figures section 8 gives.
+Release 1.0 is commit a7adc1a; ``make release`` from a clean checkout of
+that commit built its views and ended SIGNOFF PASS on each database (runs
+v1.0-frozen and v1.0-eco, ``runs/release.rst``). Its layouts and those of
+releases 1.1 to 1.4 hold the capture fault of design-review finding DR-11.
+Chip integration takes the views committed with the mended capture: the
+LEF, Liberty and SDC views under ``views/frozen/`` and ``views/eco/`` (and
+those of the grade, the derivative and the revision), and the GDS, netlists
+and SPEF that ``make views`` and ``make eco-views`` build from the same
+checkout, the layouts of runs cap-frozen and cap-eco, whose figures section 8
+gives.
 
 What chip integration must keep, from sections 2, 3 and 9:
 
 * the AXI4-Lite inputs must not change before the mean arrival of
-  ``clk_cfg`` at the block's registers (hold at FF: +0.9 ps in the ECO
-  database, +5.4 ps in the frozen one),
+  ``clk_cfg`` at the block's registers (hold at FF: +8.9 ps in the ECO
+  database, +11.2 ps in the frozen one),
 * the port budgets of section 2 and the clock relations of section 3,
   including the coincidence of ``clk_cfg`` with every other rising edge of
   ``clk_core`` at the block's pins,
@@ -532,6 +532,11 @@ following:
 * The memory loads of the IR drop figures are the specification's estimates
   scaled by 1.1 with the clock: 4.4 mW per 2048x39, 2.75 mW per 256x64,
   4.4 mW per 256x128 and 1.1 mW per 32x46.
+
+The table below gives the grade before the mend of the capture (DR-11). Its
+layout of the mended RTL (run cap-g11, SIGNOFF PASS, ``runs/capture_reset.rst``)
+reads setup +21.8 ps at SS and hold +11.7 ps at FF, and AXI4-Lite input hold
++13.5 ps at ``s_axi_wdata[16]`` in its port report.
 
 The grade's figures and its thinnest margins at the ports are given in the
 following table, from the whole sign-off run g11-rec (``make signoff-g11``
@@ -620,6 +625,12 @@ database in the following:
   source points per rail (``signoff/dawson_acq_l16.supply.toml``). The memory
   loads of the IR drop figures are the specification's: 4 mW per 2048x39,
   2.5 mW per 256x64, 4 mW per 256x128 and 1 mW per 32x46.
+
+The table below gives the derivative before the mend of the capture (DR-11).
+Its layout of the mended RTL (run cap-l16, every check but ``routing`` passed,
+``runs/capture_reset.rst``) reads setup +39.7 ps at SS and hold +11.8 ps at
+FF, and AXI4-Lite input hold +18.0 ps at ``s_axi_wdata[19]`` in its port
+report.
 
 The clocks, port budgets, drivers and loads are release 1.0's (sections 2
 and 3). The derivative's figures and its thinnest margins at the ports are
@@ -711,6 +722,11 @@ specification's loads, 4 mW per 2048x39, 2.5 mW per 256x64, 4 mW per
 memory whatever it does, and the memories' Liberty power on the workload's
 activity: 1.29 mW of leakage and the clock pins' internal power, which the
 gates bring from 37.66 mW to 1.35 mW (``runs/lp.rst``).
+
+The figures of this section are the revision's before the mend of the
+capture (DR-11). Its layout of the mended RTL (run cap-lp, SIGNOFF PASS,
+``runs/capture_reset.rst``) reads setup +31.6 ps at SS, hold +12.9 ps at FF
+and 36.74 mW, and AXI4-Lite input hold +26.1 ps at ``s_axi_araddr[15]`` in its port report.
 
 Chip integration takes the revision's views of the layout of its record run
 lp-rec2 (``make signoff-lp`` from a clean checkout of commit b23da95, final

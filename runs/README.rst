@@ -555,6 +555,51 @@ Each run names the commit whose committed files built its layout.
      - 0
      - 0
      - 9,339
+   * - cap-frozen
+     - d3e76ae, ``make signoff`` on a clean clone
+     - frozen database of the mended RTL, SIGNOFF FAIL on ``rebuilt`` alone (views not yet committed; ``capture_reset.rst``)
+     - +31.5
+     - 0
+     - +10.1
+     - 0
+     - 0
+     - 9,155
+   * - cap-eco
+     - d3e76ae, ``make signoff`` on a clean clone
+     - ECO database of the mended RTL, SIGNOFF FAIL on ``rebuilt`` alone
+     - +15.8
+     - 0
+     - +8.9
+     - 0
+     - 0
+     - 9,185
+   * - cap-g11
+     - f33a286, ``make signoff-g11`` on a clean clone
+     - grade of the mended RTL, SIGNOFF PASS
+     - +21.8
+     - 0
+     - +11.7
+     - 0
+     - 0
+     - 9,290
+   * - cap-l16
+     - d3e76ae, ``make signoff-l16`` on a clean clone
+     - derivative of the mended RTL, SIGNOFF FAIL on ``routing`` (router killed when memory ran out)
+     - +39.7
+     - 0
+     - +11.8
+     - 0
+     - not judged
+     - 8,136
+   * - cap-lp
+     - a10492b, ``make signoff-lp`` on a clean clone
+     - revision of the mended RTL, SIGNOFF PASS
+     - +31.6
+     - 0
+     - +12.9
+     - 0
+     - 0
+     - 9,327
 
 The second draw (``draws.rst``) judged the layouts of release1 again with
 ``--only function`` and ``--only drc`` at other seeds, and the derivative's

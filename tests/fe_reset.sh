@@ -46,7 +46,7 @@
 # bench itself; the file list is checked once (--lint-only) before the runs.
 # --per-form N runs the first N seeds of each form (all by default); CI runs
 # five, which on the RTL before the mend of the clk_fe reset failed in every
-# form (runs/fe_reset.rst).
+# form (runs/capture_reset.rst).
 # --rtl takes the design files that design.json lists under rtl/ from another
 # folder (rtl/ by default).
 # FE_RESET_THREADS sets the threads of each poppy run (1) and FE_RESET_JOBS

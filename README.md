@@ -11,9 +11,10 @@ forms four correlations per lane, and coherent and noncoherent accumulation
 feed a peak list that leaves on a 64-bit result stream. Control, replica
 loading and test access use a 32-bit AXI4-Lite slave.
 
-<img src="runs/release/eco_layout_small.png" alt="Routed layout of the ECO database" width="145">
+<img src="runs/capture_reset/frozen_layout_small.png" alt="Routed layout of the frozen database" width="145">
 
-The routed layout above is the ECO database, 116.0 x 230.6 um, with the
+The routed layout above is the frozen database of the mended RTL (run
+cap-frozen), 116.0 x 230.6 um, with the
 snapshot memories on the west edge, the lanes and the dump spine in the
 middle and the noncoherent memories on the east edge; the M8 and M9 supply
 mesh is left out of the picture.
@@ -23,8 +24,77 @@ on the installed ASAP7 kit, and the **ECO** database, the frozen one taken
 through the late kit update (banned xp33 four-input AOI/OAI cells, 10% more
 wire capacitance on M1 to M3 and 6% on M4 to M7) by a scripted ECO.
 Both are signed off: the whole sign-off of each ends **SIGNOFF PASS** with
-an empty `signoff/pending`, and every own check passes (runs release1-frozen
-and release1-eco below, and the release runs of releases 1.0 to 1.4).
+an empty `signoff/pending`, and every own check passes. Since the mend of the
+capture after a missed or late `clk_fe` reset (next section), all five
+configurations are built from the mended RTL and were signed off again in
+runs cap-frozen, cap-eco, cap-g11, cap-l16 and cap-lp; the sections on
+releases 1.0 to 1.4 and the tables of each configuration below them give the
+figures of the layouts before the mend, at the commits that they name.
+
+## Capture after a missed or late clk_fe reset
+
+The `clk_fe` side of the sample FIFO can miss a reset (a stopped `clk_fe`
+always does) or take it up to two `clk_fe` edges after the core has left
+reset. Before the mend, a capture started after such a reset could keep a
+write pointer whose binary and Gray halves disagreed, start with stale
+samples or samples that were never driven, drop samples with `OVERRUN` set,
+or never end. The mended RTL (commit 6a47c9f) keeps the write pointer in one
+Gray register, so that every value it holds is a pointer, and ends FLUSH only
+after three flush requests, toggled by the core and returned through a
+synchronizer on each side, have been answered, the third through `clk_fe`
+edges after the start: by then any pending reset of that side has taken
+effect, its run level is low and the pointer stands still. The sticky
+overrun flag is kept in `clk_core` and cleared by each accepted capture
+start (`doc/plan.rst`, "Capture"; design-review finding DR-11). The change
+is shared by every configuration, so all five were built again from the
+mended RTL, not patched.
+
+The bench's run `test=fe_reset` (`tests/fe_reset.sh`, `make fe-reset`) starts
+the design from a random power-up state in seven forms of the two faults,
+each with the capture start in the first `clk_cfg` cycle after reset: on the
+RTL before the mend 67 of its 104 runs fail, every form failing; on the
+mended RTL all 104 pass. CI runs five seeds of each form (35 runs).
+
+The new layouts needed three flow changes, each a scripted step that changes
+nothing where it is not needed (`runs/capture_reset.rst`): release 1.0's
+outline is fixed in the flow at its freeze (the mended netlist rounded the
+computed core one step narrower, under the limits' die width); the kit
+update's ECO mirrors in place the cells at router violations that a second
+route leaves (20 end-of-line violations at seven scan flops); and the routed
+repair gives a clock pin whose routed slew passes 95% of its limit a leaf
+buffer of its own (one pin of the revision, 75.8 ps behind a detoured leaf
+net). No earlier ECO script or patch is retired: every ECO stage finds its
+objects by query and ran on the new layouts.
+
+The figures below come from runs on clean clones (`build/` a link to an
+empty folder, the locked limits beside them): `make release-layouts` at
+commit d3e76ae, then `make signoff` (runs cap-frozen and cap-eco, at
+d3e76ae, before the views were committed), `make signoff-g11` (cap-g11, at
+f33a286), `make signoff-l16` (cap-l16, started at d3e76ae) and, on a second
+clone of commit a10492b whose only change is the name of the split clock
+net, `make signoff-lp` (cap-lp); each is `signoff run ... --record` and the
+project's own checks. Later commits change no layout stage's input, and the
+grade's, the derivative's and release 1.0's layouts hold no split clock
+pin. `runs/capture_reset.rst` records the runs.
+
+| Figure | Frozen (cap-frozen) | ECO (cap-eco) | 1.1 GHz grade (cap-g11) | 16 lanes (cap-l16) | Low-power (cap-lp) |
+|---|---|---|---|---|---|
+| Sign-off verdict | FAIL, 28 pass; failed: rebuilt (views not yet committed); rebuilt 6 of 6 against the committed views in a run of its own | FAIL, 29 pass; failed: rebuilt (as frozen); rebuilt 6 of 6 in a run of its own | PASS, 29 pass | FAIL, 28 pass; routing stopped (its router killed when memory ran out beside a second sign-off); a second run had not ended when this was recorded | PASS, 29 pass |
+| Setup slack, SS | +31.5 ps | +15.8 ps | +21.8 ps | +39.7 ps | +31.6 ps |
+| Hold slack, FF | +10.1 ps | +8.9 ps | +11.7 ps | +11.8 ps | +12.9 ps |
+| Power, workload | 73.15 mW | 73.25 mW | 80.57 mW | 72.48 mW | 36.74 mW |
+| Static IR drop | 1.52% | 1.52% | 1.67% | passed, not recorded | 0.72% |
+| Cells, synthesized and placed | 42,954; 53,551 | 53,551; 53,697 | 44,254; 55,392 | 37,659; not recorded | 43,564; 55,798 |
+| Registers | 14,757 | 14,757 | 14,757 | not recorded | 14,757 |
+| Die | 115.992 x 230.580 um | 115.992 x 230.580 um | 115.992 x 230.580 um | 110.808 x 223.020 um (fixed) | 115.992 x 230.580 um |
+| Mutants caught, control | 93.3%, 100.0% | 93.3%, 100.0% | 93.3%, 100.0% | passed, not recorded | 93.3%, 100.0% |
+| Coverage, lines and branches | 99.8%, 99.6% | 99.8%, 99.6% | 99.8%, 99.6% | passed, not recorded | 99.8%, 99.6% |
+| Bench RTL simulation | 59.8 s | 64.6 s | 53.3 s | not recorded | 53.4 s |
+| Own checks | scan 39 of 39, routed netlist proved equal to the synthesized one, four-state 3 of 3, banned 6.60% reported | scan 39 of 39, proved equal to the frozen routed netlist, four-state 3 of 3, banned 0 | scan 39 of 39, proved, four-state 3 of 3, banned 0 | scan 34 of 34, proved, four-state 3 of 3 (banned count not reached) | scan 39 of 39, proved, four-state 3 of 3, banned 0 |
+
+- Signed off with the mended RTL: the grade and the revision, SIGNOFF PASS with nothing pending and every own check (cap-g11, cap-lp).
+- Not signed off in a single run: release 1.0's two databases, whose runs cap-frozen and cap-eco passed every check but `rebuilt`, run before the new views were committed, which then passed 6 of 6 for each in runs of their own (`signoff run ... --only rebuilt,lock`); and the derivative, whose run cap-l16 passed every check but `routing`, whose router was killed when the machine ran out of memory with a second sign-off beside it, and whose second run had not ended when this was written. Both are listed in `signoff/pending`.
+- The revision's setup slack fell from +116.5 ps (lp-rec2) to +31.6 ps at SS and its power from 36.975 to 36.74 mW; its hold buffers were not counted for the new layout (`make lp-hold-buffers` not run).
 
 ## Low-power revision
 
@@ -32,7 +102,7 @@ The low-power revision `dawson_acq_lp` is release 1.0's block at 20 lanes and 39
 
 The routed repair brings each end at FF up to a hold margin of its class, 10 ps plus the largest drop from the flow's extraction to the sign-off's that the class showed: 12.8 ps for registers and ports, 18.0 ps for the inputs of COH1 and the replica memories, whose gated clocks hang far from their net's driver, and 14.5 ps for the other memories' inputs, in two rounds, the second on routed wires (`doc/plan.rst`, "Hold margins of the low-power revision"). That cut the hold buffers from 5,300 (run lp-rec, one floor of 15 ps) to 3,913 and kept +11.1 ps of hold at sign-off.
 
-The figures below come from `make signoff-lp` from a clean checkout of commit b23da95 (run **lp-rec2**, `signoff run signoff/dawson_acq_lp.toml -j 15 --record` and the project's own checks), which ended **SIGNOFF PASS** with nothing pending, and every own check passed: scan shift through all 39 chains, the routed netlist proved equal to the synthesized one, three four-state reset scenarios, and no banned cell. `runs/lp.rst` records the power analysis, the trial by class, the clock-tree runs, the first pass (lp-pass1), the record run lp-rec, the analysis of COH1's clock and of the hold buffers, the hold repair by class of end (attempts lp-hold1 and lp-hold2) and lp-rec2. The revision's targets, from `signoff/dawson_acq_lp.limits.toml` and the specification, are given with the measured figures in the following table.
+The figures below come from `make signoff-lp` from a clean checkout of commit b23da95 (run **lp-rec2**, `signoff run signoff/dawson_acq_lp.toml -j 15 --record` and the project's own checks), which ended **SIGNOFF PASS** with nothing pending, and every own check passed: scan shift through all 39 chains, the routed netlist proved equal to the synthesized one, three four-state reset scenarios, and no banned cell. `runs/lp.rst` records the power analysis, the trial by class, the clock-tree runs, the first pass (lp-pass1), the record run lp-rec, the analysis of COH1's clock and of the hold buffers, the hold repair by class of end (attempts lp-hold1 and lp-hold2) and lp-rec2. The revision's targets, from `signoff/dawson_acq_lp.limits.toml` and the specification, are given with the measured figures in the following table. These figures are of the layout before the mend of the capture (DR-11); the mended layout's are in the section "Capture after a missed or late clk_fe reset" above (run cap-lp).
 
 | Target | Specification | Low-power revision (lp-rec2) | Measured by |
 |---|---|---|---|
@@ -145,7 +215,7 @@ Each run's `report.json` has `release` true and nothing pending. The final DEF f
 
 The speed grade `dawson_acq_g11` is the same block with `clk_core` at 0.908 ns (1.101 GHz) and `clk_cfg` at 1.816 ns: the same function, memories, ports, scan chains, fixed latencies and outline, built from synthesis on the updated kit (`make g11`, `flow/dawson_acq/g11.tcl`, `constraints/g11/`, `design_g11.json`). Its RTL is release 1.0's with the define `ACQ_G11`, which gives the combiner's two stages a parallel-prefix carry in place of an eleven-stage ripple. It is part of release 1.1 (above, run **rel11-g11**); an earlier `make release-g11` alone on a clean checkout of commit 3fc7ba7 (run v1.1-g11) also ended SIGNOFF PASS on the same layout (`runs/release.rst`). The figures below come from the record run before them, on the same layout byte for byte: `make signoff-g11` from a clean checkout of commit 7d44b25 (run **g11-rec**, `signoff run signoff/dawson_acq_g11.toml --record` and the project's own checks) ended **SIGNOFF PASS** (29 checks pass; frozen, antenna, levels and faults not applicable, and record wrote the figures to `runs/signoff.csv`), and every own check passed: scan shift 39 of 39 chains, the routed netlist proved equal to the synthesized one, three four-state reset scenarios, and no banned cell. `runs/g11.rst` records the trial, the attempts and the result.
 
-The grade's targets, from `signoff/dawson_acq_g11.limits.toml` and the specification, are given with the measured figures of run g11-rec in the following table.
+The grade's targets, from `signoff/dawson_acq_g11.limits.toml` and the specification, are given with the measured figures of run g11-rec in the following table. These figures are of the layout before the mend of the capture (DR-11); the mended layout's are in the section "Capture after a missed or late clk_fe reset" above (run cap-g11).
 
 | Target | Specification | Grade (g11-rec) | Measured by |
 |---|---|---|---|
@@ -173,7 +243,7 @@ Release 1.0 stays buildable: `make release` from a clean checkout of commit 7537
 
 The derivative `dawson_acq_l16` is the cost-down build of the block: release 1.0's function at 16 lanes and 34 scan chains, with every unit and all ten memories at full size, at release 1.0's clocks and constraints, built from synthesis on the updated kit (`make l16`, `flow/dawson_acq/l16.tcl`, `design_l16.json`) in the smallest outline that the specification's 56% starting utilization gives. The defines `ACQ_LANES=16` and `ACQ_SCAN_CHAINS=34` select it; without them the RTL is release 1.0's. Its outline, fixed at the derivative's freeze in commit 5dd1118, is a die of 110.808 x 223.020 um (24,712.4 um2), 7.6% below release 1.0's. Releases 1.0 and 1.1 are unchanged: a clean checkout of commit 12f1ebf rebuilt the final DEF files of the frozen (MD5 44b5cd99...), ECO (97376e4d...) and grade (e683b69b...) databases byte for byte, and so did the release build of commit a2a8c64, after the derivative's change of its hold repairs (cb62c56, the last commit that changed a layout stage). The derivative is part of release 1.2 (above, run **rel12-l16**).
 
-The figures below come from `make signoff-l16` from a clean checkout of commit cb62c56 (run **l16-rec2**, `signoff run signoff/dawson_acq_l16.toml -j 15 --record` and the project's own checks), which ended **SIGNOFF PASS** with nothing pending, and every own check passed: scan shift through all 34 chains, the routed netlist proved equal to the synthesized one, three four-state reset scenarios, and no banned cell. It follows the first record run, l16-rec (commit 12f1ebf, setup +37.9 ps at SS), after the derivative's hold repairs were kept from padding short paths on the part that they share with long ones (`hold_setup_margin`, 100 ps, in `flow/dawson_acq/l16.tcl`): the sequencer class, the worst of l16-rec, carried three hold buffers behind the cell where the load of `cfg_doppler_start[23]` joins its long path. `runs/l16.rst` records the trial by class, the floorplan, the runs, the sequencer's paths and the results. The derivative's targets, from `signoff/dawson_acq_l16.limits.toml` and the specification, are given with the measured figures in the following table.
+The figures below come from `make signoff-l16` from a clean checkout of commit cb62c56 (run **l16-rec2**, `signoff run signoff/dawson_acq_l16.toml -j 15 --record` and the project's own checks), which ended **SIGNOFF PASS** with nothing pending, and every own check passed: scan shift through all 34 chains, the routed netlist proved equal to the synthesized one, three four-state reset scenarios, and no banned cell. It follows the first record run, l16-rec (commit 12f1ebf, setup +37.9 ps at SS), after the derivative's hold repairs were kept from padding short paths on the part that they share with long ones (`hold_setup_margin`, 100 ps, in `flow/dawson_acq/l16.tcl`): the sequencer class, the worst of l16-rec, carried three hold buffers behind the cell where the load of `cfg_doppler_start[23]` joins its long path. `runs/l16.rst` records the trial by class, the floorplan, the runs, the sequencer's paths and the results. The derivative's targets, from `signoff/dawson_acq_l16.limits.toml` and the specification, are given with the measured figures in the following table. These figures are of the layout before the mend of the capture (DR-11); the mended layout's are in the section "Capture after a missed or late clk_fe reset" above (run cap-l16).
 
 | Target | Specification | Derivative (l16-rec2) | Measured by |
 |---|---|---|---|
@@ -209,6 +279,9 @@ Release 1.0 is commit **a7adc1a**. It was released by `make release` (at that co
 
 ## Targets and measured results
 
+The table below gives release 1.0's two databases before the mend of the
+capture (DR-11); the mended layouts' figures are in the section "Capture
+after a missed or late clk_fe reset" above (runs cap-frozen and cap-eco).
 The figures come from `make signoff` run from a clean checkout of commit
 6af3698 (`build/` a link to an empty folder): the whole sign-off of the
 frozen database, run **release1-frozen** (`signoff run
@@ -259,6 +332,8 @@ What each check did, where the table says less:
 
 Closed, by the runs named above:
 
+- The capture after a missed or late `clk_fe` reset, in every configuration: the RTL mend (one Gray write-pointer register, FLUSH ended by the third answered flush request, the overrun flag in `clk_core`), the bench's run `test=fe_reset` (104 of 104 pass, 67 failed before the mend), new layouts of all five configurations and their sign-off (runs cap-frozen to cap-lp), new views, and the documents (`doc/plan.rst`, `doc/interface.rst`, `doc/integration.rst`, DR-11).
+
 - The 16-lane derivative (`dawson_acq_l16`, die 110.808 x 223.020 um): SIGNOFF PASS with nothing pending in runs l16-rec and l16-rec2, every own check passing, built from synthesis on the updated kit with no banned cell; its hold repairs pad short paths on their own branches, which took setup at SS from +37.9 to +85.7 ps (`runs/l16.rst`).
 
 - The 1.1 GHz grade (`dawson_acq_g11`, `clk_core` 0.908 ns): SIGNOFF PASS with nothing pending in run g11-rec and in the release run rel11-g11, every own check passing, built from synthesis on the updated kit in the released outline with no banned cell (`runs/g11.rst`).
@@ -294,7 +369,8 @@ which is the project's sign-off: only its SIGNOFF PASS counts as signed off.
 
 | Command | What it does |
 |---|---|
-| `make check` | The checks that continuous integration runs (`.ci/run`), in parallel chains at pinned thread counts: the model's unit tests, the bench with coverage and mutants, the flow through placement with its floorplan and scan targets, the early sign-off check, equivalence of the placed netlist to the RTL, the lane-count check, the four-state reset checks, the banned-cell count of the synthesized netlist, the supply source points of both dies, for release 1.0, the 1.1 GHz grade, the 16-lane derivative and the low-power revision, the bench's dwell tests on variants of its cases for release 1.0, the grade and the derivative (`tests/case_variants.sh`), the memory wrappers' gate assertions (`tests/gate_assert.sh`) and the comparison of the low-power revision's RTL with release 1.0's by the port traces of every bench run (`tests/lp_port_trace.sh`). It ends with a line `ci: N passed, M failed`. |
+| `make check` | The checks that continuous integration runs (`.ci/run`), in parallel chains at pinned thread counts: the model's unit tests, the bench with coverage and mutants, the flow through placement with its floorplan and scan targets, the early sign-off check, equivalence of the placed netlist to the RTL, the lane-count check, the four-state reset checks, the banned-cell count of the synthesized netlist, the supply source points of both dies, for release 1.0, the 1.1 GHz grade, the 16-lane derivative and the low-power revision, the bench's dwell tests on variants of its cases for release 1.0, the grade and the derivative (`tests/case_variants.sh`), the memory wrappers' gate assertions (`tests/gate_assert.sh`) and the comparison of the low-power revision's RTL with release 1.0's by the port traces of every bench run (`tests/lp_port_trace.sh`), and five seeds of each form of the bench's run `test=fe_reset` (`tests/fe_reset.sh --per-form 5`). It ends with a line `ci: N passed, M failed`. |
+| `make fe-reset` | All 104 runs of `test=fe_reset` (`tests/fe_reset.sh`): captures after a `clk_fe` reset that is missed or taken late, from random power-up states, with poppy. |
 | `make finish` | The frozen database: synthesis, floorplan, placement, scan, clock trees, routing, the routed repair (`make repair`), fill, netlist and GDS, each stage saved under `build/dawson_acq/`. |
 | `make kit` | The updated kit, a copy of the installed one under `build/kit/asap7_update` (`flow/scripts/kit_update.py`). |
 | `make eco` | The ECO database under `build/dawson_acq_eco/`, from the frozen final database with the updated kit (`flow/dawson_acq/eco.tcl`), with its changed-cell count. |
