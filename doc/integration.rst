@@ -627,7 +627,7 @@ database in the following:
   2.5 mW per 256x64, 4 mW per 256x128 and 1 mW per 32x46.
 
 The table below gives the derivative before the mend of the capture (DR-11).
-Its layout of the mended RTL (run cap-l16, every check but ``routing`` passed,
+Its layout of the mended RTL (run cap-l16b, SIGNOFF PASS,
 ``runs/capture_reset.rst``) reads setup +39.7 ps at SS and hold +11.8 ps at
 FF, and AXI4-Lite input hold +18.0 ps at ``s_axi_wdata[19]`` in its port
 report.

@@ -584,12 +584,21 @@ Each run names the commit whose committed files built its layout.
      - 9,290
    * - cap-l16
      - d3e76ae, ``make signoff-l16`` on a clean clone
-     - derivative of the mended RTL, SIGNOFF FAIL on ``routing`` (router killed when memory ran out)
+     - derivative of the mended RTL, SIGNOFF FAIL on ``routing`` (router killed when memory ran out beside a second sign-off)
      - +39.7
      - 0
      - +11.8
      - 0
      - not judged
+     - 8,136
+   * - cap-l16b
+     - f33a286, ``make signoff-l16`` on a clean clone, alone
+     - derivative of the mended RTL, SIGNOFF PASS
+     - +39.7
+     - 0
+     - +11.8
+     - 0
+     - 0
      - 8,136
    * - cap-lp
      - a10492b, ``make signoff-lp`` on a clean clone

@@ -152,6 +152,12 @@ printed summaries are kept as ``runs/capture_reset/*_summary.txt``.
      - +39.7 ps
      - +11.8 ps
      - 72.48 mW
+   * - cap-l16b
+     - f33a286, ``make signoff-l16``, alone
+     - SIGNOFF PASS, 29 pass; scan 34 of 34, proved, four-state 3 of 3, banned 0
+     - +39.7 ps
+     - +11.8 ps
+     - 72.48 mW
    * - cap-lp0
      - f33a286, ``make signoff-lp``
      - stopped: the split clock pin's buffer and net shared a name, which the netlist reader refused (rtl, structure, crossings, equiv, power and ir errors; parasitics failed)
@@ -165,8 +171,7 @@ printed summaries are kept as ``runs/capture_reset/*_summary.txt``.
      - +12.9 ps
      - 36.74 mW
 
-A second run of the derivative, alone, had started when this record was
-written. A whole run of release 1.0's two databases with the committed views
+The derivative's second run, alone, is cap-l16b. A whole run of release 1.0's two databases with the committed views
 was not made; their ``rebuilt`` check, the only one that failed, passed in
 cap-views. The bench's ten runs took 53 to 65 s in these runs, over the 40 s
 that the bench check names (a note, not a failure), on a machine shared

@@ -27,7 +27,7 @@ Both are signed off: the whole sign-off of each ends **SIGNOFF PASS** with
 an empty `signoff/pending`, and every own check passes. Since the mend of the
 capture after a missed or late `clk_fe` reset (next section), all five
 configurations are built from the mended RTL and were signed off again in
-runs cap-frozen, cap-eco, cap-g11, cap-l16 and cap-lp; the sections on
+runs cap-frozen, cap-eco, cap-g11, cap-l16b and cap-lp; the sections on
 releases 1.0 to 1.4 and the tables of each configuration below them give the
 figures of the layouts before the mend, at the commits that they name.
 
@@ -70,30 +70,30 @@ The figures below come from runs on clean clones (`build/` a link to an
 empty folder, the locked limits beside them): `make release-layouts` at
 commit d3e76ae, then `make signoff` (runs cap-frozen and cap-eco, at
 d3e76ae, before the views were committed), `make signoff-g11` (cap-g11, at
-f33a286), `make signoff-l16` (cap-l16, started at d3e76ae) and, on a second
+f33a286), `make signoff-l16` (cap-l16, started at d3e76ae, and cap-l16b, at f33a286) and, on a second
 clone of commit a10492b whose only change is the name of the split clock
 net, `make signoff-lp` (cap-lp); each is `signoff run ... --record` and the
 project's own checks. Later commits change no layout stage's input, and the
 grade's, the derivative's and release 1.0's layouts hold no split clock
 pin. `runs/capture_reset.rst` records the runs.
 
-| Figure | Frozen (cap-frozen) | ECO (cap-eco) | 1.1 GHz grade (cap-g11) | 16 lanes (cap-l16) | Low-power (cap-lp) |
+| Figure | Frozen (cap-frozen) | ECO (cap-eco) | 1.1 GHz grade (cap-g11) | 16 lanes (cap-l16b) | Low-power (cap-lp) |
 |---|---|---|---|---|---|
-| Sign-off verdict | FAIL, 28 pass; failed: rebuilt (views not yet committed); rebuilt 6 of 6 against the committed views in a run of its own | FAIL, 29 pass; failed: rebuilt (as frozen); rebuilt 6 of 6 in a run of its own | PASS, 29 pass | FAIL, 28 pass; routing stopped (its router killed when memory ran out beside a second sign-off); a second run had not ended when this was recorded | PASS, 29 pass |
+| Sign-off verdict | FAIL, 28 pass; failed: rebuilt (views not yet committed); rebuilt 6 of 6 against the committed views in a run of its own | FAIL, 29 pass; failed: rebuilt (as frozen); rebuilt 6 of 6 in a run of its own | PASS, 29 pass | PASS, 29 pass (cap-l16b; the first run's router was killed when memory ran out beside a second sign-off) | PASS, 29 pass |
 | Setup slack, SS | +31.5 ps | +15.8 ps | +21.8 ps | +39.7 ps | +31.6 ps |
 | Hold slack, FF | +10.1 ps | +8.9 ps | +11.7 ps | +11.8 ps | +12.9 ps |
 | Power, workload | 73.15 mW | 73.25 mW | 80.57 mW | 72.48 mW | 36.74 mW |
-| Static IR drop | 1.52% | 1.52% | 1.67% | passed, not recorded | 0.72% |
-| Cells, synthesized and placed | 42,954; 53,551 | 53,551; 53,697 | 44,254; 55,392 | 37,659; not recorded | 43,564; 55,798 |
-| Registers | 14,757 | 14,757 | 14,757 | not recorded | 14,757 |
+| Static IR drop | 1.52% | 1.52% | 1.67% | 1.47% | 0.72% |
+| Cells, synthesized and placed | 42,954; 53,551 | 53,551; 53,697 | 44,254; 55,392 | 37,659; 48,566 | 43,564; 55,798 |
+| Registers | 14,757 | 14,757 | 14,757 | 12,657 | 14,757 |
 | Die | 115.992 x 230.580 um | 115.992 x 230.580 um | 115.992 x 230.580 um | 110.808 x 223.020 um (fixed) | 115.992 x 230.580 um |
-| Mutants caught, control | 93.3%, 100.0% | 93.3%, 100.0% | 93.3%, 100.0% | passed, not recorded | 93.3%, 100.0% |
-| Coverage, lines and branches | 99.8%, 99.6% | 99.8%, 99.6% | 99.8%, 99.6% | passed, not recorded | 99.8%, 99.6% |
-| Bench RTL simulation | 59.8 s | 64.6 s | 53.3 s | not recorded | 53.4 s |
-| Own checks | scan 39 of 39, routed netlist proved equal to the synthesized one, four-state 3 of 3, banned 6.60% reported | scan 39 of 39, proved equal to the frozen routed netlist, four-state 3 of 3, banned 0 | scan 39 of 39, proved, four-state 3 of 3, banned 0 | scan 34 of 34, proved, four-state 3 of 3 (banned count not reached) | scan 39 of 39, proved, four-state 3 of 3, banned 0 |
+| Mutants caught, control | 93.3%, 100.0% | 93.3%, 100.0% | 93.3%, 100.0% | 90.0%, 100.0% | 93.3%, 100.0% |
+| Coverage, lines and branches | 99.8%, 99.6% | 99.8%, 99.6% | 99.8%, 99.6% | 99.8%, 99.6% | 99.8%, 99.6% |
+| Bench RTL simulation | 59.8 s | 64.6 s | 53.3 s | 40.4 s | 53.4 s |
+| Own checks | scan 39 of 39, routed netlist proved equal to the synthesized one, four-state 3 of 3, banned 6.60% reported | scan 39 of 39, proved equal to the frozen routed netlist, four-state 3 of 3, banned 0 | scan 39 of 39, proved, four-state 3 of 3, banned 0 | scan 34 of 34, proved, four-state 3 of 3, banned 0 | scan 39 of 39, proved, four-state 3 of 3, banned 0 |
 
-- Signed off with the mended RTL: the grade and the revision, SIGNOFF PASS with nothing pending and every own check (cap-g11, cap-lp).
-- Not signed off in a single run: release 1.0's two databases, whose runs cap-frozen and cap-eco passed every check but `rebuilt`, run before the new views were committed, which then passed 6 of 6 for each in runs of their own (`signoff run ... --only rebuilt,lock`); and the derivative, whose run cap-l16 passed every check but `routing`, whose router was killed when the machine ran out of memory with a second sign-off beside it, and whose second run had not ended when this was written. Both are listed in `signoff/pending`.
+- Signed off with the mended RTL: the grade, the derivative and the revision, SIGNOFF PASS and every own check (cap-g11, cap-l16b, cap-lp).
+- Not signed off in a single run: release 1.0's two databases, whose runs cap-frozen and cap-eco passed every check but `rebuilt`, run before the new views were committed, which then passed 6 of 6 for each in runs of their own (`signoff run ... --only rebuilt,lock`). It is listed in `signoff/pending`. The derivative's first run, cap-l16, lost its `routing` check when the machine ran out of memory with a second sign-off beside it; its run alone, cap-l16b, ended SIGNOFF PASS.
 - The revision's setup slack fell from +116.5 ps (lp-rec2) to +31.6 ps at SS and its power from 36.975 to 36.74 mW; its hold buffers were not counted for the new layout (`make lp-hold-buffers` not run).
 
 ## Low-power revision
@@ -243,7 +243,7 @@ Release 1.0 stays buildable: `make release` from a clean checkout of commit 7537
 
 The derivative `dawson_acq_l16` is the cost-down build of the block: release 1.0's function at 16 lanes and 34 scan chains, with every unit and all ten memories at full size, at release 1.0's clocks and constraints, built from synthesis on the updated kit (`make l16`, `flow/dawson_acq/l16.tcl`, `design_l16.json`) in the smallest outline that the specification's 56% starting utilization gives. The defines `ACQ_LANES=16` and `ACQ_SCAN_CHAINS=34` select it; without them the RTL is release 1.0's. Its outline, fixed at the derivative's freeze in commit 5dd1118, is a die of 110.808 x 223.020 um (24,712.4 um2), 7.6% below release 1.0's. Releases 1.0 and 1.1 are unchanged: a clean checkout of commit 12f1ebf rebuilt the final DEF files of the frozen (MD5 44b5cd99...), ECO (97376e4d...) and grade (e683b69b...) databases byte for byte, and so did the release build of commit a2a8c64, after the derivative's change of its hold repairs (cb62c56, the last commit that changed a layout stage). The derivative is part of release 1.2 (above, run **rel12-l16**).
 
-The figures below come from `make signoff-l16` from a clean checkout of commit cb62c56 (run **l16-rec2**, `signoff run signoff/dawson_acq_l16.toml -j 15 --record` and the project's own checks), which ended **SIGNOFF PASS** with nothing pending, and every own check passed: scan shift through all 34 chains, the routed netlist proved equal to the synthesized one, three four-state reset scenarios, and no banned cell. It follows the first record run, l16-rec (commit 12f1ebf, setup +37.9 ps at SS), after the derivative's hold repairs were kept from padding short paths on the part that they share with long ones (`hold_setup_margin`, 100 ps, in `flow/dawson_acq/l16.tcl`): the sequencer class, the worst of l16-rec, carried three hold buffers behind the cell where the load of `cfg_doppler_start[23]` joins its long path. `runs/l16.rst` records the trial by class, the floorplan, the runs, the sequencer's paths and the results. The derivative's targets, from `signoff/dawson_acq_l16.limits.toml` and the specification, are given with the measured figures in the following table. These figures are of the layout before the mend of the capture (DR-11); the mended layout's are in the section "Capture after a missed or late clk_fe reset" above (run cap-l16).
+The figures below come from `make signoff-l16` from a clean checkout of commit cb62c56 (run **l16-rec2**, `signoff run signoff/dawson_acq_l16.toml -j 15 --record` and the project's own checks), which ended **SIGNOFF PASS** with nothing pending, and every own check passed: scan shift through all 34 chains, the routed netlist proved equal to the synthesized one, three four-state reset scenarios, and no banned cell. It follows the first record run, l16-rec (commit 12f1ebf, setup +37.9 ps at SS), after the derivative's hold repairs were kept from padding short paths on the part that they share with long ones (`hold_setup_margin`, 100 ps, in `flow/dawson_acq/l16.tcl`): the sequencer class, the worst of l16-rec, carried three hold buffers behind the cell where the load of `cfg_doppler_start[23]` joins its long path. `runs/l16.rst` records the trial by class, the floorplan, the runs, the sequencer's paths and the results. The derivative's targets, from `signoff/dawson_acq_l16.limits.toml` and the specification, are given with the measured figures in the following table. These figures are of the layout before the mend of the capture (DR-11); the mended layout's are in the section "Capture after a missed or late clk_fe reset" above (run cap-l16b).
 
 | Target | Specification | Derivative (l16-rec2) | Measured by |
 |---|---|---|---|
