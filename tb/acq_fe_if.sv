@@ -93,7 +93,10 @@ interface acq_fe_if;
   // fe_sync_clear selects (bit 0 stage0, bit 1 stage1) to 0 and sets
   // fe_sync_done. run_rise_count holds the sample count at the last rise of
   // capture_run (-1 for none since it was last cleared), run_rise_time its
-  // time.
+  // time. run_quiet_cycles is the number of clk_core edges, up to and
+  // including the one that raised capture_run last, at which the capture
+  // stood in FLUSH with its third flush answer in, the FIFO empty and
+  // stopped, and no start or stop (-1 for no rise yet).
   bit         probe_bound      = 1'b0;
   logic       capture_run      = 1'bx;
   logic [1:0] fe_sync_stages   = 2'bxx;
@@ -103,6 +106,7 @@ interface acq_fe_if;
   bit         fe_sync_done     = 1'b0;
   longint     run_rise_count   = -1;
   realtime    run_rise_time    = 0;
+  int         run_quiet_cycles = -1;
 
   always @(posedge capture_run) begin
     run_rise_count = sample_count;

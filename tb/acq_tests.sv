@@ -1068,6 +1068,9 @@ package acq_tests_pkg;
                        target, FE_RESET_RUN_NS, status));
         return;
       end
+      check(fe.run_quiet_cycles >= 4,
+            $sformatf("snapshot %0d: run level rose at %0t after %0d clk_core cycles in FLUSH with the third flush answer in and the FIFO empty and stopped; the capture leaves FLUSH only after four",
+                      target, fe.run_rise_time, fe.run_quiet_cycles));
 
       // Sample lowest is on the pins at the first clk_fe edge after the rise
       lowest      = (fe.run_rise_count > 0) ? fe.run_rise_count - 1 : 0;
