@@ -109,7 +109,9 @@ full2 on the RTL and on both netlists (layout at commit eb5eee1).
        (``tests/fe_reset.sh``): power-up with random flop values and
        ``clk_fe`` stopped through the reset, and a pulse across one
        ``clk_fe`` edge after a capture, each with the capture start in the
-       first ``clk_cfg`` cycle after reset (passes).
+       first ``clk_cfg`` cycle after reset; each run also counts the
+       ``clk_core`` cycles in FLUSH with the third answer in and the FIFO
+       quiet before the run level rises, which must be four (passes).
    * - DR-12
      - A quick stop and restart of a capture is invisible to ``clk_fe``.
      - Medium. The new snapshot can start with stale samples.

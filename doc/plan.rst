@@ -1240,11 +1240,20 @@ East                88.2 1.1 109.7 221.9    1,939.5     1,252.5      64.6%
 ==================  ======================  ==========  ===========  ========
 
 The east region is the tightest, 0.4 points under the 65% limit. The pins
-lie in these ranges: the front end on the west edge at 167.95 to 179.68 um,
-``clk_core``, ``clk_cfg`` and ``rst_n`` on the north edge at 52.40 to 58.40
-um, AXI4-Lite and ``irq`` on the north edge at 88.23 to 108.81 um, the
-result stream on the east edge at 85.35 to 96.83 um, in the gap between
-NC1 and NC0, and the 69 scan ports on the south edge at 53.28 to 92.47 um.
+of that layout lay in these ranges: the front end on the west edge at
+167.95 to 179.68 um, ``clk_core``, ``clk_cfg`` and ``rst_n`` on the north
+edge at 52.40 to 58.40 um, AXI4-Lite and ``irq`` on the north edge at 88.23
+to 108.81 um, the result stream on the east edge at 85.35 to 96.83 um, in
+the gap between NC1 and NC0, and the 69 scan ports on the south edge at
+53.28 to 92.47 um.
+
+The layout of the mended RTL (DR-11), in the same outline, starts at
+56.03% with the regions at 29.9%, 46.8%, 63.7% and 64.1% of their free
+area in the order of the table, and its pins, in the committed LEF of
+``views/l16/``, lie at 179.14 to 179.64 um (front end and ``clk_fe``),
+58.18 to 58.39 um (``clk_core``, ``clk_cfg``, ``rst_n``), 88.13 to 99.10
+um (AXI4-Lite and ``irq``), 85.34 to 96.79 um (result stream) and 53.38 to
+92.47 um (scan) on the same edges.
 
 Placement guide
 ---------------

@@ -102,6 +102,74 @@ the repair stage, f82ecaee and b92e9ec5 for the final DEFs). No earlier ECO
 script or patch is retired: every ECO stage finds its objects by query and
 ran on the new layouts.
 
+Mutants of the mended RTL
+=========================
+
+The sign-off draws its mutants from the RTL, so the mended RTL gave a new
+draw at the same seed. Runs cap-frozen to cap-lp read it alike
+(``runs/capture_reset/mutants_not_caught.txt``, from ``mutants.csv`` of
+cap-eco and cap-l16): 28 of 30 caught for release 1.0's databases, the
+grade and the revision, 27 of 30 for the derivative, and 20 of 20 control
+mutants in all. Outside the 30, the sign-off proved mutant 13 equivalent
+(a bit of ``u_coherent.block_pass`` stuck at 0) and set aside mutant 15 (a
+replica memory's ``ce`` stuck at 1 at the macro pin) and, for the
+derivative, mutant 30 (a clock gate's test enable stuck at 0 at its cell
+pin). The survivors:
+
+* Mutant 21 (lane 19's code group bit 1 inverted) is release 1.0's mutant
+  21, which no port shows (README, "What is closed and what is open").
+* Mutants 28 and 32 of the derivative are its earlier survivors of the
+  same numbers, stuck bits of ``u_code.window``, caught by
+  ``tests/case_variants.sh`` (``runs/l16.rst``).
+* Mutant 12 is new: ``rtl/acq_capture.sv`` line 122, bit 0 of the value that
+  ``quiet_cycles`` takes when no start is accepted inverted. FLUSH's quiet
+  count then steps 1, 3, and the run level rises after two quiet cycles in
+  place of four. None of the ten sign-off runs shows it. The plan states
+  the four quiet cycles ("Capture"), so the bench's run ``fe_reset`` now
+  counts, through its probe, the ``clk_core`` cycles before each rise of the
+  run level in which the capture stood in FLUSH with the third answer in,
+  the FIFO empty and stopped and no start or stop, and fails below four
+  (commit f484e9e). On a copy of the RTL with the mutant written in, one
+  seed of each form failed in all seven forms ("run level rose ... after 2
+  clk_core cycles ..."); on the mended RTL all seven passed
+  (``runs/capture_reset/fe_reset_mutant12.txt``). The same 104 runs without
+  that check all passed on the mutant (before commit f484e9e), so the
+  earlier check of the first captured sample does not see it.
+
+The sign-off's own mutant run still counts mutant 12 as a survivor: its
+runs are the ten of ``design.json``, which do not include ``fe_reset``.
+
+The revision's hold buffers
+===========================
+
+``make lp-hold-buffers`` on cap-lp's layout
+(``runs/capture_reset/lp_route.hold_buffers.rpt`` and
+``lp_repair.hold_buffers.rpt``, the flow's extraction at FF) counts 5,221
+hold buffers: 3,362 behind the hold repairs of the clock-tree and route
+stages, and 1,859 from the routed repair by class of end. Release 1.4's
+layout (lp-rec2) had 3,913: 1,810 and 2,103. The target that release 1.4
+set for the revision, at most 4,300 with hold at sign-off of at least
++10 ps, is missed by 921 buffers; hold at sign-off is +12.9 ps.
+
+Where the difference comes from. The routed repair added about as many as
+before (1,859 against 2,103) to bring ends from a worst of +10.2 ps to
+the class margins; the route stage's database already held 1,552 more than
+lp-rec's (``runs/lp/coh/rec_route.hold_buffers.rpt``). The clock-tree
+stage's hold repair found 958 ends below its 10 ps margin and inserted
+2,448 buffers (``cts/cts.log``, RSZ-0032). All four layouts of the mended
+RTL carry a clock-tree stage repair of that size, 2,199 to 2,451 buffers
+(frozen 2,293, grade 2,199, derivative 2,391, revision 2,451), and the
+clock-tree stage's logs of the layouts before the mend were not kept, so
+the stage's count before the mend is not known; by class, the dump
+(927 buffers at the route stage against 113 in lp-rec), the snapshot
+memories' inputs (264 against 28) and the noncoherent memory NC0 (221
+against 102) took most of the increase. The clock pins of the coherent
+memories COH0, COH2 and COH3 stand 18.1 to 27.3 ps after their launching
+registers at SS (``runs/capture_reset/lp_memory_pins.rpt``) against 6.6 to
+12.3 ps in lp-rec2. The cause of the larger clock-tree stage repair was not
+traced further, and the revision's flow was not changed for it: the miss is
+listed in the README and in the revision's targets table.
+
 Sign-off runs
 =============
 

@@ -242,3 +242,11 @@ Netlist (phase 2)                       244 s   equivalence 12 to 15 s each,
 ======================================  ======  ==================================
 
 Phase 2 began after about 263 s, and its early chain set the total.
+
+The chain of the bench's run ``fe_reset`` (``tests/fe_reset.sh --per-form
+5``, 35 runs at three at once) was added in phase 2 with the mend of the
+capture (DR-11). It was not rehearsed on a clean clone before it landed;
+CI's own run of main at commit f0dbdb9 ended with every step passing after
+1,266 s, against 655 to 707 s before that chain. With commit f484e9e the
+run also counts the quiet cycles before the capture's run level rises,
+which adds no simulated time.
