@@ -359,13 +359,16 @@ from the stage reports of the builds they judged, given in the following
 table: runs cap-frozen (``signoff run signoff/dawson_acq.toml --record``)
 and cap-eco (``signoff run signoff/dawson_acq_eco.toml --record``) of
 ``make signoff`` on a clean checkout of the mended RTL's flow
-(``runs/capture_reset.rst``).
+(``runs/capture_reset.rst``), and the release runs of release 1.5,
+rel15-frozen and rel15-eco (``make release`` on a clean clone of commit
+f0dbdb9, ``runs/release.rst``), whose build repeated both final DEF files
+byte for byte and whose figures equal the record runs'.
 
 ==================================  ====================  ====================
 Figure                              Frozen (cap-frozen)   ECO (cap-eco)
 ==================================  ====================  ====================
-Verdict                             28 pass, rebuilt      29 pass, rebuilt
-                                    (see below)           (see below)
+Verdict                             SIGNOFF PASS, 30      SIGNOFF PASS, 31
+                                    pass (rel15-frozen)   pass (rel15-eco)
 Die, width x height                 115.992 x 230.580 um  115.992 x 230.580 um
 Core, width x height                113.832 x 228.420 um  113.832 x 228.420 um
 Standard cells, routed              53,551                53,697
@@ -383,11 +386,10 @@ Static IR drop, VDD and VSS         1.27% and 1.52%       1.27% and 1.52%
 Block power, workload at TT         73.2 mW               73.3 mW
 ==================================  ====================  ====================
 
-Both runs passed every check of the sign-off but ``rebuilt``, which they
-ran before the new views were committed; ``rebuilt`` then passed 6 of 6 for
-each database against the committed views in a run of its own. A whole run
-of either database with the committed views is still to be made
-(``signoff/pending``).
+The record runs passed every check of the sign-off but ``rebuilt``, which
+they ran before the new views were committed; the release runs, with the
+committed views, passed every check, ``rebuilt`` 6 of 6 for each database,
+with nothing pending.
 
 The latencies come from each build's clock report
 (``finish/finish.clocks.rpt``, extracted wires). The ECO keeps the clock tree
@@ -476,12 +478,13 @@ Release 1.0 is commit a7adc1a; ``make release`` from a clean checkout of
 that commit built its views and ended SIGNOFF PASS on each database (runs
 v1.0-frozen and v1.0-eco, ``runs/release.rst``). Its layouts and those of
 releases 1.1 to 1.4 hold the capture fault of design-review finding DR-11.
-Chip integration takes the views committed with the mended capture: the
-LEF, Liberty and SDC views under ``views/frozen/`` and ``views/eco/`` (and
-those of the grade, the derivative and the revision), and the GDS, netlists
-and SPEF that ``make views`` and ``make eco-views`` build from the same
-checkout, the layouts of runs cap-frozen and cap-eco, whose figures section 8
-gives.
+Release 1.5 (commit f0dbdb9) hands over every configuration built from the
+mended RTL, and chip integration takes its views: the LEF, Liberty and SDC
+views under ``views/frozen/`` and ``views/eco/`` (and those of the grade,
+the derivative and the revision), and the GDS, netlists and SPEF that
+``make views`` and ``make eco-views`` build from the same checkout, the
+layouts of runs cap-frozen and cap-eco, which release 1.5's build repeated
+byte for byte and whose figures section 8 gives.
 
 What chip integration must keep, from sections 2, 3 and 9:
 
@@ -496,17 +499,17 @@ What chip integration must keep, from sections 2, 3 and 9:
 What release 1.0 leaves open is listed in the README: the survivors of the
 mutant draws that no port or no specified behaviour shows, the sampled
 DRC, the 34 compare points of the RTL proof that rest on random cycles, the
-thin hold margins and the bench's run time.
+hold margins and the bench's run time.
 
 Speed grade 1.1 GHz
 ===================
 
-Release 1.1 is commit 7537de7. It hands over release 1.0's two databases
-unchanged (their final DEF files rebuild byte for byte) and the grade's
-views as built from it. ``make release`` from a clean checkout of it ran
-the sign-off with its release bars on all three configurations (runs
-rel11-frozen, rel11-eco and rel11-g11), and each ended SIGNOFF PASS with
-every own check passing (``runs/release.rst``).
+Release 1.1 (commit 7537de7) first handed over the grade. Release 1.5
+(commit f0dbdb9) hands over its layout of the mended RTL: ``make release``
+on a clean clone of that commit rebuilt its final DEF file byte for byte
+(MD5 f82ecaee5fd4240a84231dde543c2d87, the layout of run cap-g11) and ran
+the sign-off with its release bars on it (run rel15-g11), which ended
+SIGNOFF PASS with every own check passing (``runs/release.rst``).
 
 The speed grade is a second build of the same block for a chip that runs
 ``clk_core`` at 0.908 ns (1.101 GHz) and ``clk_cfg`` at 1.816 ns, on the
@@ -533,47 +536,43 @@ following:
   scaled by 1.1 with the clock: 4.4 mW per 2048x39, 2.75 mW per 256x64,
   4.4 mW per 256x128 and 1.1 mW per 32x46.
 
-The table below gives the grade before the mend of the capture (DR-11). Its
-layout of the mended RTL (run cap-g11, SIGNOFF PASS, ``runs/capture_reset.rst``)
-reads setup +21.8 ps at SS and hold +11.7 ps at FF, and AXI4-Lite input hold
-+13.5 ps at ``s_axi_wdata[16]`` in its port report.
-
 The grade's figures and its thinnest margins at the ports are given in the
-following table, from the whole sign-off run g11-rec (``make signoff-g11``
-from a clean checkout of commit 7d44b25) and from the build's port report
+following table, from the whole sign-off run cap-g11 (``make signoff-g11``
+on a clean clone of commit f33a286, ``runs/capture_reset.rst``), whose
+figures the release run rel15-g11 repeated, and from the build's port report
 (``finish.ports.rpt``, flow extraction, one corner a session).
 
 =========================================  ======================================
-Figure                                     Grade (g11-rec)
+Figure                                     Grade (cap-g11)
 =========================================  ======================================
 Verdict                                    SIGNOFF PASS
-Standard cells, routed                     55,339
+Standard cells, routed                     55,392
 Cells that the update bans                 0
-Scan flops                                 14,752 in 39 chains, longest 388
-Mean latency of ``clk_core``               316.9 ps SS, 194.3 ps FF
-Mean latency of ``clk_cfg``                306.3 ps SS, 180.1 ps FF
-Worst setup slack, ``func`` SS             +31.7 ps
-Worst hold slack, ``func`` FF              +7.3 ps, ``u_regs.access_data[25]``
-                                           to REP0's data input
-``res_ready`` setup at SS                  +71.0 ps
-Input hold, AXI4-Lite at FF                +17.4 ps (``s_axi_araddr[0]``)
-Output hold, result stream at FF           +23.1 ps (``res_data[63]``)
-Output setup, scan at SS                   +54.1 ps (``scan_out[2]``)
-Static IR drop, VDD and VSS                1.39% and 1.67%
-Block power, workload at TT                80.2 mW
+Scan flops                                 14,757 in 39 chains, longest 388
+Mean latency of ``clk_core``               327.6 ps SS, 199.9 ps FF
+Mean latency of ``clk_cfg``                330.8 ps SS, 193.5 ps FF
+Worst setup slack, ``func`` SS             +21.8 ps
+Worst hold slack, ``func`` FF              +11.7 ps, ``u_coherent.read_data[45]``
+                                           to a scan input of ``u_coherent``
+``res_ready`` setup at SS                  +60.0 ps
+Input hold, AXI4-Lite at FF                +13.5 ps (``s_axi_wdata[16]``)
+Output hold, result stream at FF           +26.0 ps (``res_data[59]``)
+Output setup, scan at SS                   +98.3 ps (``scan_out[16]``)
+Static IR drop, VDD and VSS                1.40% and 1.67%
+Block power, workload at TT                80.57 mW
 =========================================  ======================================
 
 The power and IR figures are estimates, for the reasons of section 10. The
 port margins rest on the same external delays as section 9. What chip
-integration must keep for the derivative:
+integration must keep for the grade:
 
 * the AXI4-Lite inputs must not change before the mean arrival of
-  ``clk_cfg`` at the block's registers (hold at FF +17.4 ps at
-  ``s_axi_wdata[1]``, the thinnest port margin of the block),
+  ``clk_cfg`` at the block's registers (hold at FF +13.5 ps at
+  ``s_axi_wdata[16]``, the thinnest port margin of the grade),
 * the result stream's receiver must ask no more hold than the budget's
-  minimum output delay of 0 ns at the mean arrival of ``clk_core`` (+23.4
-  ps in hand at ``res_data[53]`` at FF), and must drive ``res_ready``
-  within its budget of 0.45 ns (+116.7 ps of setup in hand at SS),
+  minimum output delay of 0 ns at the mean arrival of ``clk_core`` (+26.0
+  ps in hand at ``res_data[59]`` at FF), and must drive ``res_ready``
+  within its budget of 0.45 ns (+60.0 ps of setup in hand at SS),
 * the port budgets of section 2, the clock relations of section 3 and the
   bump rule of section 6, as for release 1.0.
 
@@ -591,16 +590,15 @@ kit, and the committed copies of the LEF, Liberty and SDC views stand in
 The specification's "Derivative with 16 lanes" section gives its selection,
 outline and floorplan.
 
-Release 1.2 is commit a2a8c64. Chip integration takes the derivative's views
-of that commit: the committed LEF, Liberty and SDC views under
-``views/l16/``, and the GDS, netlists and SPEF that ``make l16-views``
-builds from it. They belong to the layout of run l16-rec2, whose final DEF
-file (``build/dawson_acq_l16/finish/finish.def``, MD5
-9584a8d3e06bd16f65c6bb5289b03194) the release build of a2a8c64 repeated byte
-for byte, and ran the sign-off with its release bars on it (run
-rel12-l16), which ended SIGNOFF PASS; ``runs/release.rst`` records it. The
-views of ``views/l16/`` committed before cb62c56 belong to the earlier
-layout of run l16-rec and are replaced.
+Release 1.2 (commit a2a8c64) first handed over the derivative. Release 1.5
+(commit f0dbdb9) hands over its layout of the mended RTL, and chip
+integration takes the derivative's views of that commit: the committed LEF,
+Liberty and SDC views under ``views/l16/``, and the GDS, netlists and SPEF
+that ``make l16-views`` builds from it. They belong to the layout of run
+cap-l16b, whose final DEF file (``build/dawson_acq_l16/finish/finish.def``,
+MD5 b92e9ec519d1f06c11fe741ad49f6c01) release 1.5's ``make release``
+repeated byte for byte and signed off with the release bars (run
+rel15-l16, SIGNOFF PASS; ``runs/release.rst``).
 
 For chip integration the derivative differs from release 1.0's ECO
 database in the following:
@@ -609,11 +607,13 @@ database in the following:
   108.648 x 220.860 um at the same 1.08 um inset, against 115.992 x 230.580
   um.
 * The pins keep their edges and layers (section 2), at new positions: the
-  front end on the west edge at 167.95 to 179.68 um, ``clk_core``,
-  ``clk_cfg`` and ``rst_n`` on the north edge at 52.40 to 58.40 um,
-  AXI4-Lite and ``irq`` on the north edge at 88.23 to 108.81 um, the result
-  stream on the east edge at 85.35 to 96.83 um and the scan ports on the
-  south edge at 53.28 to 92.47 um. The exact pin places stand in the LEF.
+  front end and ``clk_fe`` on the west edge at 179.14 to 179.64 um,
+  ``clk_core``, ``clk_cfg`` and ``rst_n`` on the north edge at 58.18 to
+  58.39 um, AXI4-Lite and ``irq`` on the north edge at 88.13 to 99.10 um,
+  the result stream on the east edge at 85.34 to 96.79 um and the scan ports
+  on the south edge at 53.38 to 92.47 um (the pin shapes of the committed
+  LEF of release 1.5). The exact pin places stand in the LEF; the pins of
+  the layouts before the mend stood elsewhere on the same edges.
 * The block has 34 scan chains, ``scan_in[33:0]`` and ``scan_out[33:0]``:
   32 on ``clk_core``, one on ``clk_cfg`` and one on ``clk_fe``, of at most
   383 flops. The ports that carry the ``clk_cfg`` and ``clk_fe`` chains are
@@ -626,36 +626,31 @@ database in the following:
   loads of the IR drop figures are the specification's: 4 mW per 2048x39,
   2.5 mW per 256x64, 4 mW per 256x128 and 1 mW per 32x46.
 
-The table below gives the derivative before the mend of the capture (DR-11).
-Its layout of the mended RTL (run cap-l16b, SIGNOFF PASS,
-``runs/capture_reset.rst``) reads setup +39.7 ps at SS and hold +11.8 ps at
-FF, and AXI4-Lite input hold +18.0 ps at ``s_axi_wdata[19]`` in its port
-report.
-
 The clocks, port budgets, drivers and loads are release 1.0's (sections 2
 and 3). The derivative's figures and its thinnest margins at the ports are
-given in the following table, from the whole sign-off run l16-rec2 (``make
-signoff-l16`` from a clean checkout of commit cb62c56) and from the build's
-port report (``finish.ports.rpt``, flow extraction, one corner a session).
+given in the following table, from the whole sign-off run cap-l16b (``make
+signoff-l16`` alone on a clean clone of commit f33a286), whose figures the
+release run rel15-l16 repeated, and from the build's port report
+(``finish.ports.rpt``, flow extraction, one corner a session).
 
 =========================================  ======================================
-Figure                                     Derivative (l16-rec2)
+Figure                                     Derivative (cap-l16b)
 =========================================  ======================================
 Verdict                                    SIGNOFF PASS
-Standard cells, routed                     47,356
+Standard cells, routed                     48,566
 Cells that the update bans                 0
-Scan flops                                 12,652 in 34 chains, longest 383
-Mean latency of ``clk_core``               313.2 ps SS, 193.6 ps FF
-Mean latency of ``clk_cfg``                318.5 ps SS, 187.2 ps FF
-Worst setup slack, ``func`` SS             +85.7 ps
-Worst hold slack, ``func`` FF              +11.7 ps, ``u_noncoherent.abs_lane[1]``
-                                           to a scan input of ``u_peaks``
-``res_ready`` setup at SS                  +116.7 ps
-Input hold, AXI4-Lite at FF                +17.4 ps (``s_axi_wdata[1]``)
-Output hold, result stream at FF           +23.4 ps (``res_data[53]``)
-Output setup, scan at SS                   +85.8 ps (``scan_out[17]``)
-Static IR drop, VDD and VSS                1.24% and 1.46%
-Block power, workload at TT                72.2 mW
+Scan flops                                 12,657 in 34 chains, longest 383
+Mean latency of ``clk_core``               325.9 ps SS, 197.5 ps FF
+Mean latency of ``clk_cfg``                318.2 ps SS, 188.7 ps FF
+Worst setup slack, ``func`` SS             +39.7 ps
+Worst hold slack, ``func`` FF              +11.8 ps, ``u_dump.comb_tag[9]``
+                                           to a scan input of ``u_dump``
+``res_ready`` setup at SS                  +102.0 ps
+Input hold, AXI4-Lite at FF                +18.0 ps (``s_axi_wdata[19]``)
+Output hold, result stream at FF           +34.0 ps (``res_data[59]``)
+Output setup, scan at SS                   +106.5 ps (``scan_out[7]``)
+Static IR drop, VDD and VSS                1.24% and 1.47%
+Block power, workload at TT                72.48 mW
 =========================================  ======================================
 
 The power and IR figures are estimates, for the reasons of section 10. The
@@ -663,12 +658,12 @@ port margins rest on the same external delays as section 9. What chip
 integration must keep for the derivative:
 
 * the AXI4-Lite inputs must not change before the mean arrival of
-  ``clk_cfg`` at the block's registers (hold at FF +17.4 ps at
-  ``s_axi_wdata[1]``, the thinnest port margin of the block),
+  ``clk_cfg`` at the block's registers (hold at FF +18.0 ps at
+  ``s_axi_wdata[19]``, the thinnest port margin of the block),
 * the result stream's receiver must ask no more hold than the budget's
-  minimum output delay of 0 ns at the mean arrival of ``clk_core`` (+23.4
-  ps in hand at ``res_data[53]`` at FF), and must drive ``res_ready``
-  within its budget of 0.45 ns (+116.7 ps of setup in hand at SS),
+  minimum output delay of 0 ns at the mean arrival of ``clk_core`` (+34.0
+  ps in hand at ``res_data[59]`` at FF), and must drive ``res_ready``
+  within its budget of 0.45 ns (+102.0 ps of setup in hand at SS),
 * the port budgets of section 2, the clock relations of section 3 and the
   bump rule of section 6, as for release 1.0.
 
@@ -723,76 +718,74 @@ memory whatever it does, and the memories' Liberty power on the workload's
 activity: 1.29 mW of leakage and the clock pins' internal power, which the
 gates bring from 37.66 mW to 1.35 mW (``runs/lp.rst``).
 
-The figures of this section are the revision's before the mend of the
-capture (DR-11). Its layout of the mended RTL (run cap-lp, SIGNOFF PASS,
-``runs/capture_reset.rst``) reads setup +31.6 ps at SS, hold +12.9 ps at FF
-and 36.74 mW, and AXI4-Lite input hold +26.1 ps at ``s_axi_araddr[15]`` in its port report.
-
-Chip integration takes the revision's views of the layout of its record run
-lp-rec2 (``make signoff-lp`` from a clean checkout of commit b23da95, final
-DEF MD5 ff27f927bff4702d58322439803ecd22), whose routed hold repair follows
-the class of each end and leaves 3,913 hold buffers against the 5,300 of
-release 1.3's layout (run lp-rec), as released in release 1.4 (commit
-60dd247, whose ``make release`` rebuilt that DEF byte for byte and signed
-it off with the release bars): the committed LEF, Liberty and SDC
-views under ``views/lp/``, and the GDS, netlists and SPEF that ``make
-lp-views`` builds. The LEF is release 1.3's; the Liberty and SDC views
-follow the new layout. The revision's figures and its thinnest margins at
-the ports are given in the following table, from the whole sign-off of
-run lp-rec2 and from the build's port report (``finish.ports.rpt``, flow
-extraction, one corner a session).
+Release 1.3 (commit 96ee869) first handed over the revision, and release
+1.4 (commit 60dd247) its layout with the routed hold repair by class of
+end. Release 1.5 (commit f0dbdb9) hands over its layout of the mended RTL,
+and chip integration takes the revision's views of that commit: the
+committed LEF, Liberty and SDC views under ``views/lp/``, and the GDS,
+netlists and SPEF that ``make lp-views`` builds. They belong to the layout
+of run cap-lp (``make signoff-lp`` on a clean clone of commit a10492b, final
+DEF MD5 cfaebf1864a101079b12b7c46ac5ee56), which release 1.5's ``make
+release`` repeated byte for byte and signed off with the release bars (run
+rel15-lp, SIGNOFF PASS; ``runs/release.rst``). Its routed hold repair by
+class of end leaves 5,221 hold buffers, more than release 1.4's 3,913
+(``runs/capture_reset.rst``); nothing of it shows at the ports. The
+revision's figures and its thinnest margins at the ports are given in the
+following table, from the whole sign-off of run cap-lp, whose figures the
+release run repeated, and from the build's port report
+(``finish.ports.rpt``, flow extraction, one corner a session).
 
 =========================================  ======================================
-Figure                                     Low-power revision (lp-rec2)
+Figure                                     Low-power revision (cap-lp)
 =========================================  ======================================
 Verdict                                    SIGNOFF PASS
-Standard cells, routed                     54,375
+Standard cells, routed                     55,798
 Cells that the update bans                 0
-Scan flops                                 14,752 in 39 chains, longest 388
-Mean latency of ``clk_core``               341.8 ps SS, 208.7 ps FF
-Mean latency of ``clk_cfg``                345.9 ps SS, 203.0 ps FF
-Worst setup slack, ``func`` SS             +116.5 ps
-Worst hold slack, ``func`` FF              +11.1 ps,
-                                           ``u_coherent.read_data[57]`` to
-                                           ``u_coherent.add_q[0][14]``
-``res_ready`` setup at SS                  +130.1 ps
-Input hold, AXI4-Lite at FF                +14.0 ps (``s_axi_wdata[13]``)
-Output hold, result stream at FF           +30.0 ps (``res_data[58]``)
-Output hold, AXI4-Lite at FF               +47.9 ps (``s_axi_rdata[14]``)
-Static IR drop, VDD and VSS                0.67% and 0.96%
-Block power, workload at TT                36.975 mW (release 1.0's ECO
-                                           database: 73.58 mW)
-Leakage in the Liberty models              2.09, 1.39 and 1.35 mW at SS, TT
+Scan flops                                 14,757 in 39 chains, longest 388
+Mean latency of ``clk_core``               308.9 ps SS, 190.1 ps FF
+Mean latency of ``clk_cfg``                308.7 ps SS, 192.7 ps FF
+Worst setup slack, ``func`` SS             +31.6 ps
+Worst hold slack, ``func`` FF              +12.9 ps,
+                                           ``u_regs.replica_low[27]`` to a
+                                           scan input of ``u_regs``
+``res_ready`` setup at SS                  +146.1 ps
+Input hold, AXI4-Lite at FF                +26.1 ps (``s_axi_araddr[15]``)
+Output hold, result stream at FF           +40.7 ps (``res_data[63]``)
+Output hold, AXI4-Lite at FF               +103.4 ps (``s_axi_rdata[30]``)
+Static IR drop, VDD and VSS                0.67% and 0.72%
+Block power, workload at TT                36.74 mW (release 1.0's ECO
+                                           database: 73.25 mW)
+Leakage in the Liberty models              2.07, 1.38 and 1.35 mW at SS, TT
                                            and FF
 =========================================  ======================================
 
 The thinnest margin of each port group against its budget is given in the
-following table, from lp-rec2's port report (``runs/lp/rec2/ports.rpt``: flow
-extraction on the final layout, setup at SS and hold at FF, each corner in
-a session of its own, budgets counted from the mean clock arrival at the
-block's registers).
+following table, from cap-lp's port report (``runs/capture_reset/lp_ports.rpt``:
+flow extraction on the final layout, setup at SS and hold at FF, each
+corner in a session of its own, budgets counted from the mean clock arrival
+at the block's registers).
 
 ===================  ==================================  ==================================
 Port group           Setup at SS (ps)                    Hold at FF (ps)
 ===================  ==================================  ==================================
-``res_ready``        +130.1                              +31.3
-Result stream out    +212.0 (``res_data[37]``)           +30.0 (``res_data[58]``)
-AXI4-Lite in         +751.8 (``s_axi_bready``)           +14.0 (``s_axi_wdata[13]``)
-AXI4-Lite out        +698.2 (``s_axi_bvalid``)           +47.9 (``s_axi_rdata[14]``)
-Front end in         +36,842.2 (``fe_valid``)            +34.8 (``fe_valid``)
-Scan in              +151.4 (``scan_in[8]``)             +21.2 (``scan_in[22]``)
-Scan out             +111.9 (``scan_out[31]``)           +32.3 (``scan_out[36]``)
+``res_ready``        +146.1                              +22.5
+Result stream out    +192.5 (``res_data[50]``)           +40.7 (``res_data[63]``)
+AXI4-Lite in         +522.5 (``s_axi_wvalid``)           +26.1 (``s_axi_araddr[15]``)
+AXI4-Lite out        +387.8 (``s_axi_bvalid``)           +103.4 (``s_axi_rdata[30]``)
+Front end in         +36,782.6 (``fe_q[1]``)             +45.2 (``fe_i[1]``)
+Scan in              +130.4 (``scan_in[31]``)            +16.7 (``scan_in[17]``)
+Scan out             +90.1 (``scan_out[37]``)            +29.8 (``scan_out[4]``)
 ===================  ==================================  ==================================
 
 The power and IR figures are estimates, for the reasons of section 10. What
 chip integration must keep for the revision is what it keeps for release
 1.0: the port budgets of section 2, the clock relations of section 3 and
-the bump rule of section 6. The thinnest margins are these: the AXI4-Lite
-inputs must not change before the mean arrival of ``clk_cfg`` at the
-block's registers (+14.0 ps of hold at FF at ``s_axi_wdata[13]``); the scan
-inputs likewise against their chain's clock (+21.2 ps at ``scan_in[22]``); the
-result stream's receiver must drive ``res_ready`` within its budget of
-0.45 ns (+130.1 ps of setup at SS); and the tester must sample the scan
-outputs at their shift budget (+111.9 ps of setup at SS at
-``scan_out[31]``). The memories' clock gates sit inside the block, so the
-chip sees no new clock, port or constraint.
+the bump rule of section 6. The thinnest margins are these: the scan
+inputs must not change before the mean arrival of their chain's clock
+(+16.7 ps of hold at FF at ``scan_in[17]``); the AXI4-Lite inputs likewise
+against ``clk_cfg`` (+26.1 ps at ``s_axi_araddr[15]``); ``res_ready`` must
+hold past the mean arrival of ``clk_core`` (+22.5 ps at FF) and arrive
+within its budget of 0.45 ns (+146.1 ps of setup at SS); and the tester
+must sample the scan outputs at their shift budget (+90.1 ps of setup at
+SS at ``scan_out[37]``). The memories' clock gates sit inside the block, so
+the chip sees no new clock, port or constraint.

@@ -609,6 +609,51 @@ Each run names the commit whose committed files built its layout.
      - 0
      - 0
      - 9,327
+   * - rel15-frozen
+     - f0dbdb9, ``make release`` on a clean clone
+     - release 1.5's run of the frozen database (cap-frozen's layout), SIGNOFF PASS
+     - +31.5
+     - 0
+     - +10.1
+     - 0
+     - 0
+     - 9,155
+   * - rel15-eco
+     - f0dbdb9, ``make release`` on a clean clone
+     - release 1.5's run of the ECO database (cap-eco's layout), SIGNOFF PASS
+     - +15.8
+     - 0
+     - +8.9
+     - 0
+     - 0
+     - 9,185
+   * - rel15-g11
+     - f0dbdb9, ``make release`` on a clean clone
+     - release 1.5's run of the 1.1 GHz grade (cap-g11's layout), SIGNOFF PASS
+     - +21.8
+     - 0
+     - +11.7
+     - 0
+     - 0
+     - 9,290
+   * - rel15-l16
+     - f0dbdb9, ``make release`` on a clean clone
+     - release 1.5's run of the 16-lane derivative (cap-l16b's layout), SIGNOFF PASS
+     - +39.7
+     - 0
+     - +11.8
+     - 0
+     - 0
+     - 8,136
+   * - rel15-lp
+     - f0dbdb9, ``make release`` on a clean clone
+     - release 1.5's run of the low-power revision (cap-lp's layout), SIGNOFF PASS
+     - +31.6
+     - 0
+     - +12.9
+     - 0
+     - 0
+     - 9,327
 
 The second draw (``draws.rst``) judged the layouts of release1 again with
 ``--only function`` and ``--only drc`` at other seeds, and the derivative's

@@ -131,8 +131,9 @@ pin). The survivors:
   the FIFO empty and stopped and no start or stop, and fails below four
   (commit f484e9e). On a copy of the RTL with the mutant written in, one
   seed of each form failed in all seven forms ("run level rose ... after 2
-  clk_core cycles ..."); on the mended RTL all seven passed
-  (``runs/capture_reset/fe_reset_mutant12.txt``). The same 104 runs without
+  clk_core cycles ..."); on the mended RTL all seven passed, and so did all 104 runs of ``make
+  fe-reset`` with the count (1,970 s, three at once beside a sign-off;
+  ``runs/capture_reset/fe_reset_mutant12.txt``). The same 104 runs without
   that check all passed on the mutant (before commit f484e9e), so the
   earlier check of the first captured sample does not see it.
 
@@ -239,9 +240,11 @@ printed summaries are kept as ``runs/capture_reset/*_summary.txt``.
      - +12.9 ps
      - 36.74 mW
 
-The derivative's second run, alone, is cap-l16b. A whole run of release 1.0's two databases with the committed views
-was not made; their ``rebuilt`` check, the only one that failed, passed in
-cap-views. The bench's ten runs took 53 to 65 s in these runs, over the 40 s
+The derivative's second run, alone, is cap-l16b. Release 1.0's two
+databases failed ``rebuilt`` alone in cap-frozen and cap-eco; it passed in
+cap-views, and release 1.5's runs rel15-frozen and rel15-eco, with the
+committed views, ended SIGNOFF PASS (``runs/release.rst``). The bench's ten runs took 53 to 65 s in these runs, over the 40 s
 that the bench check names (a note, not a failure), on a machine shared
 with other runs. Setup at SS in the revision is +31.6 ps (lp-rec2: +116.5
-ps); its hold buffers were not counted on the new layout.
+ps); its hold buffers are counted in the section "The revision's hold
+buffers" above.

@@ -5,6 +5,114 @@ Run records: the releases, from clean checkouts
 Releases are named by commit. A clean clone of the repository carries no
 tag, so none is named here.
 
+Release 1.5
+===========
+
+Release 1.5 is commit f0dbdb9: release 1.0's two databases, the 1.1 GHz
+grade, the 16-lane derivative and the low-power revision, each built again
+from the RTL with the mended capture after a missed or late ``clk_fe`` reset
+(design-review finding DR-11, ``capture_reset.rst``), with its views. The
+repository was cloned into a new folder at that commit (``git status``
+showed no change), with ``build/`` a link to an empty folder under
+``/var/cache`` and the locked limits beside the clone before the first
+make. There ``make release`` ran: ``make release-layouts`` (the kit copy,
+then two streams side by side, each one make at 8 threads a stage: the
+frozen database, its pictures and views, the ECO database and its views,
+then the revision's database, pictures and views in one; the grade and then
+the derivative, each with pictures and views, in the other; logs in
+``build/release/``), then ``make release-1.0``, ``make release-g11``,
+``make release-l16`` and ``make release-lp``, each ``signoff run ... -j 15
+--release`` and the project's own checks. It ended with exit status 0 after
+11,185 s (3 hours 6 minutes, from the shell's clock around the make); the
+two layout streams' logs were last written 42.5 and 31.9 minutes after the
+start. For part of the time the machine also ran the bench's ``fe_reset``
+simulations of ``capture_reset.rst`` (up to eight poppy runs at once) and
+three short report runs on another build, so the run times are not those of
+an idle machine.
+
+The five release runs, each in its own output folder:
+
+* rel15-frozen: ``signoff run signoff/dawson_acq.toml -j 15 --release``,
+  output ``build/signoff/dawson_acq``,
+* rel15-eco: ``signoff run signoff/dawson_acq_eco.toml -j 15 --release``,
+  output ``build/signoff/dawson_acq-eco``,
+* rel15-g11: ``signoff run signoff/dawson_acq_g11.toml -j 15 --release``,
+  output ``build/signoff/dawson_acq_g11``,
+* rel15-l16: ``signoff run signoff/dawson_acq_l16.toml -j 15 --release``,
+  output ``build/signoff/dawson_acq_l16``,
+* rel15-lp: ``signoff run signoff/dawson_acq_lp.toml -j 15 --release``,
+  output ``build/signoff/dawson_acq_lp``.
+
+Their verdict lines::
+
+    SIGNOFF PASS dawson_acq: 30 passed; not applicable: frozen, antenna, levels, faults
+    SIGNOFF PASS dawson_acq-eco: 31 passed; not applicable: antenna, levels, faults
+    SIGNOFF PASS dawson_acq_g11: 30 passed; not applicable: frozen, antenna, levels, faults
+    SIGNOFF PASS dawson_acq_l16: 30 passed; not applicable: frozen, antenna, levels, faults
+    SIGNOFF PASS dawson_acq_lp: 30 passed; not applicable: frozen, antenna, levels, faults
+
+The release bars that the reports show applied: each ``report.json`` has
+``"release": true``, an empty ``not_run`` list and the verdict PASS, with
+nothing pending, and the ``lock`` check found none of the 196 locked files
+missing or changed. The ``record`` check compared each run's figures with
+``runs/signoff.csv``, written by the record runs cap-frozen, cap-eco,
+cap-g11, cap-l16b and cap-lp, and passed in each run (18 of 18 items for the
+two release 1.0 databases, 19 of 19 for the grade, the derivative and the
+revision), each figure equal to its record as printed. The ``goals`` check
+judged the derivative's outline (10 of 10 items) and the revision's (11 of
+11). The ECO run's ``frozen`` check passed 6 of 6 with the 1,033 changes
+that ``signoff/dawson_acq_eco.frozen.toml`` allows. ``runs/signoff.csv``
+was not written again.
+
+The final DEF files of this build, by MD5:
+
+=============  ================================  ===========================
+Database       MD5 of ``finish.def``             Same as
+=============  ================================  ===========================
+Frozen         1b8b8b5f600de25ee28c6794e915db13  run cap-frozen (d3e76ae)
+ECO            0eb1769c045e1cc6afb539442e492ac3  run cap-eco (d3e76ae)
+Grade          f82ecaee5fd4240a84231dde543c2d87  run cap-g11 (d3e76ae)
+Derivative     b92e9ec519d1f06c11fe741ad49f6c01  run cap-l16b (d3e76ae)
+Revision       cfaebf1864a101079b12b7c46ac5ee56  run cap-lp (a10492b)
+=============  ================================  ===========================
+
+The 30 committed views (``views/frozen``, ``eco``, ``g11``, ``l16`` and
+``lp``: LEF, Liberty at SS, TT and FF, and the SDC of both modes, each)
+were compared with ``cmp`` against the ones this build wrote: all 30 equal.
+Each sign-off's ``rebuilt`` check passed as well (6 of 6). So the figures of
+the record runs are those of this release. The own checks after each run
+passed:
+
+===============================  ===============  ==============  ==============  ==============  ==============
+Own check                        rel15-frozen     rel15-eco       rel15-g11       rel15-l16       rel15-lp
+===============================  ===============  ==============  ==============  ==============  ==============
+Scan shift, ``scan_shift.sh``    39 of 39         39 of 39        39 of 39        34 of 34        39 of 39
+                                 chains pass      chains pass     chains pass     chains pass     chains pass
+Equivalence, ``eqcheck_layout``  proved in 7 s    proved in 3 s   proved in 7 s   proved in 6 s   proved in 4 s
+Four-state reset                 3 of 3           3 of 3          3 of 3          3 of 3          3 of 3
+Banned cells, ``count_banned``   3,535 of 53,551  0, budget 0     0, budget 0     0, budget 0     0, budget 0
+                                 (6.60%),
+                                 reported
+===============================  ===============  ==============  ==============  ==============  ==============
+
+In the runs of release 1.0, of the grade and of the revision, mutants 12
+and 21 of the mended RTL's draw survive (28 of 30 and 20 of 20 caught); in
+the derivative's, mutants 12, 28 and 32 (27 of 30 and 20 of 20). Mutant 12
+is caught by the bench's run ``fe_reset`` and mutants 28 and 32 by
+``tests/case_variants.sh``, neither of which is a sign-off run
+(``capture_reset.rst``, "Mutants of the mended RTL"). The bench's RTL
+simulation took 60.7 s (frozen), 64.1 s (ECO), 62.3 s (grade), 49.4 s
+(derivative) and 61.6 s (revision), over the 40 s that the bench check
+names (a note of the check, not a failure). DRC ran on a sample of windows
+(58 of 288, and 56 of 276 for the derivative), with 90,339, 90,451,
+96,133, 90,894 and 94,714 markers of the rules that stock blocks also
+break not judged; and 34 registers of each RTL proof rest on random
+cycles. These are the open points of the README. Each run's printed
+summary and own checks are in ``release/rel15_frozen_summary.txt``,
+``release/rel15_eco_summary.txt``, ``release/rel15_g11_summary.txt``,
+``release/rel15_l16_summary.txt`` and ``release/rel15_lp_summary.txt``,
+with the log folder named relative to the repository.
+
 Release 1.4
 ===========
 
