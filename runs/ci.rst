@@ -250,3 +250,14 @@ CI's own run of main at commit f0dbdb9 ended with every step passing after
 1,266 s, against 655 to 707 s before that chain. With commit f484e9e the
 run also counts the quiet cycles before the capture's run level rises,
 which adds no simulated time.
+
+A rehearsal on a clean clone of commit 91515b6 (release 1.5's records, with
+the count of quiet cycles in ``fe_reset``), run as ``env -i`` with the
+tools' settings, an empty ``HOME`` and ``CI=true``, with nothing else
+running, ended ``ci: 40 passed, 0 failed`` after 1,729 s. Every step took
+two to three times as long as in the rehearsal of 2780520 (placements 134
+to 190 s against 41 to 52 s, the function runs 719 to 740 s against 251 to
+289 s, ``lp_port_trace`` 464 s against 209 s), so most of the rise is the
+machine's speed, not the new chain; ``fe_reset`` took 797 s in phase 2
+and ended before the last early sign-off (``early_lp``, 228 s). 1,729 s is
+over the aim of about 20 minutes and within CI's 180 minutes.

@@ -153,7 +153,7 @@ The figures below are those of the revision's layout of the mended RTL, built by
 | Mutants | 26 of 30, 14 of 20 control | 28 of 30 (survivors 12, caught by the bench's run `fe_reset`, and 21, release 1.0's), 20 of 20 | sign-off `mutants`; `runs/capture_reset.rst` |
 | Coverage | 90% lines and branches | 99.8% lines, 99.6% branches | sign-off `coverage` |
 | Hand-off views | committed and equal to rebuilt ones | LEF, Liberty at SS, TT and FF (with the block's leakage), SDC of both modes in `views/lp/`; rebuilt 6 of 6 | sign-off `rebuilt` |
-| CI time | about 20 minutes | 1,266 s for the CI run of main at commit f0dbdb9 (with the 35 runs of `fe_reset`); 655 s on a clean clone of 2780520 before that step | `runs/ci.rst` |
+| CI time | about 20 minutes | 1,729 s in a rehearsal on a clean clone of 91515b6 (40 steps, a slower machine than before), 1,266 s for CI's own run of f0dbdb9; 655 s on a clean clone of 2780520 before the `fe_reset` step; over the aim | `runs/ci.rst` |
 
 - Closed for the revision: the 14 memory clock gates, the power goal (36.74 mW), the clock-tree memory step for gated pins (DR-P1), SIGNOFF PASS with nothing pending and every own check on the layout of the mended RTL (cap-lp, rel15-lp), the views, the integration notes (`doc/integration.rst`, section 14); the routed hold repair by class of end (release 1.4).
 - Open for the revision: the hold buffers, 5,221 against the target of at most 4,300, after the clock-tree stage's hold repair of the new layout inserted 2,448 (`runs/capture_reset.rst`, "The revision's hold buffers"); its cause was not traced and the flow was not changed. Its RTL is compared with release 1.0's by the bench's stimulus (ten runs), not by a proof; mutant 21 survives as in release 1.0; the bench's ten runs took 53.4 s in cap-lp against 40 s; 34 registers of the RTL proof rest on random cycles; DRC is sampled (58 of 288 windows); power and IR are estimates; the sign-off's clock-pin slew check counts the flops' pins only, so the memory pins' slew rests on the project's own report; the hold margins by class rest on the drops read on two layouts before the mend (lp-rec, lp-hold1) and were not read again; the dump's and combiner's gated branches make their hold paths short, and the clock tree was not changed for it (`runs/lp.rst`, "Hold repair by class of end").
@@ -344,7 +344,7 @@ mend (run release1, commit 6af3698) stand in `runs/release.rst`.
 | Mutants | 26 of 30, 14 of 20 control | 28 of 30 and 20 of 20 caught in the mended RTL's draw; survivors 12 (caught by the bench's run `fe_reset`) and 21; the second draws (seeds 2 and 3) were of the RTL before the mend (`runs/draws.rst`) | the same bench | rel15; `runs/capture_reset.rst` |
 | DRC | clean | 0 markers judged in the 58 of 288 windows of 10 um that the draw picks; 90,339 markers of 14 rules that stock blocks also break not judged; memories taken as their LEF pins; the further draws of seeds 2 to 4 were on the layout before the mend | 0 judged in 58 windows; 90,451 not judged | rel15; `runs/draws.rst` |
 | LVS | clean | no device extracted: each cell held to its library layout, the GDS's metal and vias traced to every pin: 0 opens of 55,674 nets, 0 shorts, 270 port labels; memories black boxes | the same checks: 0 opens of 55,820 nets, 0 shorts | rel15 |
-| CI time | about 20 minutes | 1,266 s for the CI run of main at f0dbdb9 (with the 35 runs of `fe_reset`); 655 s on a clean clone of 2780520 before that step; earlier figures in `runs/ci.rst` | | `runs/ci.rst` |
+| CI time | about 20 minutes | 1,729 s in a rehearsal on a clean clone of 91515b6 (40 steps, on a machine two to three times slower than the 655 s rehearsal of 2780520 before the `fe_reset` step); 1,266 s for CI's own run of main at f0dbdb9; over the aim | | `runs/ci.rst` |
 
 What each check did, where the table says less:
 
@@ -368,7 +368,7 @@ Closed, by the runs named above:
 - The kit update, applied to a copy of the kit under `build/` (`make kit`), and its ECO (`make eco`): no banned instance left, 7.18% of cells changed on the layout of the mended RTL (6.89% before the mend), every target met under the new capacitance, the netlist proved equal to the frozen one with `scan_en` at 0 and the shift simulation passing on all 39 chains (`runs/eco1.rst`, `runs/capture_reset.rst`). Design-review finding DR-8 is closed on that share.
 - The hand-off views of both databases (`make views`, `make eco-views`), with the LEF, Liberty and SDC views committed under `views/` and found equal to rebuilt ones by the sign-off's `rebuilt` check (Liberty figures within 1% or 0.5 ps), and `doc/integration.rst` for chip integration.
 - A second draw of mutants (seeds 2 and 3) and of DRC windows (seeds 2 to 4 on the frozen layout, 2 on the ECO's): both mutant draws pass the bars, and no DRC run found a marker (`runs/draws.rst`).
-- Continuous integration runs its steps side by side; 1,266 s with the 35 runs of `fe_reset` (`runs/ci.rst`).
+- Continuous integration runs its steps side by side: 40 of 40 steps passed in 1,729 s in a rehearsal on a clean clone of 91515b6, over the aim of about 20 minutes on this machine (`runs/ci.rst`).
 
 Open, and weaknesses found:
 
