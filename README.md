@@ -49,7 +49,7 @@ Release 1.5 is commit **f0dbdb9**: release 1.0's two databases, the 1.1 GHz grad
 Each run's `report.json` has `release` true, nothing pending and nothing left unrun, and its `lock` check found the 196 locked files unchanged. The final DEF files are byte for byte those of the record runs (frozen MD5 1b8b8b5f..., ECO 0eb1769c..., grade f82ecaee..., derivative b92e9ec5..., revision cfaebf18...), and the 30 committed views equal the rebuilt ones, so the figures of the record runs are the release's; the tables of each configuration below give them. `runs/release.rst` records the five runs and keeps each run's printed summary under `runs/release/`.
 
 - Closed in release 1.5: the capture after a missed or late `clk_fe` reset in every configuration (RTL, the bench's run `fe_reset`, layouts, views, documents; next section); release 1.0's outline fixed at its freeze, the ECO's mirroring of cells at router violations and the routed repair's split of slow clock pins, each a scripted step; mutant 12 of the new draw caught by `fe_reset`.
-- Open in release 1.5: the revision's hold buffers, 5,221 against the target of at most 4,300 (section "Low-power revision"); mutant 21 (all configurations) and the earlier open mutants of the draws before the mend, which were not drawn again; the sampled DRC (58 of 288 windows a run, 56 of 276 for the derivative; the further draws were of the layouts before the mend); the RTL proof's 34 registers on random cycles; power and IR as estimates; the bench's ten runs over 40 s in every release run, 49.4 to 64.1 s (a note of the check); the flow's 50 ps clock-tree slew target passed at some tree buffer inputs (the sign-off's 60 ps at the flops is met).
+- Open in release 1.5: the revision's hold buffers, 5,221 against the target of at most 4,300 (section "Low-power revision"); mutant 21 (all configurations) and the earlier open mutants of the draws before the mend, which were not drawn again; the sampled DRC (58 of 288 windows a run, 56 of 276 for the derivative; the further draws were of the layouts before the mend); the RTL proof's 34 registers on random cycles; power and IR as estimates; the bench's ten runs over 40 s in every release run, 49.4 to 64.1 s (a note of the check); the flow's 50 ps clock-tree slew target passed at some tree buffer inputs (the sign-off's 60 ps at the flops is met); CI's time, 1,729 s in the last rehearsal, over the aim of about 20 minutes.
 - Figures and their runs: the targets of release 1.0's databases below come from the release runs rel15-frozen and rel15-eco, those of the grade, the derivative and the revision from the record runs cap-g11, cap-l16b and cap-lp, which the release runs compared with `runs/signoff.csv`; rows that name a flow report come from the build of the record runs, which release 1.5's build repeated byte for byte. Other figures name their run or command.
 
 ## Capture after a missed or late clk_fe reset
