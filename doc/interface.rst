@@ -163,7 +163,7 @@ Offset  Name           Access  Reset        Fields
 0x0048  DWELL_COUNT    RO      0            [7:0] accepted starts modulo 256.
 ======  =============  ======  ===========  ===================================
 
-The ``STATUS`` bits are given in the following table. The clk_fe bits may
+The ``STATUS`` bits are given in the following table. ``FE_RUNNING`` may
 read 1 after a reset that ``clk_fe`` missed (plan, section 7.4).
 
 ===  ===============  =======================================================
