@@ -1202,21 +1202,23 @@ the west column of the floorplan stacks a snapshot memory (166.6 um), the
 front-end band (12.0 um) and a replica memory (42.0 um), 220.6 um, so the
 least height binds at 16 lanes and the core is narrower rather than lower.
 The height is rounded up to two rows and the width to two sites. The outline
-is given in the following table, from the floorplan report
-(``outline.rpt``) of the derivative's first synthesis. It is fixed in the
-derivative's settings at its freeze.
+follows from the cell area of the first synthesis (section "Size and scan")
+and is fixed in the derivative's settings at its freeze. The outline, with
+the cell area of the current netlist and its starting utilization in that
+outline, is given in the following table, from the floorplan report
+(``outline.rpt``) of ``make l16``.
 
 ===============================  =========================================
 Quantity                         Value
 ===============================  =========================================
-Cell area with scan flops        7,061.9 um2
+Cell area with scan flops        7,060.0 um2
 Core, width x height             108.648 x 220.860 um (23,996.0 um2)
 Die, width x height              110.808 x 223.020 um (24,712.4 um2)
 Height over width                2.01
-Starting utilization             56.05%
+Starting utilization             56.03%
 Die area against release 1.0     7.6% less (26,745.4 um2)
-West gap between SNAP1 and REP1  12.26 um, front-end pins at 167.95 to
-                                 179.68 um
+West gap between SNAP1 and REP1  12.26 um, front-end pins at 179.14 to
+                                 179.64 um
 ===============================  =========================================
 
 Regions and pins
@@ -1233,27 +1235,19 @@ table (``density_planned.rpt``).
 ==================  ======================  ==========  ===========  ========
 Region              Box (um)                Free (um2)  Cells (um2)  Density
 ==================  ======================  ==========  ===========  ========
-Snapshot channel    21.4 1.1 32.4 167.7     1,832.6     541.8        29.6%
-North-west          1.1 167.7 52.7 221.9    1,398.0     655.3        46.9%
-Lanes and spine     52.7 1.1 88.2 221.9     7,429.3     4,726.6      63.6%
-East                88.2 1.1 109.7 221.9    1,939.5     1,252.5      64.6%
+Snapshot channel    21.4 1.1 32.4 167.7     1,832.6     547.6        29.9%
+North-west          1.1 167.7 52.7 221.9    1,398.0     653.7        46.8%
+Lanes and spine     52.7 1.1 88.1 221.9     7,405.5     4,714.9      63.7%
+East                88.1 1.1 109.7 221.9    1,963.4     1,258.1      64.1%
 ==================  ======================  ==========  ===========  ========
 
-The east region is the tightest, 0.4 points under the 65% limit. The pins
-of that layout lay in these ranges: the front end on the west edge at
-167.95 to 179.68 um, ``clk_core``, ``clk_cfg`` and ``rst_n`` on the north
-edge at 52.40 to 58.40 um, AXI4-Lite and ``irq`` on the north edge at 88.23
-to 108.81 um, the result stream on the east edge at 85.35 to 96.83 um, in
-the gap between NC1 and NC0, and the 69 scan ports on the south edge at
-53.28 to 92.47 um.
-
-The layout of the mended RTL (DR-11), in the same outline, starts at
-56.03% with the regions at 29.9%, 46.8%, 63.7% and 64.1% of their free
-area in the order of the table, and its pins, in the committed LEF of
-``views/l16/``, lie at 179.14 to 179.64 um (front end and ``clk_fe``),
-58.18 to 58.39 um (``clk_core``, ``clk_cfg``, ``rst_n``), 88.13 to 99.10
-um (AXI4-Lite and ``irq``), 85.34 to 96.79 um (result stream) and 53.38 to
-92.47 um (scan) on the same edges.
+The east region is the tightest, 0.9 points under the 65% limit. The pins,
+in the LEF of ``views/l16/``, lie in these ranges: the front end and
+``clk_fe`` on the west edge at 179.14 to 179.64 um, ``clk_core``,
+``clk_cfg`` and ``rst_n`` on the north edge at 58.18 to 58.39 um, AXI4-Lite
+and ``irq`` on the north edge at 88.13 to 99.10 um, the result stream on the
+east edge at 85.34 to 96.79 um, in the gap between NC1 and NC0, and the 69
+scan ports on the south edge at 53.38 to 92.47 um.
 
 Placement guide
 ---------------

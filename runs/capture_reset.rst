@@ -102,6 +102,22 @@ the repair stage, f82ecaee and b92e9ec5 for the final DEFs). No earlier ECO
 script or patch is retired: every ECO stage finds its objects by query and
 ran on the new layouts.
 
+The derivative keeps its fixed outline. Its floorplan report on the mended
+netlist (``make l16``, ``outline.rpt`` and ``density_planned.rpt``) gives
+7,060.0 um2 of cells with scan flops and a starting utilization of 56.03%,
+against 7,061.9 um2 and 56.05% for the first synthesis (``runs/l16.rst``).
+The boundary search put the boundary between the lanes column and the east
+column at x = 88.1 um (88.2 um before), and the regions start at 29.9%,
+46.8%, 63.7% and 64.1% of their free area (29.6%, 46.9%, 63.6% and 64.6%
+before). The pins of the new layout, in the committed LEF of ``views/l16/``,
+lie at 179.14 to 179.64 um for the front end and ``clk_fe`` (167.95 to
+179.68 um before), 58.18 to 58.39 um for ``clk_core``, ``clk_cfg`` and
+``rst_n`` (52.40 to 58.40 um), 88.13 to 99.10 um for AXI4-Lite and ``irq``
+(88.23 to 108.81 um), 85.34 to 96.79 um for the result stream (85.35 to
+96.83 um) and 53.38 to 92.47 um for the scan ports (53.28 to 92.47 um), on
+the same edges. The plan's section "Derivative with 16 lanes" gives the new
+figures alone.
+
 Mutants of the mended RTL
 =========================
 
