@@ -1203,10 +1203,10 @@ front-end band (12.0 um) and a replica memory (42.0 um), 220.6 um, so the
 least height binds at 16 lanes and the core is narrower rather than lower.
 The height is rounded up to two rows and the width to two sites. The outline
 follows from the cell area of the first synthesis (section "Size and scan")
-and is fixed in the derivative's settings at its freeze. The outline, with
-the cell area of the current netlist and its starting utilization in that
-outline, is given in the following table, from the floorplan report
-(``outline.rpt``) of ``make l16``.
+and is fixed in the derivative's settings at its freeze. The following
+table gives the outline, with the cell area of the current netlist and its
+starting utilization, from the floorplan report (``outline.rpt``) of
+``make l16``.
 
 ===============================  =========================================
 Quantity                         Value
